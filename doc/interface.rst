@@ -1,0 +1,330 @@
+Interface of the MAC engine
+===========================
+
+The engine has two operand streams with a replay request, one result stream, a fault output and an APB4 slave.
+Everything except the APB slave is synchronous to ``clk``. The APB slave is synchronous to ``pclk``, which is
+asynchronous to ``clk``. Widths below are for ``PE_SIDE`` = 6, an array side of 24.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 8 10 58
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.0 GHz in functional mode, 100 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low, asserted asynchronously, released through a synchronizer
+   * - ``opa_valid``, ``opa_data``
+     - in
+     - 1, 192
+     - clk
+     - A stream. Lane ``i`` (bits ``8i+7:8i``) of beat ``k`` carries ``A[i][k]``, signed
+   * - ``opa_ready``
+     - out
+     - 1
+     - clk
+     - A stream ready
+   * - ``opb_valid``, ``opb_data``
+     - in
+     - 1, 192
+     - clk
+     - B stream. Lane ``j`` of beat ``k`` carries ``B[k][j]``, signed
+   * - ``opb_ready``
+     - out
+     - 1
+     - clk
+     - B stream ready
+   * - ``op_replay``
+     - out
+     - 1
+     - clk
+     - One-cycle pulse: the next beat on each stream is beat 0 of the current tile
+   * - ``res_valid``, ``res_data``
+     - out
+     - 1, 256
+     - clk
+     - Result stream. Eight INT32 results a beat
+   * - ``res_first``, ``res_last``
+     - out
+     - 1, 1
+     - clk
+     - Beat 0 and beat 71 of a result tile
+   * - ``res_ready``
+     - in
+     - 1
+     - clk
+     - Result stream ready
+   * - ``fault``
+     - out
+     - 1
+     - clk
+     - Fault to the safety manager, a level held until cleared over APB
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low, asserted asynchronously, released through a synchronizer
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - pclk
+     - APB4 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - Byte address; bits 1:0 are ignored
+   * - ``apb_pwdata``, ``apb_pstrb``, ``apb_pprot``
+     - in
+     - 32, 4, 3
+     - pclk
+     - Write data, byte strobes, protection (``apb_pprot`` is ignored)
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 32, 1, 1
+     - pclk
+     - Read data, ready, error
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - static
+     - Scan shift enable and test mode, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 21, 21
+     - clk, pclk
+     - Scan chains. Bits ``4r+3:4r`` run through tile row ``r`` of the array, bits 19:16 are the top's ``clk``
+       chains and bit 20 its ``pclk`` chain
+
+All outputs come from registers, except that the handshake outputs ``opa_ready``, ``opb_ready``, ``op_replay`` and
+``res_valid`` are also gated by the asynchronously asserted core reset, and ``apb_pready`` by the asynchronously
+asserted APB reset. No port accepts a transfer in a cycle in which the logic behind it is in reset.
+
+Operand streams
+---------------
+
+Both streams follow the usual valid and ready rules: a beat transfers at a rising edge of ``clk`` at which valid
+and ready are both high, and once valid is high the source holds valid and data until the beat transfers. The two
+streams are independent. The engine pairs beat ``k`` of A with beat ``k`` of B internally, so one stream may run
+ahead of the other.
+
+A tile with depth ``K`` is sent as follows.
+
+#. Pass one: beats 0 to ``K-1`` on each stream.
+#. The engine pulses ``op_replay``. The source rewinds both streams to beat 0 of the same tile.
+#. Pass two: beats 0 to ``K-1`` again on each stream.
+#. The readies stay low until the comparator's verdict. Then one of three things follows.
+
+   * The tile passed. The readies rise without ``op_replay`` and the next beat on each stream is beat 0 of the
+     next tile.
+   * The tile mismatched for the first time. The engine pulses ``op_replay`` and the whole tile is sent again,
+     both passes, as from step 1.
+   * The tile mismatched on its retry. The tile is dropped, ``fault`` rises and no new tile starts until the
+     fault is cleared. The next beat is then beat 0 of the next tile.
+
+``op_replay`` is high for exactly one cycle, and both readies are low in that cycle, so it never meets a beat
+handshake. It means that the next beat on each stream is beat 0 of the current tile. The current tile of the
+source is defined jointly for both streams: it advances to tile ``N+1`` only once beat 0 of ``N+1`` has
+transferred on both streams. The source keeps a tile's operands until then.
+
+The depth ``K`` is read from the DEPTH register when a new tile starts, that is when the readies rise for its
+first beat. A retry uses the depth of the tile it repeats.
+
+For ``K`` below 48 the engine inserts idle cycles between the two passes, so that the last beats of the two passes
+enter the array at least 48 cycles apart. The source sees this only as ready held low. The array needs this
+spacing for its drains, as the specification derives.
+
+Throughput
+~~~~~~~~~~
+
+With both streams always valid, the result stream always ready and no retry, the engine checks one tile every
+``2K + 96`` cycles or fewer for ``K`` of 64 or more. The schedule in the specification gives the exact figure.
+
+Result stream
+-------------
+
+Only tiles that passed the check are sent, in the order in which they were checked, each once, however often it
+was computed. A result tile is 72 beats. Beat ``b`` carries row ``b / 3`` of ``C``, columns ``8 (b mod 3)`` to
+``8 (b mod 3) + 7``. Column ``c`` of a beat sits in bits ``32 (c mod 8) + 31`` down to ``32 (c mod 8)`` as a
+two's complement INT32, wrapped. ``res_first`` is high on beat 0 and ``res_last`` on beat 71.
+
+The usual valid and ready rules hold. Once ``res_valid`` is high, data, ``res_first`` and ``res_last`` hold until
+the beat transfers, except that a core reset drops ``res_valid`` at once. ``res_ready`` may be held low for any
+time. The result buffer holds two tiles. While the sink stalls, checked tiles wait there, and the engine starts no
+tile whose pass one would need a buffer half that is still being sent.
+
+Each 256-bit result word carries a parity bit inside the engine, computed from the pass-two row. The parity of
+each beat is checked as the beat enters the output register, and an error raises ``fault``. The beat itself is
+sent unchanged.
+
+Fault
+-----
+
+``fault`` is a registered level. It rises for either cause below and stays high until software clears it over
+APB.
+
+* A tile mismatches on its retry. ``fault`` rises at most 6 cycles after the last element of the mismatched row
+  of the retry's pass two leaves the array.
+* A result beat fails its parity check. ``fault`` rises in the second cycle after that beat enters the output
+  register.
+
+While ``fault`` is high, no new tile starts. A tile already started runs to its verdict, and is sent if it passes.
+The result stream keeps sending checked tiles. When the fault is cleared, the engine starts the next tile if
+CONTROL.enable is 1, without ``op_replay``.
+
+Registers
+---------
+
+The register file sits in the core clock domain and is reached from APB through a bridge in the ``pclk`` domain.
+Every access takes several ``pclk`` cycles, with ``apb_pready`` low while the bridge waits for the core. Accesses
+are 32 bits wide. Writes honour ``apb_pstrb`` byte by byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 12 54
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - CONTROL
+     - RW
+     - 0
+     - Bit 0 ``enable``: the engine starts new tiles only while this is 1
+   * - 0x004
+     - DEPTH
+     - RW
+     - 64
+     - Bits 15:0 ``depth``, the reduction depth ``K``, 1 to 65535. A write whose result would be 0 is refused
+       with ``apb_pslverr`` and changes nothing
+   * - 0x008
+     - STATUS
+     - RO
+     - 1
+     - Bit 0 ``flushing`` (the array is being flushed after a core reset), bit 1 ``busy`` (a tile has started
+       and has no verdict yet), bit 2 ``blocked`` (no new tile may start because ``fault`` is high),
+       bit 3 ``sending`` (checked results wait in the buffer or in the output register)
+   * - 0x00C
+     - FAULT
+     - R/W1C
+     - 0
+     - Bit 0 ``fault``, the state of the ``fault`` port; writing 1 clears it and both causes. Bit 1 ``mismatch``
+       and bit 2 ``parity`` record the causes seen since the last clear. Bits 2:1 are read-only
+   * - 0x010
+     - TILE_COUNT
+     - RO
+     - 0
+     - Tiles that passed their check since the core reset, wrapping at 2^32
+   * - 0x014
+     - RETRY_COUNT
+     - RO
+     - 0
+     - Retries since the core reset, wrapping at 2^32
+   * - 0x018
+     - INJECT
+     - RW
+     - 0
+     - Bit 0 ``compare_arm``, bits 12:8 ``compare_lane`` (0 to 23), bit 1 ``output_arm``, bits 23:16
+       ``output_bit`` (0 to 255). An arm bit clears itself when its injection has been made
+
+Any other address, and a write to a read-only register, completes with ``apb_pslverr`` and no effect. Reads of
+fields not listed return 0.
+
+Fault injection
+~~~~~~~~~~~~~~~
+
+A compare injection inverts bit 0 of column ``compare_lane`` of the next pass-two row at the comparator's input.
+That row then mismatches, and the tile is retried. Armed again before the retry's pass two, it makes the tile
+fault. An output injection inverts bit ``output_bit`` of the next result beat as it enters the output register,
+after its parity was taken, so that the beat leaves with that bit inverted and ``fault`` rises.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are independent, and either may be asserted at any time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n`` alone
+     - 4 ``clk`` cycles
+     - Every core register returns to its reset value: registers, counters, fault, schedulers, buffer state
+       (the buffer's contents are lost). ``opa_ready``, ``opb_ready``, ``op_replay`` and ``res_valid`` fall in
+       the cycle the reset arrives. After release the array is flushed for 128 cycles (STATUS.flushing). An
+       APB access that reaches the core while ``rst_n`` is asserted completes with ``apb_pslverr`` and no
+       effect, and a read returns 0. The APB bridge and the core end of its handshake are not reset
+   * - ``presetn`` alone
+     - 4 ``pclk`` cycles
+     - The APB bridge and the core end of its handshake return to idle. ``apb_pready`` falls in the cycle the
+       reset arrives. An access in progress is abandoned, and if it had reached the core it may have taken
+       effect. Registers and the engine are not affected
+   * - both
+     - the longer of the two
+     - Both of the above
+
+After a core reset the engine knows of no tile. Software writes DEPTH, brings the source and the sink to the
+same tile boundary, and then writes CONTROL.enable. When the flush is over and ``enable`` is 1, the engine pulses
+``op_replay`` once and then raises the readies, so that each stream restarts at beat 0 of the tile that software
+chose. The sink drops any tile that was cut by the reset: the first beat after it that matters has ``res_first``.
+Tiles that were checked but not yet sent are lost.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - ``op_replay`` and a beat handshake
+     - They never meet: both readies are low in the ``op_replay`` cycle
+   * - APB access while ``rst_n`` is asserted
+     - Completes with ``apb_pslverr``, no effect, read data 0
+   * - APB access in the first cycle after ``rst_n`` is released
+     - Served normally, including during the flush
+   * - SRAM port
+     - Drain writes first, then compare reads, then output reads. Drain writes and compare reads belong to
+       trains at least 47 cycles apart and never meet; an output read waits for a free cycle
+   * - DEPTH written while a tile runs
+     - The tile and its retry keep the old depth; the next new tile takes the new one. A read returns the new
+       value at once
+   * - CONTROL.enable cleared while a tile runs
+     - The tile runs to its verdict (with its retry) and is sent if it passes; no new tile starts
+   * - CONTROL.enable written during the flush
+     - Stored; the engine starts when the flush ends
+   * - FAULT cleared while busy
+     - ``fault`` and its causes clear; the tile in progress is not affected. If a new fault is found in the
+       same cycle, ``fault`` stays high with the new cause
+   * - FAULT cleared with ``fault`` low
+     - No effect
+   * - INJECT written while armed
+     - The new value replaces the old one
+   * - A compare injection and a real mismatch in one row
+     - One mismatch of that row
+   * - Counter read in the cycle it increments
+     - Either value may be returned
