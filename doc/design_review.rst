@@ -26,8 +26,8 @@ the fix. "Planned" marks a test or run that has not been run yet.
      - Bench runs ``random`` (beats dropped in each stream during both drains) and ``both_resets``
    * - R2
      - K = 45 without idle beats. PE (0, 0) holds its pass-two sum while an empty southbound slot of pass one
-       passes, and with no pass bit sends it south as row 23. With the injection one cycle late, PE (23, 0)
-       loads pass two's result into its hold register in the cycle it drains pass one's. Every such tile
+       passes, and with no pass bit sends it south as row 23. PE (23, 0) loads pass two's result into its
+       hold register a cycle before pass one's has left it. Every such tile
        mismatches twice and faults. The binding PEs are (0, 23) and (23, 0), not the ones the plan named.
      - serious
      - The control word carries a pass bit and a result enters only a slot of its own direction. Slot 0 is

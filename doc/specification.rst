@@ -106,8 +106,9 @@ the old one leaves, the old value goes into the slot, the new one is held and th
 
 Pass-two results are put into the slot inverted, and the east capture stage inverts them back. ``C[r][c]`` with
 ``r < c`` passes the drain register of PE ``(c - 1, c)`` in both passes (down column ``c`` in pass one, along row
-``c - 1`` in pass two). Without the inversion a stuck bit there would corrupt both copies alike, and the comparator
-would pass them. With it the two copies always differ in that bit.
+``c - 1`` in pass two), and ``C[0][0]`` passes that of PE ``(23, 0)`` in both. Without the inversion a stuck bit
+there would corrupt both copies alike, and the comparator would pass them. With it the two copies always differ
+in that bit.
 
 Along a lane the n-th PE takes slot n, so at the far edge slot n holds row n of ``C`` on all 24 lanes in the same
 cycle.
@@ -264,9 +265,10 @@ synchronizers each sit behind a wrapper (``mac_sram``, ``mac_clock_gate``, ``mac
 ``mac_reset_synchronizer``). The SRAM is the kit's ``fakeram7_64x256``. The kit ships no model of it, so the
 project's own model stands in simulation.
 
-Each capture stage checks the tags of every arriving row. A present slot that is not occupied in some lane, or
-lanes whose present bits disagree, make the tile's verdict a mismatch, so that a lost or repeated result is
-caught like a wrong one.
+Each capture stage checks the tags of every arriving row, counting only slots of its own direction (the last
+row and column also carry the other pass's train). A slot of that direction that is not occupied in some lane,
+or lanes that disagree on whether such a slot is present, make the tile's verdict a mismatch, so that a lost or
+repeated result is caught like a wrong one.
 
 Replay and retry
 ----------------
