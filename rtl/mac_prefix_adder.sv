@@ -1,4 +1,4 @@
-// Thirty-two-bit Sklansky prefix adder without a carry input.
+// Thirty-two-bit Kogge-Stone prefix adder without a carry input.
 module mac_prefix_adder
   import mac_pkg::*;
 (
@@ -6,35 +6,32 @@ module mac_prefix_adder
   input  logic [ACCUMULATOR_WIDTH-1:0] addend,
   output logic [ACCUMULATOR_WIDTH-1:0] sum
 );
+  // Verilator keeps a separate copy of a module's code for each of its 576 instances
+  // unless it is inlined, which took the bench's C++ past 40 MB.
+  /* verilator inline_module */
 
   localparam int WIDTH = ACCUMULATOR_WIDTH;
   localparam int LEVELS = 5;                // log2 of WIDTH
 
-  logic [WIDTH-1:0] group_generate [LEVELS+1];
-  logic [WIDTH-1:0] group_propagate [LEVELS+1];
-
-  // BIT GENERATE AND PROPAGATE
-  assign group_generate[0] = augend & addend;
-  assign group_propagate[0] = augend ^ addend;
+  logic [WIDTH-1:0] bit_propagate;
+  logic [WIDTH-1:0] group_generate;
+  logic [WIDTH-1:0] group_propagate;
 
   // PREFIX TREE
-  // At each level the upper half of every block of 2 * 2**level bits takes the group
-  // term of the top bit of its lower half, so bit i ends with the group [i:0].
-  for (genvar level = 0; level < LEVELS; level++) begin : g_level
-    for (genvar position = 0; position < WIDTH; position++) begin : g_position
-      if (((position >> level) & 1) == 1) begin : g_combine
-        localparam int SOURCE = ((position >> level) << level) - 1;
-        assign group_generate[level+1][position] = group_generate[level][position] | (group_propagate[level][position] & group_generate[level][SOURCE]);
-        assign group_propagate[level+1][position] = group_propagate[level][position] & group_propagate[level][SOURCE];
-      end else begin : g_forward
-        assign group_generate[level+1][position] = group_generate[level][position];
-        assign group_propagate[level+1][position] = group_propagate[level][position];
-      end
+  // Level l joins every bit's group with the group that ends 2**l bits below it, so that
+  // after five levels bit i holds the generate of bits i down to 0. Bits with nothing
+  // below them keep their terms. Each level is written on whole words, one row of cells.
+  always_comb begin
+    bit_propagate = augend ^ addend;
+    group_generate = augend & addend;
+    group_propagate = bit_propagate;
+    for (int level = 0; level < LEVELS; level++) begin
+      group_generate = group_generate | (group_propagate & (group_generate << (1 << level)));
+      group_propagate = group_propagate & ((group_propagate << (1 << level)) | WIDTH'((1 << (1 << level)) - 1));
     end
   end
 
   // SUM
-  assign sum[0] = group_propagate[0][0];
-  assign sum[WIDTH-1:1] = group_propagate[0][WIDTH-1:1] ^ group_generate[LEVELS][WIDTH-2:0];
+  assign sum = bit_propagate ^ {group_generate[WIDTH-2:0], 1'b0};
 
 endmodule
