@@ -222,7 +222,8 @@ are 32 bits wide. Writes honour ``apb_pstrb`` byte by byte.
      - RO
      - 1
      - Bit 0 ``flushing`` (the array is being flushed after a core reset), bit 1 ``busy`` (a tile has started
-       and has no verdict yet), bit 2 ``blocked`` (no new tile may start because ``fault`` is high),
+       and has no verdict yet; a tile starts when its depth is taken and the readies rise for its first
+       beat, so an enabled engine that waits for the next tile's first beat is busy), bit 2 ``blocked`` (no new tile may start because ``fault`` is high),
        bit 3 ``sending`` (checked results wait in the buffer or in the output register)
    * - 0x00C
      - FAULT
