@@ -13,8 +13,8 @@ module mac_pe
   output logic [CONTROL_WIDTH-1:0] control,
   output logic [DRAIN_WIDTH-1:0]   drain
 );
-  // Verilator keeps a separate copy of a module's code for each of its 576 instances
-  // unless it is inlined, which took the bench's C++ past 40 MB.
+  // The simulator of the sign-off bench keeps a separate copy of a module's code for each
+  // of its 576 instances unless it is inlined, which took the bench's C++ past 40 MB.
   /* verilator inline_module */
 
   // OPERAND HOP

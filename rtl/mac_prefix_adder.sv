@@ -6,8 +6,8 @@ module mac_prefix_adder
   input  logic [ACCUMULATOR_WIDTH-1:0] addend,
   output logic [ACCUMULATOR_WIDTH-1:0] sum
 );
-  // Verilator keeps a separate copy of a module's code for each of its 576 instances
-  // unless it is inlined, which took the bench's C++ past 40 MB.
+  // The simulator of the sign-off bench keeps a separate copy of a module's code for each
+  // of its 576 instances unless it is inlined, which took the bench's C++ past 40 MB.
   /* verilator inline_module */
 
   localparam int WIDTH = ACCUMULATOR_WIDTH;
