@@ -291,6 +291,408 @@ The first-pass result buffer holds two tiles' rows in two halves. A new tile's p
 not holding the previous checked tile, and may start only once that half has been sent. A retry rewrites the
 half of its tile.
 
+Schedule
+--------
+
+The stream scheduler paces every pass from one reference beat, the pass's last beat. We call ``H`` the cycle in
+which that beat transfers on the later of the two streams, and ``T`` the cycle in which it is in the hop register
+of PE ``(0, 0)``. A pair leaves the skid buffers in the cycle after the later of its two handshakes, whatever the
+streams did before, so ``T = H + 3`` holds for every pass. Every figure below is counted register by register in
+the RTL. The bench's workload run measures the tile period at ``K`` = 64 with both streams always valid and the
+result stream always ready. The scheduler's constants follow the array side. With
+``PE_SIDE`` = 5 slot 0 reaches the tile inputs in ``T + 21`` and the last beats of two passes stay 40 cycles
+apart.
+
+Last beat to the verdict
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Cycle
+     - Register holding the last beat or its result
+     - Unit
+   * - ``H``
+     - the beat transfers (valid and ready high)
+     - stream ports
+   * - ``H + 1``
+     - skid buffer entry
+     - operand input
+   * - ``H + 2``
+     - output register, with the pass-two swap and rotation and the control word
+     - operand input
+   * - ``T = H + 3``
+     - hop register of PE ``(0, 0)``
+     - tile ``(0, 0)``
+   * - ``T + 22``
+     - control line tap 23, the control word entering west lane 23
+     - control line
+   * - ``T + 23``
+     - train start register, set by valid and last at tap 23
+     - train injection
+   * - ``T + 24`` to ``T + 47``
+     - train window, 24 cycles from one slot counter
+     - train injection
+   * - ``T + 25`` to ``T + 48``
+     - lane tag registers, slot ``n`` on the tile inputs in ``T + 25 + n``
+     - train injection
+   * - ``T + 49`` to ``T + 72``
+     - row ``n`` in the last PE's drain register in ``T + 49 + n``
+     - tiles
+   * - ``T + 73``
+     - capture register, row 23
+     - drain capture
+   * - ``T + 74``
+     - comparator stage 1, difference and column reduction
+     - comparator
+   * - ``T + 75``
+     - row mismatch
+     - comparator
+   * - ``T + 76``
+     - verdict register (``verdict_pass``, ``verdict_retry``, ``verdict_fault``)
+     - check scheduler
+   * - ``T + 77``
+     - first crossing stage
+     - stream scheduler
+   * - ``T + 78``
+     - second crossing stage
+     - stream scheduler
+   * - ``T + 79``
+     - readies or ``op_replay``
+     - stream scheduler
+
+Slot 0 is on the tile inputs in ``T + 25``, the earliest cycle at which PE ``(0, 23)`` and PE ``(23, 0)`` hold
+their results, as the train timing above derives. The injection is started from the control line's last tap, and
+one start register per direction with a shared 5-bit slot counter serves both trains.
+
+The verdict register holds the verdict 79 cycles after pass two's last handshake (``T + 76 = H + 79``). The
+readies of the next tile, or ``op_replay`` for a retry, follow 3 cycles later in ``H + 82``.
+
+Spacing of the passes
+~~~~~~~~~~~~~~~~~~~~~
+
+PE ``(23, 0)`` binds both conditions of the spacing. Its pass-one result leaves in southbound slot 23 at the edge
+that ends ``T + 71``, and pass two's last beat loads its hold register at the edge that ends ``T' + 24``. The
+southbound slot 23 also arrives from PE ``(22, 0)`` in ``T + 71``, while eastbound slot 0 arrives from the west
+injection in ``T' + 25``. Both hold for ``T' >= T + 47``, which is the real minimum. A hold register that is set
+in the cycle its old result leaves keeps the new one, so 47 is safe, and we keep 48 for one cycle of margin.
+
+Pass one ends when both streams have transferred ``K`` beats. The scheduler pulses ``op_replay`` in the next
+cycle and opens the readies for pass two one cycle later, after a gap of ``47 - K`` cycles when ``K`` is below 47.
+Pass two's last handshake therefore comes ``K + 1 + gap`` or more cycles after pass one's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - ``K``
+     - Gap
+     - ``T' - T`` (streams always valid)
+     - Tile period
+   * - 1
+     - 46
+     - 48
+     - ``K + 129`` = 130
+   * - 46
+     - 1
+     - 48
+     - 175
+   * - 47
+     - 0
+     - 48
+     - 176
+   * - 64
+     - 0
+     - 65
+     - ``2K + 82`` = 210
+
+At ``K`` = 47 the replay cycle alone gives the 48 cycles, so idle cycles start below 47. A stalled stream only
+widens the spacing.
+
+Tile period
+~~~~~~~~~~~
+
+With both streams always valid and no retry, pass one's beats transfer in cycles ``R`` to ``R + K - 1``, where
+``R`` is the first cycle with the readies high, ``op_replay`` is high in ``R + K``, and pass two's beats transfer
+in ``R + K + 1`` to ``R + 2K``. The next tile's readies rise in ``R + 2K + 82``. The period is ``2K + 82``, or 210
+cycles at ``K`` = 64 against the limit of ``2K + 96`` = 224, which leaves 14 cycles for stages added later for
+wires. The bench's workload run measures 210.0 cycles between ``res_first`` beats. A new tile may start only while the
+buffer half it will write is free, so a stalled sink lengthens the period.
+
+Fault latency
+~~~~~~~~~~~~~
+
+The last element of a mismatched row is in the last PE's drain register in cycle ``Y - 1``. The capture register
+holds it in ``Y``, comparator stage 1 in ``Y + 1``, the row mismatch in ``Y + 2``, the verdict register
+(``mismatch_fault``) in ``Y + 3`` and the fault flop in ``Y + 4``. ``fault`` rises 5 cycles after the row
+leaves the array, against the limit of 6. On a retry, ``mismatch_fault`` follows the first mismatched row rather
+than the tile's last row, so the bound holds for every row. The bench's ``inject`` run holds the fault to this
+bound from the retry's last handshake (57 cycles plus the mismatched row).
+
+Flush after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flush runs from ``F``, the first cycle after the core reset is released, with the tile clocks enabled. The
+control line's valid bits and the lane tag registers are reset, so the array sees idle control words and no
+slots from ``F`` on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Cycle
+     - Event
+   * - ``F``
+     - flush count 0, STATUS.flushing 1, readies and ``op_replay`` low
+   * - ``F + j + 1``
+     - last edge at which a stale control word can set a pending flag in column ``j`` (``F + 24`` for column 23)
+   * - ``F + 24``
+     - stale slots have left the array, the southbound flush train is started
+   * - ``F + 27`` to ``F + 50``
+     - north lane tags present
+   * - ``F + 74``
+     - southbound slot 23 in the drain registers of row 23
+   * - ``F + 75`` to ``F + 98``
+     - west lane tags present, 48 cycles after the southbound train
+   * - ``F + 122``
+     - eastbound slot 23 in the drain registers of column 23, the last flush slot on the array edge
+   * - ``F + 127``
+     - last cycle of the flush
+   * - ``F + 128``
+     - STATUS.flushing 0, the engine may pulse ``op_replay`` and start if enable is 1
+
+The southbound train reaches PE ``(i, j)`` no earlier than the edge that ends ``F + 27 + i``, after its last
+possible stale pending flag, so every pending PE sees all 24 slots and at most ``i`` of them are taken above it.
+The eastbound train follows 48 cycles later, so the two trains never meet, as for two passes. The check side
+registers ``flushing`` once and ignores the rows on the array edge while its copy is high, so ``flushing`` must
+stay high through ``F + 121``. The flush is 128 cycles, a power of two from a 7-bit counter, with 6 cycles of
+margin at the end.
+During design, simulations with a checker bound into every PE (not kept in the repository) started the tiles
+from eight random states and reset the engine seven times in mid-traffic for 4 cycles, and found no pending
+flag, valid control word or present slot in any PE after the flush. The committed bench sees the flush only at
+the ports.
+
+Tile clock hold
+~~~~~~~~~~~~~~~
+
+The tile clock enables are registered one cycle ahead of the edges they open. Every pair leaving the operand input
+and every train window cycle reloads a hold count of 49. A beat in the output register in cycle ``T - 1`` makes its
+last change at the edge that ends ``T + 47``, when PE ``(23, 23)`` adds its product and its product stage goes
+idle, and the enables stay high through ``T + 48``, one cycle of margin. The last slot of a train leaves 24
+cycles after it was injected, well inside the hold. The same design-time checker found no valid control
+word or present slot in any PE in a cycle with the tile clocks off.
+
+Minimum core reset
+~~~~~~~~~~~~~~~~~~
+
+``rst_n`` must be low for at least 4 ``clk`` cycles. The reset synchronizer asserts ``core_reset`` at once and
+releases it two edges after ``rst_n`` rises, so the feed side's registers, which all reset to constants, see it
+at two edges or more. The tiles need no reset length at all, because the flush runs after the release. The
+mid-traffic runs used exactly 4 cycles.
+
+Check path
+==========
+
+The check side sits at the southeast corner, beside the SRAMs and the result pins. It takes every drained row
+once, writes pass-one rows into the result buffer, compares pass-two rows against them, decides each tile's
+verdict and sends checked tiles on the result stream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Module
+     - Function
+   * - ``mac_drain_capture``
+     - one register stage per drain (two instances, south and east) with the slot tag checks
+   * - ``mac_result_buffer``
+     - three ``mac_sram`` wrappers of the kit's ``fakeram7_64x256`` and the parity flops
+   * - ``mac_comparator``
+     - the difference of each pass-two row against the stored row, reduced in two stages, the parity of the
+       pass-two words and the compare injection
+   * - ``mac_check_scheduler``
+     - train tracking, SRAM port arbitration, verdict, retry, buffer halves
+   * - ``mac_result_output``
+     - output reads, a two-entry buffer, the output register, the parity check and the output injection
+
+Capture
+-------
+
+The south capture takes ``south_drain`` of tile row 3 (lane ``c`` is column ``c``) and the east capture takes
+``east_drain`` of tile column 3 (lane ``r`` is array row ``r``). Both are self-timed by the slot tags. A lane
+counts only if its slot is present and its direction bit matches the drain, because the last PE of a lane also
+shows the slots of the other direction that pass it. Each lane's data register loads only when its slot counts,
+and the present and occupied bits of all lanes are registered every cycle.
+
+In what follows, cycle ``Y`` is the cycle in which a capture register holds a row. The row was in the last PE's
+drain register, on the tile outputs, in cycle ``Y - 1``, which is when it leaves the array. Rows of one train
+arrive in consecutive cycles, row 0 first.
+
+Two strobes come out of each capture:
+
+* ``row_valid`` in cycle ``Y`` is the OR of the registered present bits, so one lost present bit does not split a
+  train.
+* ``row_arriving`` in cycle ``Y - 1`` is the present bit of lane 23 before the register. Lane 23 ends at the
+  southeast corner for both drains, so this is the earliest and shortest signal of a row, and it times the SRAM
+  port one cycle ahead.
+
+The kit's flip-flops only have inverting outputs, so the captured rows leave the stage inverted at no cost.
+Pass-two rows travel the drain inverted and therefore come out of the east capture in true polarity. Pass-one rows
+come out of the south capture inverted and are stored inverted, so the buffer holds rows in the polarity in which
+pass two travels. This saves an inverter per captured bit and per output bit.
+
+While ``flushing`` is high the captures ignore every slot, since the flush trains carry present, empty slots. We
+register ``flushing`` once at the corner (``check_flushing``), so the captures start to listen one cycle after it
+falls. ``flushing`` must therefore be high in every cycle in which a flush slot is on the tile outputs.
+
+SRAM port
+---------
+
+Each SRAM is single-ported, so it serves one access a cycle. Row ``r`` of half ``h`` sits at address ``32h + r``,
+and word ``w`` (SRAM ``w``) holds columns ``8w`` to ``8w + 7``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 30 40
+
+   * - Access
+     - SRAMs
+     - Cycle
+     - Address and data
+   * - drain write
+     - all three
+     - ``Y`` of a pass-one row
+     - ``32h + n`` for row ``n``, data from the south capture register
+   * - compare read
+     - all three
+     - ``Y - 1`` of a pass-two row
+     - ``32h + n``, the read data meet the captured row in cycle ``Y``
+   * - output read
+     - one
+     - any other cycle
+     - the next word of the half being sent
+
+The priority is drain write, then compare read, then output read. The write enable of a drain write comes from a
+register loaded from the south ``row_arriving``. The compare read is issued from the east ``row_arriving`` in the
+same cycle, which is the one path from the array edge into the SRAM pins within a cycle. It runs from the drain
+register of PE (23, 23) in tile (3, 3), next to the SRAMs, through the arbitration logic to the macros' enable
+and address pins.
+
+A drain write is only issued while the scheduler waits for a pass-one train, and a compare read only while it
+waits for a pass-two train, so the two never meet. An output read waits for a free cycle. A tile's 72 output reads
+lose at most 48 cycles to its successor's two trains.
+
+The kit's Liberty for ``fakeram7_64x256`` gives 218 ps from clock to read data, 50 ps of setup and 50 ps of hold
+on every input, and a minimum period of 157 ps. It has one typical corner only (0.7 V, 25 C). The project's
+simulation model in ``sim/`` writes ``wd_in`` on a rising clock with ``ce_in`` and ``we_in`` high and leaves
+``rd_out`` unchanged. With ``ce_in`` high and ``we_in`` low it loads ``rd_out`` from the addressed word.
+
+Comparator
+----------
+
+The compare read delivers the stored pass-one row (inverted) in cycle ``Y``, together with the captured pass-two
+row. The comparator undoes pass two's lane rotation in wiring (column ``c`` comes from east lane
+``(c - 1) mod 24``). Equal results then differ in every bit, so the difference is the XNOR of the two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Register
+   * - ``Y - 1``
+     - last PE's drain register, compare read issued
+   * - ``Y``
+     - capture register, read data valid
+   * - ``Y + 1``
+     - stage 1: one mismatch bit per column (XNOR and a 32-bit OR), parity of the three pass-two words
+   * - ``Y + 2``
+     - stage 2: one mismatch bit for the row, including the tag checks
+   * - ``Y + 3``
+     - verdict register: ``mismatch_fault``, and for the last row ``verdict_pass``, ``verdict_retry`` or
+       ``verdict_fault`` with ``tile_passed`` or ``tile_retried``
+   * - ``Y + 4``
+     - the register file's fault flop
+
+``fault`` therefore rises five cycles after the mismatched row leaves the array, against the limit of six. No stage
+was added on the captured row, because the compare read is issued a cycle early. For the last row of a pass, which
+leaves the array in ``T + 72``, the verdict register holds the verdict in ``T + 76``.
+
+Verdict and tag checks
+----------------------
+
+The scheduler follows the trains. It expects a pass-one train on the south drain, then a pass-two train on the
+east drain, and so on. A train ends with its 24th row or with the first cycle without a row. Each of the following
+makes the row a mismatch and so the tile's verdict:
+
+* a present slot that is not occupied, or lanes whose present bits disagree (a lost or repeated result)
+* a row on the drain that is not expected (a stray row)
+* a train that ends before its 24th row
+* a pass-two row whose compare read was not issued (its lane 23 was not present)
+
+Rows of both passes go through the comparator's two stages, pass-one rows for their tags only, so every error
+reaches the verdict register in the same cycle ``Y + 3``. The scheduler collects them until the last row of the
+pass-two train. The verdict is a pass if nothing was seen, a retry on the first failure of a tile, and a fault on
+a failed retry. On a retry ``mismatch_fault`` pulses at the first failing row, not at the verdict, so that the
+limit of six cycles holds for every row. A train that never arrives is not detected here.
+
+Parity
+------
+
+Stage 1 also computes the parity of each 256-bit word of the pass-two row. The three bits are written into the
+flip-flops of row ``n`` of the current half (2 halves x 24 rows x 3 words), which hold them from cycle ``Y + 2``. The parity of a
+passing tile is thus the parity of its checked data. An output read looks the parity bit up with its address, and
+the bit travels with the beat through the buffer into the output register.
+
+The parity of each beat is checked in the cycle ``t`` in which it has entered the output register. ``parity_fault``
+pulses in ``t + 1`` and the register file's fault flop rises in ``t + 2``. The beat is sent unchanged, and a beat
+that waits in the output register is checked only once.
+
+Buffer halves
+-------------
+
+The buffer has two halves, and the scheduler keeps a write half and a full flag per half. The result output keeps
+a send half. Both start at half 0 and alternate, so tiles leave in the order in which they passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Effect
+   * - verdict pass
+     - the write half is marked full and the write half changes
+   * - verdict retry or fault
+     - nothing, the retry or the next tile rewrites the same half
+   * - last word of a half read for output
+     - that half is no longer full, and the send half changes
+   * - every cycle
+     - ``buffer_free`` is registered as "the write half is not full"
+
+``buffer_free`` is registered in the same cycle as the verdict pulses, from the state after the verdict, so the
+feed side can delay both by the same two stages. The next new tile may start only while it is high.
+
+Result output
+-------------
+
+Output reads follow the rows of the send half, three words a row. Up to three beats can be outstanding, one read
+in flight, two in the buffer and one in the output register, so reads run at one a cycle and the read decision
+never looks at ``res_ready``. A read beat goes straight to the output register when the buffer is empty and the
+register is free or being taken, otherwise into the buffer. ``res_ready`` only enables the output register and
+moves the buffer pointers. ``res_valid`` is gated by the asynchronously asserted core reset. ``sending`` is high
+while a half is full or a beat is outstanding.
+
+Fault injection
+---------------
+
+A compare injection forces a difference in bit 0 of column ``compare_lane`` of the next pass-two row. When the
+two copies agree this is the same as inverting the bit, and when that bit already differed the row still
+mismatches once. An output injection inverts bit ``output_bit`` of the next beat as it enters the output
+register, after its parity was taken. Each side pulses ``compare_injected`` or ``output_injected`` in the next
+cycle. The arm bits are registered at the corner, and the register file clears them one cycle after the pulse,
+so the check side ignores each arm bit for two cycles after an injection.
+
 Levels, clocks and modes
 ------------------------
 
@@ -354,3 +756,190 @@ The core end of the APB handshake is reset by ``presetn`` synchronized into ``cl
 ``rst_n`` is asserted it answers every request with an error flag beside its acknowledge, which the bridge
 returns as ``apb_pslverr``. If the core end followed ``rst_n``, a reset of one side alone would leave the
 request and acknowledge toggles out of step, and the core would repeat or invent an access.
+
+APB bridge, register file and resets
+====================================
+
+The APB slave is split across the two clocks. The ``pclk`` domain holds only the bridge (``mac_apb_bridge``),
+which takes a transfer, holds it in registers and returns the answer. Everything else sits in the core clock
+domain: the core end of the bridge, which performs the access, and the register file (``mac_register_file``),
+which holds the registers of the map in the Registers section of the interface description and the flop that
+drives ``fault``. The two ends talk over a toggle handshake, with one two-flop synchronizer
+(``mac_synchronizer``) in each direction.
+
+Handshake
+---------
+
+We start a transfer at the first rising ``pclk`` edge with ``apb_psel`` high while the bridge is idle, which is
+normally the edge that ends the setup phase. At that edge the bridge registers the word address, the direction,
+the strobes and the write data, and flips its request toggle. These registers do not change again until the
+acknowledge has come back, so the core end reads them directly as data qualified by the synchronized toggle.
+
+The core end sees the request when the synchronized toggle differs from its acknowledge toggle. In that cycle it
+drives ``access`` to the register file for one clk cycle, and at the next edge it registers the read data and the
+error flag and flips the acknowledge toggle. Read data and error then stay unchanged until the next request, so
+the ``pclk`` side copies them as qualified data once the acknowledge has crossed. One 32-bit ``pclk`` register
+carries the write data in and the read data out, because the write data is no longer needed once the core has
+acknowledged.
+
+``apb_pready`` comes from a register and is high for exactly one cycle, always inside the access phase.
+``apb_prdata`` and ``apb_pslverr`` come from registers too.
+
+Cycle counts
+~~~~~~~~~~~~
+
+With ``clk`` at 1.0 ns and ``pclk`` at 10 ns every access, read or write, takes 5 ``pclk`` cycles: the setup
+cycle and four access cycles, so three wait states. Back-to-back transfers need no idle cycle between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - ``pclk`` edge
+     - ``clk`` edge
+     - Event
+   * - P0
+     -
+     - Setup phase ends. Request registered, request toggle flips
+   * -
+     - C1, C2
+     - Request toggle passes the two synchronizer flops
+   * -
+     - C3
+     - Register access. Read data, error and acknowledge toggle registered (C4 if the first flop resolves late)
+   * - P1, P2
+     -
+     - Acknowledge toggle passes the two synchronizer flops
+   * - P3
+     -
+     - Read data and error copied into the ``pclk`` registers, ready set
+   * - P4
+     -
+     - The master samples ``apb_pready`` high and the transfer ends
+
+The core end acts at the third ``clk`` edge after P0 (the fourth after a late resolution), between 2 and 4 ns
+after P0. The acknowledge therefore reaches the first ``pclk`` synchronizer flop more than 5 ns before P1, and
+the count does not depend on the phase between the clocks. A crossing path from the ``pclk`` request registers
+to the core has at least two ``clk`` periods, so the crossing limit of 1.0 ns covers it.
+
+A transfer whose setup phase falls in the first ``pclk`` cycle after ``presetn`` rises takes 6 cycles, because
+the bridge is still held in reset for two edges. It takes the transfer up in its access phase.
+
+We saw these counts in a unit simulation of the APB side (bridge, register file and the three reset
+synchronizers) with ``clk`` at 998, 996 and 1,002 ps against ``pclk`` at 10 ns, so that the phase drifted by 20
+to 40 ps a ``pclk`` cycle: 2,569 transfers of normal traffic per run, every one of 5 cycles, and 189 first
+transfers after ``presetn``, every one of 6. That testbench is a scratch bench and not part of the repository.
+
+Registers per domain
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Part
+     - Registers
+     - Clock
+   * - Bridge, ``pclk`` side
+     - 53
+     - ``pclk``
+   * - ``presetn`` synchronizer into ``pclk``
+     - 2
+     - ``pclk``
+   * - Bridge, core end
+     - 36
+     - ``clk``
+   * - Register file
+     - 99
+     - ``clk``
+   * - ``rst_n`` and bridge reset synchronizers
+     - 4
+     - ``clk``
+
+The ``pclk`` side holds the request toggle, the waiting and ready flags, the word address (10), direction,
+strobes (4), data (32), the error flag and the two acknowledge synchronizer flops. A trial synthesis of the APB
+side alone kept 52 of them, because no register uses byte 3 of the strobes. The ``pclk`` domain stays far below
+its limit of about 100 registers, which matters because every ``pclk`` path needs about 200 ps of minimum delay.
+
+Register file details
+---------------------
+
+The map and the access rules are those of the interface description. A few cases are decided in the RTL and
+are stated here because the map does not fix them.
+
+* A write to DEPTH is checked after the strobes are applied to bits 15:0. Strobes 3 and 2 alone never refuse a
+  write, because they change no field.
+* A write to FAULT with bit 0 set clears ``fault`` and both causes. A cause that arrives in the same cycle is
+  kept, so ``fault`` stays high with that cause.
+* A write to INJECT that covers byte 0 sets both arm bits from the data, even in the cycle in which an injection
+  is made. Without byte 0 the injection clears its arm bit as usual.
+* ``compare_lane`` is stored as written, 0 to 31. The check side decides what a lane above 23 does.
+* STATUS.blocked is the ``fault`` flop itself.
+* Counters wrap at 2^32. A counter read in the cycle it increments returns the old value.
+
+Reset synchronizers
+-------------------
+
+``mac_reset_synchronizer`` clears two flops asynchronously when its input falls and releases its output at the
+second rising clock edge after the input rises. These are the only asynchronously reset flops in the design.
+Every other flop uses its domain's synchronizer output as a synchronous reset. In test mode the output follows
+the reset pin directly, so that scan controls the reset and the asynchronous flops stay out of the chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 20 40
+
+   * - Instance
+     - Clock
+     - Input
+     - Resets
+   * - ``u_core_reset_synchronizer``
+     - ``clk``
+     - ``rst_n``
+     - Every core register, the register file included. Its output also gates the core's handshake outputs
+   * - ``u_apb_reset_synchronizer``
+     - ``pclk``
+     - ``presetn``
+     - The ``pclk`` side of the bridge. Its output also gates ``apb_pready``
+   * - ``u_bridge_reset_synchronizer``
+     - ``clk``
+     - output of ``u_apb_reset_synchronizer``
+     - The core end of the bridge
+
+The core end is reset by ``presetn`` and never by ``rst_n``. Its synchronizer takes the ``pclk`` synchronizer's
+output rather than the ``presetn`` pin, so the core end leaves reset only after the ``pclk`` side has been held
+in reset for at least two ``pclk`` edges. Both ends are therefore idle, with both toggles at 0, whenever the core
+end starts again.
+
+What each reset clears
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` alone returns the register file to its reset values. The bridge carries on: a request that reaches the
+core end while the core reset is asserted is answered with an error, read data 0 and no access to the register
+file. Note that the core reset is asserted from the fall of ``rst_n`` until the second ``clk`` edge after it
+rises, so an access in those two cycles is refused too. The first access after that is served normally. A write
+that reached the register file before ``rst_n`` fell completes without an error and is then lost to the reset.
+Because the core end keeps its toggle, no access is repeated when ``rst_n`` is released.
+
+``presetn`` alone returns both ends of the bridge to idle and drops ``apb_pready`` at once, so the access in
+progress is abandoned. If its request had already reached the core end, its write has taken effect. The register
+file and the engine are not touched.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+The Resets section of the interface description gives 4 ``clk`` cycles for ``rst_n`` and 4 ``pclk`` cycles for
+``presetn``. For the APB side both are margins over what the design needs.
+
+* ``rst_n`` must only be long enough to clear the synchronizer's flops. The synchronizer then holds the core
+  reset until the second ``clk`` edge after the pin rises, so every synchronously reset core register sees at
+  least two reset edges, whatever the pulse length.
+* ``presetn`` must likewise only clear the ``pclk`` synchronizer. The ``pclk`` side then sees at least two reset
+  edges, which clears its request toggle and flushes the acknowledge synchronizer, and the core end stays in
+  reset until two ``clk`` edges after the ``pclk`` side is released, which flushes the request synchronizer.
+
+The chained bridge reset is what makes short ``presetn`` pulses safe. With the core end's synchronizer fed from
+the ``presetn`` pin, a pulse shorter than one ``pclk`` period can let the core end leave reset while the request
+toggle still holds its old value, and the core end then repeats the last access. The unit simulation showed this
+for pulses of 1 to 8 ns and not for 10 ns or more. With the chained reset the same pulses, 1 to 40 ns at eleven
+phases each, caused no access.
