@@ -126,6 +126,14 @@ and ready are both high, and once valid is high the source holds valid and data 
 streams are independent. The engine pairs beat ``k`` of A with beat ``k`` of B internally, so one stream may run
 ahead of the other.
 
+A beat waits for its partner from the cycle after its transfer up to and including the cycle in which it is
+paired. The engine pairs the oldest waiting beat of each stream in every cycle in which both streams have a beat
+waiting. During a pass, from the cycle in which a stream's ready rises for beat 0 until that stream's last beat of
+the pass has transferred, the ready is high in exactly those cycles in which fewer than two beats of the stream
+wait. The ready is registered, so it is set by the count that the transfers and the pairing of the previous cycle
+left. For example, when two B beats wait and an A beat waits, a pair leaves in that cycle and ``opb_ready`` is
+high in the next one.
+
 A tile with depth ``K`` is sent as follows.
 
 #. Pass one: beats 0 to ``K-1`` on each stream.
@@ -194,7 +202,9 @@ Registers
 ---------
 
 The register file sits in the core clock domain and is reached from APB through a bridge in the ``pclk`` domain.
-Every access takes several ``pclk`` cycles, with ``apb_pready`` low while the bridge waits for the core. Accesses
+Every access takes several ``pclk`` cycles, with ``apb_pready`` low while the bridge waits for the core. The
+bridge's handshake does not depend on the ratio of the two clocks, and works with ``clk`` slower than ``pclk``
+too. Accesses
 are 32 bits wide. Writes honour ``apb_pstrb`` byte by byte.
 
 .. list-table::

@@ -201,6 +201,13 @@ module mac_engine_tb;
   bit enable_shadow = 1'b0;
   bit check_buffer_halves = 1'b0;
 
+  // READY RULE STATE
+  int waiting [2] = '{0, 0};           // beats transferred and not yet paired
+  bit pass_open [2] = '{1'b0, 1'b0};   // ready has risen for the pass and its last beat has not transferred
+  bit ready_known [2] = '{1'b0, 1'b0};
+  bit ready_expected [2] = '{1'b0, 1'b0};
+  int ready_full_pairs [2] = '{0, 0};  // cycles with two beats waiting and a pair leaving
+
   // RESULT CHECKER STATE
   bit result_in_tile = 1'b0;
   int result_beat = 0;
@@ -255,6 +262,9 @@ module mac_engine_tb;
     result_previous_valid = 1'b0;
     op_replay_previous = 1'b0;
     ready_previous = '{1'b0, 1'b0};
+    waiting = '{0, 0};
+    pass_open = '{1'b0, 1'b0};
+    ready_known = '{1'b0, 1'b0};
     fault_high_cycles = 0;
     tiles_delivered = 0;
     retries_seen = 0;
@@ -411,6 +421,33 @@ module mac_engine_tb;
                      tile + 1, tile_depth[tile + 1]));
   endfunction
 
+  // A ready rises for a pass while no beat waits, and from then on it follows the waiting count.
+  function automatic void check_ready_rule(input bit ready [2]);
+    for (int stream = 0; stream < 2; stream++) begin
+      if (ready_known[stream] && ready[stream] != ready_expected[stream])
+        fail($sformatf("stream %s ready %0b during a pass with %0d of its beats waiting", stream ? "B" : "A",
+                       ready[stream], waiting[stream]));
+      if (ready[stream] && !pass_open[stream]) pass_open[stream] = 1'b1;
+    end
+  endfunction
+
+  // The engine pairs one beat of each stream in every cycle in which both have one waiting.
+  function automatic void update_waiting(input bit transfer [2], input bit replay);
+    bit pair;
+    pair = waiting[0] > 0 && waiting[1] > 0;
+    for (int stream = 0; stream < 2; stream++) begin
+      if (transfer[stream] && engine_count[stream] == tile_depth[engine_tile[stream]]) pass_open[stream] = 1'b0;
+      if (replay) pass_open[stream] = 1'b0;
+      if (pair && waiting[stream] == 2 && pass_open[stream]) ready_full_pairs[stream]++;
+      waiting[stream] = waiting[stream] + int'(transfer[stream]) - int'(pair);
+      if (waiting[stream] > 2)
+        fail($sformatf("stream %s: %0d beats waiting, more than the engine holds", stream ? "B" : "A",
+                       waiting[stream]));
+      ready_known[stream] = pass_open[stream];
+      ready_expected[stream] = waiting[stream] < 2;
+    end
+  endfunction
+
   function automatic void check_result_beat();
     logic [RESULT_BITS-1:0] expected;
     int tile;
@@ -532,10 +569,12 @@ module mac_engine_tb;
       for (int stream = 0; stream < 2; stream++)
         if (ready[stream]) check_new_tile_ready(stream, ready_previous[stream]);
       ready_previous = ready;
+      check_ready_rule(ready);
       if (transfer[0]) check_operand_beat(0, opa_data);
       if (transfer[1]) check_operand_beat(1, opb_data);
       if (replay) check_op_replay();
       op_replay_previous = replay;
+      update_waiting(transfer, replay);
 
       check_result_hold();
       if (res_valid === 1'b1 && flip_seen_cycle < 0 && (result_in_tile ? result_beat : 0) == flip_watch_beat &&
@@ -1091,6 +1130,12 @@ module mac_engine_tb;
         end
       join_none
       finish_traffic(32'h0, 60000);
+
+      // The ready rule must have met its corner on both streams
+      note($sformatf("cycles with two beats waiting and a pair leaving: %0d on A, %0d on B", ready_full_pairs[0],
+                     ready_full_pairs[1]));
+      if (ready_full_pairs[0] == 0 || ready_full_pairs[1] == 0)
+        fail("bench: no cycle with two beats of a stream waiting and a pair leaving");
     endtask
 
     // RUN: BACKPRESSURE
@@ -1506,6 +1551,50 @@ module mac_engine_tb;
       apb_expect(CONTROL_ADDR, 32'h1, "CONTROL after writing all ones");
     endtask
 
+    // CONTROL, DEPTH and INJECT hold three different values and are read back in random order, never the same
+    // register twice in a row. A bridge that answered before the core would return the previous read's value.
+    static task automatic register_readback(input int rounds);
+      logic [11:0] addresses [3] = '{CONTROL_ADDR, DEPTH_ADDR, INJECT_ADDR};
+      string names [3] = '{"CONTROL", "DEPTH", "INJECT"};
+      logic [31:0] values [3];
+      int first;
+      int step;
+      int pick;
+      int previous;
+      for (int round = 0; round < rounds; round++) begin
+        values[0] = 32'(round % 2);
+        values[1] = 32'(random_range(2, 16'hFFFF));
+        do values[2] = (32'(random_range(0, 255)) << 16) | (32'(random_range(0, 31)) << 8);
+        while (values[2] == 32'h0 || values[2] == values[1]);
+
+        // Writes in one of the six orders
+        first = random_range(0, 2);
+        step = random_range(1, 2);
+        for (int i = 0; i < 3; i++) begin
+          pick = (first + step * i) % 3;
+          apb_write(addresses[pick], values[pick]);
+        end
+
+        previous = -1;
+        for (int read = 0; read < 12; read++) begin
+          do pick = random_range(0, 2);
+          while (pick == previous);
+          apb_expect(addresses[pick], values[pick], $sformatf("%s in read-back round %0d", names[pick], round));
+          previous = pick;
+        end
+      end
+      apb_write(INJECT_ADDR, 32'h0);
+      apb_write(DEPTH_ADDR, RESET_DEPTH);
+      apb_write(CONTROL_ADDR, 32'h1);
+    endtask
+
+    // The period changes at a rising edge, so no clock phase is cut short.
+    static task automatic set_clk_period(input real period_ns);
+      @(posedge clk);
+      clk_period_ns = period_ns;
+      note($sformatf("clk period now %0.3f ns", period_ns));
+    endtask
+
     static task automatic apb_transfer_expect_error(input logic [11:0] addr);
       logic [31:0] data;
       logic error;
@@ -1587,9 +1676,18 @@ module mac_engine_tb;
       logic error;
       bit aborted;
       int length;
+      real nominal_period_ns;
       make_tiles(2, 16);
       power_on();
       register_test();
+
+      // Read-back at the nominal clk, then with clk slower than pclk, where the core answers an access only
+      // several pclk cycles after the request
+      register_readback(3);
+      nominal_period_ns = clk_period_ns;
+      set_clk_period(SLOW_CLK_PERIOD_NS);
+      register_readback(3);
+      set_clk_period(nominal_period_ns);
 
       apb_transfer(1'b0, DEPTH_ADDR, '0, 4'h0, data, error, aborted);
       length = apb_response_cycles;

@@ -20,6 +20,7 @@ package mac_engine_tb_pkg;
   localparam int MISMATCH_FAULT_CYCLES = 6;      // from there to fault
   localparam int TILE_PERIOD_MARGIN = 96;        // a tile every 2K + 96 cycles at K of 64 or more
   localparam real PCLK_PERIOD_NS = 10.004;       // drifts 4 ps a cycle against clk
+  localparam real SLOW_CLK_PERIOD_NS = 23.0;     // clk below pclk for one APB phase
 
   // REGISTER MAP
   localparam logic [11:0] CONTROL_ADDR = 12'h000;
