@@ -110,7 +110,7 @@ enable inputs get D\ :sub:`en` = T - 470 ps, which leaves t\ :sub:`en` = 440 ps,
 enable outputs get T - U - F - D\ :sub:`en` = 360 ps, so that a path from an enable input
 to an enable output meets setup only within 80 ps. Both ends of that path count from the
 clock edge itself, not from the tile's registers, since a port-to-port path would otherwise be
-charged the derates of the reference register's clock path, about 45 ps behind the tree.
+charged the derates of the reference register's clock path, some tenth of the tree's latency.
 
 The scan enable passes through the tile too, from ``west_scan_enable`` to ``east_scan_enable``.
 It is held in both modes and changes only between shift and capture, at the test clock, so
@@ -208,6 +208,11 @@ external part of the period, counted from the mean clock arrival of the port's c
      - 5 fF
 
 Minimum delays are 0 ps. Every input is driven by a ``BUFx4_ASAP7_75t_R``. The resets
-``rst_n`` and ``presetn`` are asynchronous in functional mode and are bounded to 1.0 ns
-from the pin, as is every path between ``clk`` and ``pclk``. None of these paths has a hold
-check. In shift mode the resets reach the logic directly and take the shift budget.
+``rst_n`` and ``presetn`` are asynchronous in functional mode. Every path from either pin is
+bounded to 1.0 ns, counted from the clock's source, with no hold check. That covers the
+clears of the reset synchronizers and the assertion that reaches ``opa_ready``, ``opb_ready``,
+``op_replay`` and ``res_valid`` through them, which also keeps those outputs' own budget. The
+one exception is ``presetn`` to ``apb_pready``, which is not timed, since the APB master that
+samples ``apb_pready`` is held in reset by the same pin. Every path between ``clk`` and
+``pclk`` is bounded to 1.0 ns as well, with no hold check. In shift mode the resets reach the
+logic directly and take the shift budget.

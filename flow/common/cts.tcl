@@ -1,0 +1,28 @@
+set timing_corners {slow fast}
+source flow/common/settings.tcl
+
+# DESIGN
+read_db $build_dir/2_place.odb
+source flow/common/modes.tcl
+set_routing_layers -signal $signal_layers
+estimate_parasitics -placement
+
+# CLOCK TREE
+source flow/$block/clock.tcl
+
+# PORT BUDGETS BEHIND THE TREE
+# The port delays count from the mean arrival at the registers, which only the built tree
+# gives, so the constraints are read again.
+set clock_tree_built 1
+source flow/common/modes.tcl
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing -setup -setup_margin 20
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_connect
+
+# RESULTS
+check_placement
+write_db $build_dir/4_cts.odb

@@ -1,0 +1,53 @@
+import argparse
+import os
+import sys
+
+import klayout.db as db
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Streams a routed DEF to GDS, with each cell's own layout in place of its LEF view.")
+    parser.add_argument("def_file")
+    parser.add_argument("out")
+    parser.add_argument("--tech", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--gds", nargs="+", required=True)
+    parser.add_argument("--allow-empty", nargs="*", default=[])
+    arguments = parser.parse_args()
+
+    # LAYER MAP AND VIEWS
+    # Every view is named by its full path: the reader counts other paths from the DEF's
+    # folder, and a view that it misses costs vias or a whole macro with a warning alone.
+    technology = db.Technology()
+    technology.load(arguments.tech)
+    options = technology.load_layout_options
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in arguments.lef]
+    options.lefdef_config.macro_layout_files = [os.path.abspath(path) for path in arguments.gds]
+    options.lefdef_config.macro_resolution_mode = 2
+
+    # DESIGN
+    layout = db.Layout()
+    layout.read(arguments.def_file, options)
+    top = layout.top_cells()
+    if len(top) != 1:
+        sys.exit("merge: %d top cells in %s" % (len(top), arguments.def_file))
+
+    # CELLS WITHOUT A LAYOUT
+    # Every cell below the top must have drawn content, but for the macros named as allowed
+    # to stay empty.
+    empty = []
+    for cell in layout.each_cell():
+        if cell.cell_index() == top[0].cell_index():
+            continue
+        if cell.is_empty() and not any(cell.name.startswith(name) for name in arguments.allow_empty):
+            empty.append(cell.name)
+    if empty:
+        sys.exit("merge: no layout for %s" % ", ".join(sorted(empty)[:10]))
+
+    layout.write(arguments.out)
+    print("merge: wrote %s, %d cells" % (arguments.out, layout.cells()))
+
+
+if __name__ == "__main__":
+    main()

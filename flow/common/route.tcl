@@ -1,0 +1,41 @@
+set timing_corners {slow fast}
+source flow/common/settings.tcl
+
+# DESIGN
+read_db $build_dir/4_cts.odb
+set clock_tree_built 1
+source flow/common/modes.tcl
+set_routing_layers -signal $signal_layers
+
+# GLOBAL ROUTE AND REPAIR
+global_route -congestion_report_file $build_dir/5_congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 15
+repair_timing -hold -hold_margin 20
+detailed_placement
+global_route
+
+# DETAILED ROUTE
+detailed_route -output_drc $build_dir/5_route_drc.rpt
+
+# REPAIR ON EXTRACTED WIRES
+# Ports and hold move by a few picoseconds between the global routes and the extracted
+# wires, so one more round of repair runs on the extraction, with the routes kept where the
+# netlist stays.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build_dir/5_route.spef
+read_spef $build_dir/5_route.spef
+global_route -start_incremental
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build_dir/5_route_drc.rpt
+
+# FILL
+filler_placement $fill_cells
+global_connect
+
+# RESULTS
+check_placement
+write_db $build_dir/5_route.odb

@@ -1,0 +1,34 @@
+# FLOORPLAN
+# The first synthesis gave 23,803 cells in 3,542.6 um2. At 58% utilization that asks for a
+# core of 6,108 um2, a square of 78.15 um, taken up to 290 rows of 0.27 um (1,450 sites).
+set core_side 78.30
+set core_margin 1.08
+set target_utilization 0.58
+set row_site asap7sc7p5t
+
+# PINS
+set horizontal_pin_layer M4
+set vertical_pin_layer M5
+
+# POWER GRID
+set grid_pin_layer M5
+set grid_strap_pitch 5.4
+
+# ROUTING
+set signal_layers M2-M6
+set top_routing_layer M6
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# PLACEMENT
+set place_density 0.66
+
+# SCAN
+set scan_enable_port west_scan_enable
+set scan_in_pattern {west_scan_in\[(\d+)\]}
+set scan_out_pattern {east_scan_out\[(\d+)\]}
+set scan_chains {clk {0 1 2 3}}
+set scan_chain_layout rows
+set scan_synchronizer_pattern {}
