@@ -24,3 +24,44 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[macro]]
+name = "mac_tile"
+lef = "build/mac_tile/views/mac_tile.lef"
+gds = "build/mac_tile/final/mac_tile.gds"
+lib = { slow = "build/mac_tile/views/mac_tile_slow.lib", typical = "build/mac_tile/views/mac_tile_typical.lib", fast = "build/mac_tile/views/mac_tile_fast.lib" }
+
+# SCAN PORTS IN FUNCTIONAL MODE
+# The pclk chain is timed like the APB, the clk chains like the result stream.
+[[timing.port]]
+name = "scan_in[20]"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_out[20]"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
+reason = "the bridge takes a transfer in its setup cycle and answers with apb_pready, so the access phase needs no apb_penable; accesses are whole words and the protection bits are ignored, as the interface states"
