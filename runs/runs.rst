@@ -1,0 +1,90 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner (SS) for setup and the fast corner (FF) for
+hold, functional mode, 5% derates, 30 ps setup and 10 ps hold uncertainty. Placed runs use ideal clocks and wires
+estimated from the placement; routed runs use propagated clocks and extracted wires. Area is standard-cell area
+from synthesis. "-" means the stage did not produce that figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 12 9 9 9 8 7 10
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `First synthesis`_
+     - mac_tile
+     - 01f1ade
+     - synthesis
+     - 0
+     - 0
+     - -
+     - -
+     - -
+     - 3,542.6
+   * - `Bench build size`_
+     - both
+     - 7c0d201
+     - bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `Placed timing`_
+     - mac_tile
+     - 9d8de6f
+     - placement
+     - +8.9
+     - 0
+     - -
+     - -
+     - -
+     - 3,676.9
+   * - `Placed timing`_
+     - mac_engine
+     - 9d8de6f
+     - placement
+     - +73.4
+     - 0
+     - -
+     - -
+     - -
+     - 74,468.6
+   * - `Placed timing`_
+     - mac_tile
+     - 9d8de6f
+     - detailed route
+     - +4.8
+     - 0
+     - +14.2
+     - -
+     - 0
+     - 3,676.9
+   * - `Placed timing`_
+     - mac_engine
+     - 9d8de6f
+     - detailed route
+     - +17.1
+     - 0
+     - +15.0
+     - -
+     - 0
+     - 74,468.6
+
+The top's area includes the sixteen tiles and the three SRAMs as macros. DRC is the router's own count of
+violations at the end of detailed routing; the kit's DRC deck was not run by the flow. The router's log of these
+runs gives no global-route overflow figure, so that column is empty.
+
+.. _First synthesis: 2026-12-22-first-synthesis.rst
+.. _Bench build size: 2026-12-23-bench-build-size.rst
+.. _Placed timing: 2026-12-23-placed-timing.rst
