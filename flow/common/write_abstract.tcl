@@ -2,8 +2,9 @@
 # The parent reads the routed block as a macro: an abstract of its layout and a timing model
 # of each corner, from the extracted wires. Each model is written in a session of its own
 # corner, from constraints without drivers, since the parent's cells drive the block's pins.
-set corner $::env(VIEW_CORNER)
-set timing_corners $corner
+# The kit file loops over a variable named corner, so the view's corner has a name of its own.
+set view_corner $::env(VIEW_CORNER)
+set timing_corners $view_corner
 source flow/common/settings.tcl
 
 read_db $build_dir/final/$block.odb
@@ -12,7 +13,14 @@ set clock_tree_built 1
 read_sdc constraints/$block.func.sdc
 read_spef $build_dir/final/$block.spef
 file mkdir $build_dir/views
-if {$corner eq "slow"} {
+if {$view_corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build_dir/views/$block.lef
 }
-write_timing_model -cell_name $block $build_dir/views/${block}_$corner.lib
+write_timing_model -cell_name $block $build_dir/views/${block}_$view_corner.lib
+
+# A view that was not written stops the flow here, not at the parent.
+foreach view [list ${block}_$view_corner.lib {*}[expr {$view_corner eq "slow" ? "$block.lef" : ""}]] {
+    if {![file exists $build_dir/views/$view]} {
+        error "block view $view was not written"
+    }
+}
