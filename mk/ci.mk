@@ -16,16 +16,29 @@ early-mac_tile: $(BUILD)/mac_tile/placed.def
 early-mac_engine: $(BUILD)/mac_engine/synth/mac_engine.v
 	signoff run signoff/mac_engine.toml --early $< --out $(CI_OUT)/mac_engine-early
 
-CI_STEPS := model-test stuck-drain stuck-drain-bad function-mac_tile function-mac_engine ci-tile early-mac_tile early-mac_engine
+# Two lanes run side by side: the simulation checks, and the flow with the checks that
+# follow it. Each step's output goes to its own log, whose end is printed afterwards.
+CI_CHECKS := model-test stuck-drain stuck-drain-bad function-mac_tile function-mac_engine
+CI_FLOW   := ci-tile early-mac_tile early-mac_engine
+CI_STEPS  := $(CI_CHECKS) $(CI_FLOW)
 
-# Runs every step even after a failure, then fails if any did.
+define ci_lane
+for step in $(1); do \
+  if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; \
+  then echo pass > $(CI_OUT)/$$step.result; else echo fail > $(CI_OUT)/$$step.result; fi; \
+done
+endef
+
 ci:
+	@rm -rf $(CI_OUT)
 	@mkdir -p $(CI_OUT)
+	@( $(call ci_lane,$(CI_CHECKS)) ) & ( $(call ci_lane,$(CI_FLOW)) ); wait
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	  result=$$(cat $(CI_OUT)/$$step.result 2>/dev/null || echo fail); \
+	  echo "== $$step: $$result"; \
+	  tail -n 25 $(CI_OUT)/$$step.log | cut -c1-300; \
+	  if [ "$$result" = pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
