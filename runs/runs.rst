@@ -80,6 +80,26 @@ from synthesis. "-" means the stage did not produce that figure.
      - -
      - 0
      - 74,468.6
+   * - `Tile views`_
+     - mac_engine
+     - 0a0a0a0
+     - placement
+     - +47.2
+     - 0
+     - -
+     - -
+     - -
+     - 74,468.6
+   * - `Tile views`_
+     - mac_engine
+     - 0a0a0a0
+     - detailed route
+     - +13.2
+     - 0
+     - +14.4
+     - -
+     - 0
+     - 74,468.6
 
 The top's area includes the sixteen tiles and the three SRAMs as macros. DRC is the router's own count of
 violations at the end of detailed routing; the kit's DRC deck was not run by the flow. The router's log of these
@@ -88,3 +108,4 @@ runs gives no global-route overflow figure, so that column is empty.
 .. _First synthesis: 2026-12-22-first-synthesis.rst
 .. _Bench build size: 2026-12-23-bench-build-size.rst
 .. _Placed timing: 2026-12-23-placed-timing.rst
+.. _Tile views: 2026-12-23-tile-views.rst
