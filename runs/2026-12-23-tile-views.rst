@@ -15,7 +15,7 @@ were written again and the top was rebuilt on them from synthesis to the routed 
 
    * - Top
      - Old tile views (9d8de6f)
-     - True tile views (0a0a0a0)
+     - True tile views (9370f04)
    * - Placed setup WNS, slow corner
      - +73.4 ps
      - +47.2 ps

@@ -82,7 +82,7 @@ from synthesis. "-" means the stage did not produce that figure.
      - 74,468.6
    * - `Tile views`_
      - mac_engine
-     - 0a0a0a0
+     - 9370f04
      - placement
      - +47.2
      - 0
@@ -92,7 +92,7 @@ from synthesis. "-" means the stage did not produce that figure.
      - 74,468.6
    * - `Tile views`_
      - mac_engine
-     - 0a0a0a0
+     - 9370f04
      - detailed route
      - +13.2
      - 0
