@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by working concrete cases through it: ordinary operation, limits,
 errors and mode changes, and the budgets. A second reading of the plan against the requirements added R13 to R16.
 Each row gives the failing case, its severity, the fix now in the specification and the test or run that shows
-the fix. "Planned" marks a test or run that has not been run yet.
+the fix, with its result at the commit named.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +23,8 @@ the fix. "Planned" marks a test or run that has not been run yet.
      - serious
      - The drain register and the pending flag are enabled by the slot tags only. The accumulator follows valid
        and the hold register follows last.
-     - Bench runs ``random`` (beats dropped in each stream during both drains) and ``both_resets``
+     - Bench runs ``random`` (beats dropped in each stream during both drains) and ``both_resets``: pass,
+       197d0bc
    * - R2
      - K = 45 without idle beats. PE (0, 0) holds its pass-two sum while an empty southbound slot of pass one
        passes, and with no pass bit sends it south as row 23. PE (23, 0) loads pass two's result into its
@@ -33,26 +34,27 @@ the fix. "Planned" marks a test or run that has not been run yet.
      - The control word carries a pass bit and a result enters only a slot of its own direction. Slot 0 is
        injected at the earliest cycle at which PE (0, 23) and PE (23, 0) hold their results, and the last beats
        of two passes are kept 48 cycles apart. The specification derives both.
-     - Bench run ``depths`` (K = 1, 44 to 48); the model's slot-timing tests
+     - Bench run ``depths`` (K = 1, 44 to 48): pass, 197d0bc. The model's slot-timing tests: 47 cycles pass,
+       46 fail, as derived
    * - R3
      - Pass two's beat 0 reaches PE (0, 0) with 1000 in the accumulator and a product of -6. A carry input adds
        one at bit 0 only, so folding first into the adder as a carry gives 994 or 995 instead of -6.
      - moderate
      - First masks the accumulator operand ahead of the generate and propagate cells. The carry input is zero.
-     - Every multi-tile bench run, against the bench's own product
+     - Every bench run, against the bench's own product: pass, 197d0bc
    * - R4
      - The verdict latency left out the register near the southeast corner and the path from the verdict back to
        the readies at the northwest corner, about 800 um.
      - minor
      - Drains are captured once, next to the corner. The scheduler is split into a stream side at the northwest
        corner and a check side at the southeast corner, with two counted register stages between them.
-     - FIGURE tile_cycles of the ``workload`` run against its limit of 224
+     - FIGURE tile_cycles of the ``workload`` run: 210 against 224, 197d0bc
    * - R5
      - The trains enter at the north and west edges, but the plan placed their injection beside the south and
        east capture registers, about 360 um away.
      - minor
      - One tag register per lane in the north and west strips, timed from the pass's last beat on the skew line.
-     - The top's placement, timed at the slow corner
+     - The top's placement at the slow corner: setup WNS +47.2 ps, 9370f04
    * - R6
      - With request and acknowledge both 1 and ``rst_n`` asserted alone, the core's acknowledge returns to 0, and
        at release the core repeats the last access without a request. With ``presetn`` alone the request returns
@@ -60,7 +62,8 @@ the fix. "Planned" marks a test or run that has not been run yet.
      - serious
      - The core end of the handshake is reset by ``presetn`` synchronized into ``clk``. While ``rst_n`` is
        asserted it answers each request with an error, returned as ``apb_pslverr``.
-     - Bench run ``apb_reset`` (each reset alone in each cycle of a transfer, an access right after)
+     - Bench run ``apb_reset`` (each reset alone in each cycle of a transfer, an access right after): pass,
+       197d0bc
    * - R7
      - ``rst_n`` falls between edges and a synchronously reset ready hands over one more beat. After release
        the engine takes the rest of one tile and the start of the next as one pass. A result tile cut after beat
@@ -68,40 +71,42 @@ the fix. "Planned" marks a test or run that has not been run yet.
      - serious
      - The handshake outputs are gated by the asynchronously asserted reset. After the reset the engine pulses
        ``op_replay`` before the readies rise, and ``res_first`` marks beat 0 of each result tile.
-     - Bench run ``core_reset`` (mid-traffic and at a beat handshake)
+     - Bench run ``core_reset`` (mid-traffic and at a beat handshake): pass, 197d0bc
    * - R8
      - With ``res_ready`` low a checked row waits in the SRAM and is read again for output. An upset there, or a
        stuck bit in the output buffer, leaves as a checked result with ``fault`` low.
      - moderate
      - One parity bit per 256-bit word, taken from the pass-two row, kept beside the buffer and checked at the
        output register. The injection register can flip one output bit after the parity is taken.
-     - Bench run ``inject``
+     - Bench run ``inject`` (fault with the parity cause): pass, 197d0bc
    * - R9
      - The registers of the plan came to about 10,500 and the top to about 22,000 cells against 18,000.
      - serious
      - Each drain is captured once, next to the corner. The west control word comes from one tapped delay line.
        The swap folds into the skid buffer's output register. HB delay cells are allowed for hold.
-     - The top's first synthesis, recorded in the runs
+     - The top's synthesis: 17,332 cells of its own against 18,000, 9d8de6f
    * - R10
      - Each SRAM has 521 pins on one 46.8 um edge on M4 at 0.048 um pitch. Turned 90 degrees, neighbouring V4
        cuts would be 0.024 um apart against a spacing of 0.034 um.
      - serious
      - The macros stay unrotated or mirrored in the south strip at its east end, two back to back on their
        pinless edges, with logic channels at the pin edges.
-     - The top's floorplan and its floorplan check; a global route with no overflow at the macro pins (planned)
+     - The top's floorplan check (SRAMs unturned): pass; detailed route with 0 violations, 9370f04. The router
+       gave no overflow figure
    * - R11
      - At 138 scan flip-flops and about 58 um2 of logic per PE, a PE needs about 108 um2, 3,890 um2 a tile, which
        does not fit 78 um at 58% utilization.
      - serious
      - The tile is sized from its first synthesis at 58% utilization.
-     - The tile's floorplan, with utilization held by the floorplan check
+     - The tile's floorplan from its first synthesis (57.8%), held by the floorplan check: pass, 9d8de6f
    * - R12
      - The root-gate enable of tile (0, 3) crosses about 700 um of top wire and three tiles, about 930 ps in LVT,
        against 1.0 ns.
      - moderate
      - The enables are registered in the west strip beside each tile row and issued one cycle early. The tile
        bounds its feedthrough from ``west_clock_enable`` to ``east_clock_enable``.
-     - The top's placed timing at the slow corner, and the tile's feedthrough constraint
+     - The tile's feedthrough constraint, placed at the slow corner: +8.9 ps, 9d8de6f; the top's placed
+       timing: +47.2 ps, 9370f04
    * - R13
      - C[r][c] drains down column c in pass one and along row c - 1 in pass two, so for r < c both copies pass
        the drain register of PE (c - 1, c). A stuck bit there corrupts both copies alike and the comparator
@@ -109,7 +114,8 @@ the fix. "Planned" marks a test or run that has not been run yet.
      - serious
      - Pass-two results travel the drain inverted and the east capture inverts them back, so a stuck bit gives
        opposite errors in the two copies.
-     - The model's stuck-bit tests (every bit of every drain, hold and accumulator register)
+     - The model's stuck-bit tests (every data bit of every drain, hold and accumulator register): pass; the
+       directed stuck-drain test on the RTL: pass, and it fails on a copy without the inversion, 6de8563
    * - R14
      - The two streams hand over beat 0 of tile N + 1 separately. ``rst_n`` falls after A's beat 0 and before
        B's, so after the reset ``op_replay`` sends A to tile N + 1 and B to tile N, and every later tile pairs
@@ -117,7 +123,7 @@ the fix. "Planned" marks a test or run that has not been run yet.
      - serious
      - The source's current tile advances only when beat 0 of the next tile has transferred on both streams, and
        after a core reset software puts both streams on one tile before enabling the engine.
-     - Bench run ``core_reset`` (reset at a beat handshake on each stream)
+     - Bench run ``core_reset`` (reset at a beat handshake on each stream): pass, 197d0bc
    * - R15
      - The depth register is reset with the core. After ``rst_n`` alone the engine replays and raises its readies
        with the reset depth, and a source that still holds a 256-beat tile is cut into wrong tiles that pass the
@@ -125,7 +131,7 @@ the fix. "Planned" marks a test or run that has not been run yet.
      - serious
      - After a core reset CONTROL.enable is 0, and nothing is accepted until software has written DEPTH and set
        enable.
-     - Bench runs ``core_reset`` and ``both_resets``
+     - Bench runs ``core_reset`` and ``both_resets``: pass, 197d0bc
    * - R16
      - Tile N has been sent in full and the source has not offered N + 1. A core reset then makes the engine
        replay N, which is computed and sent again with a normal ``res_first``, so a sink that counts tiles stores
@@ -133,4 +139,4 @@ the fix. "Planned" marks a test or run that has not been run yet.
      - moderate
      - The restart tile is explicit: after a core reset software puts source and sink on the same tile before it
        sets enable.
-     - Bench run ``core_reset``
+     - Bench run ``core_reset``: pass, 197d0bc
