@@ -76,7 +76,8 @@
   "spec": "doc/specification.rst",
   "model": "model/mac_model.py",
   "macros": [
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "mac_tile"
   ],
   "platform": "asap7",
   "flow": {
