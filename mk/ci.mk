@@ -5,9 +5,9 @@ CI_OUT := $(BUILD)/ci
 model-test:
 	python3 -m pytest model -q -p no:cacheprovider
 
-# Lock, design description, the bench on the RTL and the mutants, for each level.
+# Lock, design description, the bench on the RTL, its coverage and the mutants, for each level.
 $(foreach block,$(BLOCKS),$(eval \
-function-$(block): ; signoff run signoff/$(block).toml --only lock,design,bench,mutants --out $(CI_OUT)/$(block)-function))
+function-$(block): ; signoff run signoff/$(block).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$(block)-function))
 
 # Constraints and taps before routing: the placed tile, and the top's synthesized netlist.
 early-mac_tile: $(BUILD)/mac_tile/placed.def
