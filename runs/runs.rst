@@ -100,6 +100,16 @@ from synthesis. "-" means the stage did not produce that figure.
      - -
      - 0
      - 74,468.6
+   * - `Tile sign-off`_
+     - mac_tile
+     - 3e9a5b6
+     - sign-off PASS
+     - +21.8
+     - 0
+     - +15.5
+     - -
+     - 0
+     - 3,676.9
 
 The top's area includes the sixteen tiles and the three SRAMs as macros. DRC is the router's own count of
 violations at the end of detailed routing; the kit's DRC deck was not run by the flow. The router's log of these
@@ -109,3 +119,4 @@ runs gives no global-route overflow figure, so that column is empty.
 .. _Bench build size: 2026-12-23-bench-build-size.rst
 .. _Placed timing: 2026-12-23-placed-timing.rst
 .. _Tile views: 2026-12-23-tile-views.rst
+.. _Tile sign-off: 2026-12-23-tile-signoff.rst
