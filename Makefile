@@ -220,6 +220,58 @@ check-cases: $(BUILD)/mac_tile/2_place.odb $(BUILD)/mac_tile/placed.v
 	grep -q "NOT-EQUIVALENT" $(CASES)/swapped_gate.log
 	@echo "check cases: every check failed on its bad input"
 
+# CLOCK SKEW ACROSS THE TILES
+# The top's arrival at each tile's clock pin plus that tile's own latency to each of its
+# registers, from the final databases of both levels, at the slow corner. The spread across
+# all tiles' registers must stay within the specification's 100 ps.
+FINALS := $(BUILD)/mac_engine/final/mac_engine.odb $(BUILD)/mac_tile/final/mac_tile.odb
+CLOCK_SKEW := $(BUILD)/mac_engine/clock_skew
+
+clock_skew = mkdir -p $(1) && rm -f $(1)/clock_skew.rpt && \
+  { CLOCK_SKEW_STEP=top CLOCK_SKEW_DIR=$(1) CLOCK_SKEW_EDIT=$(2) $(call stage_env,mac_engine) \
+      $(PNR_RUN) -log $(1)/top.log scripts/clock_skew.tcl > /dev/null || { tail -3 $(1)/top.log; false; }; } && \
+  { CLOCK_SKEW_STEP=tile CLOCK_SKEW_DIR=$(1) $(call stage_env,mac_tile) \
+      $(PNR_RUN) -log $(1)/tile.log scripts/clock_skew.tcl > /dev/null || { tail -3 $(1)/tile.log; false; }; }
+
+clock-skew: $(FINALS)
+	$(call clock_skew,$(CLOCK_SKEW),) || { cat $(CLOCK_SKEW)/clock_skew.rpt 2>/dev/null; false; }
+	cat $(CLOCK_SKEW)/clock_skew.rpt
+
+# A tile whose clock pin is reached 150 ps late must fail the check.
+clock-skew-bad: $(FINALS)
+	if $(call clock_skew,$(CLOCK_SKEW)_bad,tests/cases/mac_engine_late_tile_clock.tcl); \
+	  then echo "the skew check passed a tile clocked late"; exit 1; fi
+	grep "limit 100 ps: FAIL" $(CLOCK_SKEW)_bad/clock_skew.rpt
+	@echo "clock skew: the check failed on a late tile"
+
+# FLAT TIMING ACROSS THE LEVELS
+# The top linked with the tiles' netlists, each level's extracted wires, both modes, one
+# session a corner. Both corners run before the verdict.
+FLAT_TIMING := $(BUILD)/mac_engine/flat_timing
+FLAT_LIBS_slow = $(SLOW_LIBS) $(SRAM_LIB)
+FLAT_LIBS_fast = $(FAST_LIBS) $(SRAM_LIB)
+FLAT_INPUTS := $(FINALS) $(BUILD)/mac_engine/final/mac_engine.spef $(BUILD)/mac_tile/final/mac_tile.spef \
+               scripts/flat_timing.tcl constraints/mac_engine.func.sdc constraints/mac_engine.shift.sdc
+flat_corner = mkdir -p $(2) && FLAT_CORNER=$(1) FLAT_LIBS="$(FLAT_LIBS_$(1))" FLAT_DIR=$(2) FLAT_EDIT=$(3) \
+  FLAT_TOP_BUILD=$(BUILD)/mac_engine FLAT_TILE_BUILD=$(BUILD)/mac_tile \
+  $(PNR_RUN) -log $(2)/$(1).log scripts/flat_timing.tcl > /dev/null
+
+flat-timing: $(FLAT_INPUTS)
+	status=0; \
+	$(call flat_corner,slow,$(FLAT_TIMING),) || status=1; \
+	$(call flat_corner,fast,$(FLAT_TIMING),) || status=1; \
+	for corner in slow fast; do head -4 $(FLAT_TIMING)/$$corner.rpt || tail -3 $(FLAT_TIMING)/$$corner.log; done; \
+	exit $$status
+
+# The tiles' parasitics read for all copies but one must fail the check.
+flat-timing-bad: $(FLAT_INPUTS)
+	if $(call flat_corner,slow,$(FLAT_TIMING)_bad,tests/cases/mac_engine_flat_tile_spef_left_out.tcl); \
+	  then echo "flat timing passed a tile without parasitics"; exit 1; fi
+	grep "FAIL: .* drivers with loads have no parasitics" $(FLAT_TIMING)_bad/slow.log
+	@echo "flat timing: the check failed on a tile without parasitics"
+
+.PHONY: clock-skew clock-skew-bad flat-timing flat-timing-bad
+
 # CONTINUOUS INTEGRATION
 # The tile through global placement: design checks (unconstrained endpoints, constraints
 # that match nothing, illegal macros, open supplies), floorplan and scan targets, the RTL

@@ -702,8 +702,10 @@ on M5, each at the position of its lane, so that the wires between neighbours ru
 ``clk`` is at the middle of the north edge on M5. The tile routes on M2 to M5, and its power grid runs from the M1
 and M2 rails to M5 straps at a 5.4 um pitch, which are its power pins.
 
-The top is a rectangle of 412.99 x 427.68 um. The tiles stand on a 90.72 um pitch, which leaves channels of 10.26
-um, the smallest pitch above 10 um that keeps each tile's rows, sites and M4 and M5 tracks in step with the top's.
+The top is a rectangle of 411.70 x 421.20 um. The channels between tiles are at most 10 um wide, and each pitch is
+the largest that allows this while keeping each tile's rows, sites and M4 and M5 tracks in step with the top's:
+90.288 um across (209 steps of 0.432 um) and 88.56 um up (41 steps of 2.16 um). This leaves vertical channels of
+9.83 um and horizontal channels of 8.10 um.
 
 .. list-table::
    :header-rows: 1
@@ -726,10 +728,10 @@ um, the smallest pitch above 10 um that keeps each tile's rows, sites and M4 and
      - the three SRAMs at its east end, the drain captures, comparator, check scheduler and result output beside
        them, and the register file and APB bridge further west
    * - vertical channels
-     - 10.26 um
+     - 9.83 um
      - no standard cells; the rows are cut there
    * - horizontal channels
-     - 10.26 um
+     - 8.10 um
      - cells only in rows that hold taps
 
 The SRAMs stand unturned or mirrored, flush with the south edge, the last flush with the east edge. Their pins

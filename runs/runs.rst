@@ -110,6 +110,46 @@ from synthesis. "-" means the stage did not produce that figure.
      - -
      - 0
      - 3,676.9
+   * - `Clock and flat timing`_
+     - mac_engine
+     - 0a0a0a0
+     - placement
+     - +71.5
+     - 0
+     - -
+     - -
+     - -
+     - 74,468.6
+   * - `Clock and flat timing`_
+     - mac_engine
+     - 0a0a0a0
+     - detailed route
+     - +38.2
+     - 0
+     - +16.6
+     - -
+     - 0
+     - 74,468.6
+   * - `Clock and flat timing`_
+     - both, flat
+     - 9370f04
+     - flat timing
+     - -1.2
+     - -2.1
+     - +12.2
+     - -
+     - -
+     - -
+   * - `Clock and flat timing`_
+     - both, flat
+     - 0a0a0a0
+     - flat timing
+     - +22.1
+     - 0
+     - +16.6
+     - -
+     - -
+     - -
 
 The top's area includes the sixteen tiles and the three SRAMs as macros. DRC is the router's own count of
 violations at the end of detailed routing; the kit's DRC deck was not run by the flow. The router's log of these
@@ -120,3 +160,4 @@ runs gives no global-route overflow figure, so that column is empty.
 .. _Placed timing: 2026-12-23-placed-timing.rst
 .. _Tile views: 2026-12-23-tile-views.rst
 .. _Tile sign-off: 2026-12-23-tile-signoff.rst
+.. _Clock and flat timing: 2026-12-23-clock-and-flat-timing.rst

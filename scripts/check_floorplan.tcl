@@ -182,10 +182,10 @@ if {$block eq "mac_tile"} {
 }
 
 # TOP OUTLINE, MACROS, KEEP-OUTS AND PINS
-# Tiles in a 4 x 4 grid with 10 um channels, strips of about 30 um west and east, 20 north and
-# 55 south, the three SRAMs unturned on the south edge at its east end, two back to back and
-# pin edges facing channels, no cells in vertical channels, cells in horizontal channels only
-# in tapped rows, and each port group on its edge.
+# Tiles in a 4 x 4 grid with channels of at most 10 um, strips of about 30 um west and east,
+# 20 north and 55 south, the three SRAMs unturned on the south edge at its east end, two back
+# to back and pin edges facing channels, no cells in vertical channels, cells in horizontal
+# channels only in tapped rows, and each port group on its edge.
 if {$block eq "mac_engine"} {
     set tiles {}
     set srams {}
@@ -217,13 +217,15 @@ if {$block eq "mac_engine"} {
             pass "the $name strip is [um $gap] um"
         }
     }
+    set channel_faults 0
     set channels_x {}
     for {set index 1} {$index < [llength $columns]} {incr index} {
         set west_edge [dict get $xs [lindex $columns [expr {$index - 1}]]]
         set east_edge [lindex $columns $index]
         lappend channels_x [list $west_edge $east_edge]
-        if {$east_edge - $west_edge < 10 * $dbu || $east_edge - $west_edge > 11 * $dbu} {
-            fault "a vertical channel is [um [expr {$east_edge - $west_edge}]] um"
+        if {$east_edge <= $west_edge || $east_edge - $west_edge > 10 * $dbu} {
+            fault "a vertical channel is [um [expr {$east_edge - $west_edge}]] um, not over 0 and at most 10"
+            incr channel_faults
         }
     }
     set channels_y {}
@@ -231,10 +233,15 @@ if {$block eq "mac_engine"} {
         set south_edge [dict get $ys [lindex $rows [expr {$index - 1}]]]
         set north_edge [lindex $rows $index]
         lappend channels_y [list $south_edge $north_edge]
-        if {$north_edge - $south_edge < 10 * $dbu || $north_edge - $south_edge > 11 * $dbu} {
-            fault "a horizontal channel is [um [expr {$north_edge - $south_edge}]] um"
+        if {$north_edge <= $south_edge || $north_edge - $south_edge > 10 * $dbu} {
+            fault "a horizontal channel is [um [expr {$north_edge - $south_edge}]] um, not over 0 and at most 10"
+            incr channel_faults
         }
     }
+    set widths [lsort -unique [concat \
+        [lmap channel $channels_x { um [expr {[lindex $channel 1] - [lindex $channel 0]}] }] \
+        [lmap channel $channels_y { um [expr {[lindex $channel 1] - [lindex $channel 0]}] }]]]
+    if {!$channel_faults} { pass "channels between tiles of [join $widths { and }] um, at most 10 um" }
     set array_box [list [lindex $columns 0] [lindex $rows 0] [dict get $xs [lindex $columns end]] [dict get $ys [lindex $rows end]]]
 
     # SRAMs: unturned, flush south, the last flush east, back to back, facing channels

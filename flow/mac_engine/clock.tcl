@@ -4,10 +4,13 @@
 set_wire_rc -clock -layer M7
 
 # TREES
-# The tiles' clock pins carry the latency of the tiles' own trees, which the tree builder
-# balances against the top's registers. The skew is bounded at a tenth of the period: a
-# tighter bound made the tree much deeper for that balance, and its derates cost more than
-# the skew gained.
+# The tile views give the latency of each tile's own tree (max_clock_tree_path), and the tree
+# builder counts it as the insertion delay of the tile's clock pin, so the tile pins are
+# reached about one tile latency (230 ps) ahead of the top's registers. The skew is bounded
+# at 50 ps. At 100 ps the tile pins spread over 60 ps, twice what the port budgets allow for
+# the tree between tiles, and the tree came out longer. At 30 ps it was 25 levels deep.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-    -max_skew 100
-report_clock_skew
+    -max_skew 50
+
+# The skew to the tiles counts their own trees too; without them the tile pins read as skew.
+report_clock_skew -include_internal_latency

@@ -23,17 +23,18 @@ foreach inst [$db_block getInsts] {
 }
 set tile_rows [dict size $tiles]
 lassign $array_origin array_x array_y
+lassign $tile_pitch pitch_x pitch_y
 dict for {row columns} $tiles {
     dict for {column inst} $columns {
-        set x [expr {$array_x + $column * $tile_pitch}]
-        set y [expr {$array_y + ($tile_rows - 1 - $row) * $tile_pitch}]
+        set x [expr {$array_x + $column * $pitch_x}]
+        set y [expr {$array_y + ($tile_rows - 1 - $row) * $pitch_y}]
         $inst setOrient R0
         $inst setLocation [to_dbu $x] [to_dbu $y]
         $inst setPlacementStatus FIRM
     }
 }
-set array_east [expr {$array_x + ($tile_rows - 1) * $tile_pitch + $tile_side}]
-set array_north [expr {$array_y + ($tile_rows - 1) * $tile_pitch + $tile_side}]
+set array_east [expr {$array_x + ($tile_rows - 1) * $pitch_x + $tile_side}]
+set array_north [expr {$array_y + ($tile_rows - 1) * $pitch_y + $tile_side}]
 
 # SRAMS
 # The three SRAMs stand on the south edge with the last one flush with the east edge. Their
@@ -63,8 +64,8 @@ foreach inst $srams place $sram_places {
 set site_width [[[lindex [$db_block getRows] 0] getSite] getWidth]
 set channels {}
 for {set column 0} {$column < $tile_rows - 1} {incr column} {
-    lappend channels [list [to_dbu [expr {$array_x + $column * $tile_pitch + $tile_side}]] \
-                           [to_dbu [expr {$array_x + ($column + 1) * $tile_pitch}]]]
+    lappend channels [list [to_dbu [expr {$array_x + $column * $pitch_x + $tile_side}]] \
+                           [to_dbu [expr {$array_x + ($column + 1) * $pitch_x}]]]
 }
 foreach row [$db_block getRows] {
     set box [$row getBBox]
@@ -129,7 +130,9 @@ puts "floorplan: $untapped rows without a tap are blocked"
 # Rails on M1 and M2 rise through M5 straps between the macros to a mesh of M6 to M9, with
 # pins on M9. The tiles join the mesh from their M5 pins, the SRAMs from their M4 pins
 # through M5 straps of their own. The cut pitches keep the stacked vias of M6 to M9 apart
-# by the kit's spacing rules.
+# by the kit's spacing rules. Each pair of M6 straps keeps 0.47 um from the north and south
+# edges of every tile row, where the tiles' M5 pins are. A pair across such an edge left the
+# router spacing faults and shorts on the pins that it could not clear.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -138,7 +141,7 @@ define_pdn_grid -name core -pins $grid_pin_layer
 add_pdn_stripe -layer M1 -width 0.018 -followpins
 add_pdn_stripe -layer M2 -width 0.018 -followpins
 add_pdn_stripe -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.63
 add_pdn_stripe -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_stripe -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0

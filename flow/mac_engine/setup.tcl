@@ -1,11 +1,12 @@
 # FLOORPLAN
-# The tiles stand in a 4 x 4 grid of 90.72 um pitch, so the channels are 10.26 um: the
-# smallest pitch above 10 um channels that keeps each tile's rows, sites and M4 and M5
-# tracks in step with the top's. The strips around the array are sized to whole multiples
-# of the same step (0.432 um across, 2.16 um up).
-set tile_pitch 90.72
+# The tiles stand in a 4 x 4 grid with channels of at most 10 um. Each pitch is the largest
+# at or under 90.46 um (the tile's 80.46 um and 10 um) that keeps the tiles' rows, sites and
+# M4 and M5 tracks in step with the top's: 209 steps of 0.432 um across, which leaves 9.828 um
+# channels, and 41 steps of 2.16 um up, which leaves 8.10 um. The die and the west and south
+# strips are whole steps too.
+set tile_pitch {90.288 88.56}
 set array_origin {30.24 54.00}
-set die_size {412.992 427.68}
+set die_size {411.696 421.2}
 set row_site asap7sc7p5t
 
 # MACROS
