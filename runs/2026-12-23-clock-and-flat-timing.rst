@@ -89,7 +89,7 @@ Results
    * - Top
      - 9370f04
      - Channels only
-     - Channels and tree (0a0a0a0)
+     - Channels and tree (3765e83)
    * - Channels, vertical and horizontal
      - 10.26, 10.26 um
      - 9.83, 8.10 um

@@ -112,7 +112,7 @@ from synthesis. "-" means the stage did not produce that figure.
      - 3,676.9
    * - `Clock and flat timing`_
      - mac_engine
-     - 0a0a0a0
+     - 3765e83
      - placement
      - +71.5
      - 0
@@ -122,7 +122,7 @@ from synthesis. "-" means the stage did not produce that figure.
      - 74,468.6
    * - `Clock and flat timing`_
      - mac_engine
-     - 0a0a0a0
+     - 3765e83
      - detailed route
      - +38.2
      - 0
@@ -142,7 +142,7 @@ from synthesis. "-" means the stage did not produce that figure.
      - -
    * - `Clock and flat timing`_
      - both, flat
-     - 0a0a0a0
+     - 3765e83
      - flat timing
      - +22.1
      - 0
