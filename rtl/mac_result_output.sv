@@ -187,6 +187,15 @@ module mac_result_output
     if (load) begin
       inverted_data <= next_beat[255:0] ^ flip;
       beat_parity <= next_beat[256];
+    end
+  end
+
+  // The tile markers are control outputs, so they are reset even while res_valid is low.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      res_first <= 1'b0;
+      res_last <= 1'b0;
+    end else if (load) begin
       res_first <= next_beat[257];
       res_last <= next_beat[258];
     end
