@@ -1,0 +1,156 @@
+#!/usr/bin/env python3
+
+import argparse
+import json
+import re
+import sys
+
+WINDOWS = {"load": ("load_start_ns", "load_end_ns"), "idle": ("idle_start_ns", "idle_end_ns")}
+GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"]
+STANDARD_CELL_GROUPS = ["Sequential", "Combinational", "Clock"]
+ANNOTATED = {"vcd", "saif", "user"}
+
+
+def read_lines(path, faults):
+    try:
+        with open(path, encoding="utf-8", errors="replace") as handle:
+            return handle.read().splitlines()
+    except OSError as error:
+        faults.append(f"cannot read {path}: {error.strerror}")
+        return None
+
+
+def read_run(path, faults):
+    """FIGURE lines of a testbench run, which must have passed."""
+    lines = read_lines(path, faults)
+    if lines is None:
+        return {}
+    figures = {}
+    for line in lines:
+        match = re.match(r"^FIGURE (\w+) (-?[0-9.]+)$", line)
+        if line.startswith("FIGURE") and not match:
+            faults.append(f"unparsed line in {path}: {line}")
+        elif match:
+            figures[match.group(1)] = float(match.group(2))
+    if "BENCH PASS" not in lines or any(line.startswith("BENCH FAIL") for line in lines):
+        faults.append(f"the testbench did not pass in {path}")
+    for names in WINDOWS.values():
+        for name in names:
+            if name not in figures:
+                faults.append(f"no FIGURE {name} in {path}")
+    return figures
+
+
+def read_report(directory, faults):
+    """Window, activity annotation, parasitics and power groups of one router run."""
+    report = {}
+    lines = read_lines(f"{directory}/window.txt", faults) or []
+    match = re.match(r"^window (\d+) (\d+) ps of (\S+)$", lines[0]) if len(lines) == 1 else None
+    if match:
+        report["window_ps"] = (int(match.group(1)), int(match.group(2)))
+    elif lines:
+        faults.append(f"unparsed window in {directory}/window.txt")
+
+    activity = {}
+    for line in read_lines(f"{directory}/activity.txt", faults) or []:
+        match = re.match(r"^\s*([a-z]+)\s+(\d+)\s*$", line)
+        if match:
+            activity[match.group(1)] = int(match.group(2))
+        elif line.strip():
+            faults.append(f"unparsed line in {directory}/activity.txt: {line}")
+    if not activity:
+        faults.append(f"no activity annotation in {directory}/activity.txt")
+    report["activity"] = activity
+
+    parasitics = {}
+    for line in read_lines(f"{directory}/parasitics.txt", faults) or []:
+        match = re.match(r"^Found (\d+) (unannotated|partially unannotated) drivers\.$", line)
+        if match:
+            parasitics[match.group(2)] = int(match.group(1))
+        elif line.strip():
+            faults.append(f"unparsed line in {directory}/parasitics.txt: {line}")
+    if "unannotated" not in parasitics:
+        faults.append(f"no count of drivers without parasitics in {directory}/parasitics.txt")
+    report["parasitics"] = parasitics
+
+    try:
+        with open(f"{directory}/power.json", encoding="utf-8") as handle:
+            power = json.load(handle)
+        report["power"] = {group: float(power[group]["total"]) for group in GROUPS}
+    except OSError as error:
+        faults.append(f"cannot read {directory}/power.json: {error.strerror}")
+    except (ValueError, KeyError, TypeError) as error:
+        faults.append(f"unparsed power report {directory}/power.json: {error!r}")
+    return report
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--windows", required=True, help="log of the run that gives the windows")
+    parser.add_argument("--load-log", required=True)
+    parser.add_argument("--idle-log", required=True)
+    parser.add_argument("--load-report", required=True, help="folder of the router's reports of the load window")
+    parser.add_argument("--idle-report", required=True)
+    parser.add_argument("--limit-pct", type=float, default=15.0)
+    parser.add_argument("--min-annotated-pct", type=float, default=95.0)
+    args = parser.parse_args()
+    faults = []
+
+    # WINDOWS
+    # Every run is the same workload on the same netlists, so the dump runs must print the
+    # windows of the first run exactly.
+    figures = read_run(args.windows, faults)
+    for window, log in (("load", args.load_log), ("idle", args.idle_log)):
+        other = read_run(log, faults)
+        for name in WINDOWS[window]:
+            if name in figures and name in other and figures[name] != other[name]:
+                faults.append(f"{log} gives {name} {other[name]}, the first run {figures[name]}")
+
+    # REPORTS
+    reports = {}
+    for window, directory in (("load", args.load_report), ("idle", args.idle_report)):
+        report = read_report(directory, faults)
+        reports[window] = report
+        start, end = WINDOWS[window]
+        if start in figures and end in figures and "window_ps" in report:
+            expected = (round(figures[start] * 1000), round(figures[end] * 1000))
+            if report["window_ps"] != expected:
+                faults.append(f"{directory} covers {report['window_ps']} ps, the {window} window is {expected} ps")
+        activity = report["activity"]
+        if activity:
+            total = sum(activity.values())
+            annotated = sum(count for origin, count in activity.items() if origin in ANNOTATED)
+            share = 100.0 * annotated / total if total else 0.0
+            origins = ", ".join(f"{origin} {count}" for origin, count in sorted(activity.items()))
+            print(f"power-ratio: {window} window, activity of {annotated} of {total} pins set ({share:.2f}%; "
+                  f"{origins}), {report['parasitics'].get('unannotated', '?')} drivers without parasitics")
+            if share < args.min_annotated_pct:
+                faults.append(f"the {window} window gives the activity of {share:.2f}% of the pins, "
+                           f"under {args.min_annotated_pct:.0f}%")
+        if "power" in report:
+            power = report["power"]
+            cells = sum(power[group] for group in STANDARD_CELL_GROUPS)
+            if abs(sum(power[group] for group in GROUPS[:-1]) - power["Total"]) > 0.01 * power["Total"]:
+                faults.append(f"the groups of {directory}/power.json do not add up to its total")
+            report["cells_w"] = cells
+            print(f"power-ratio: {window} window, standard cells {1000 * cells:.3f} mW "
+                  f"(sequential {1000 * power['Sequential']:.3f}, combinational {1000 * power['Combinational']:.3f}, "
+                  f"clock {1000 * power['Clock']:.3f}), macros {1000 * power['Macro']:.3f} mW")
+
+    # VERDICT
+    for fault in faults:
+        print(f"power-ratio: FAULT: {fault}")
+    load = reports["load"].get("cells_w")
+    idle = reports["idle"].get("cells_w")
+    if faults or not load or idle is None:
+        print(f"power-ratio: not measured, limit under {args.limit_pct:.0f}%: FAIL")
+        return 1
+    ratio = 100.0 * idle / load
+    verdict = "PASS" if ratio < args.limit_pct else "FAIL"
+    print(f"power-ratio: idle standard-cell power {ratio:.2f}% of full load, typical corner, "
+          f"limit under {args.limit_pct:.0f}%: {verdict}")
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
