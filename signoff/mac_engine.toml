@@ -63,5 +63,44 @@ load_ff = 5.0
 
 [[allow]]
 what = "unread_input"
-names = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
-reason = "the bridge takes a transfer in its setup cycle and answers with apb_pready, so the access phase needs no apb_penable; accesses are whole words and the protection bits are ignored, as the interface states"
+names = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]", "apb_pprot", "apb_pstrb[3]"]
+reason = "the bridge takes a transfer in its setup cycle and answers with apb_pready, so the access phase needs no apb_penable; accesses are whole words and the protection bits are ignored, as the interface states; no register has a writable bit in byte 3"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.acknowledge_toggle", "u_apb_bridge.request_toggle"]
+reason = "the APB bridge's toggle handshake, one two-flop synchronizer each way"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_synchronizer.stages"]
+reason = "the core reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_synchronizer.stages", "u_bridge_reset_synchronizer.stages"]
+reason = "the APB reset pin, released through a synchronizer in pclk and, for the bridge's core end, in clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset_synchronizer.stages[1]"]
+to = ["u_bridge_reset_synchronizer.stages"]
+reason = "the bridge's core end takes the APB reset from the pclk synchronizer, so a presetn pulse shorter than a pclk cycle resets both ends"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.access_address", "u_apb_bridge.access_strobe", "u_apb_bridge.access_write", "u_apb_bridge.access_write_data"]
+reason = "the request is held in pclk registers while its toggle crosses, and the core end reads it only once the synchronized toggle differs from its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.core_read_data", "u_apb_bridge.core_error"]
+reason = "the answer is held by the core end until its acknowledge toggle has crossed, and the pclk side takes it only then"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+reason = "a reset's assertion reaches the synchronous resets through its synchronizer's asynchronous clear, as intended, so that no port takes a transfer once a reset arrives; the release is synchronous"
