@@ -132,6 +132,18 @@ module mac_engine_tb;
     forever #(clk_period_ns / 2.0) clk = ~clk;
   end
 
+  // pclk starts at power-on with a random phase. Its generator is a process of this module, not a task of
+  // the bench class: Verilator 5.046 does not evaluate logic again when a variable that a class task writes
+  // changes, so a clock gate's latch on pclk in a gate-level netlist never opened.
+  real pclk_phase_ns = 0.0;
+  bit pclk_started = 1'b0;
+
+  initial begin : apb_clock
+    wait (pclk_started);
+    #(pclk_phase_ns);
+    forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+  end
+
   // TILES
   logic [OPERAND_BITS-1:0] tile_a [MAX_TILES][MAX_DEPTH];
   logic [OPERAND_BITS-1:0] tile_b [MAX_TILES][MAX_DEPTH];
@@ -808,11 +820,6 @@ module mac_engine_tb;
       for (int pass = 0; pass < 5; pass++) corrupt_enable[pass] = 1'b0;
     endfunction
 
-    static task automatic run_apb_clock(input real phase_ns);
-      #(phase_ns);
-      forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
-    endtask
-
     static task automatic wait_cycles(input int count);
       repeat (count) @(posedge clk);
     endtask
@@ -889,9 +896,8 @@ module mac_engine_tb;
     static task automatic power_on();
       real phase_ns;
       phase_ns = 0.1 + 0.001 * real'(random_range(0, 9800));
-      fork
-        run_apb_clock(phase_ns);
-      join_none
+      pclk_phase_ns = phase_ns;
+      pclk_started = 1'b1;
 
       // Both resets fall after time 0, so that their asynchronous clears see an edge from any start state
       #0.1;
