@@ -18,8 +18,14 @@ source flow/common/modes.tcl
 estimate_parasitics -placement
 
 # REPAIR
+# A block may set its own hold margins in its setup (hold_margin_cts, hold_margin_global_route,
+# hold_margin_extracted); repair at each stage aims that far above zero, and "none" leaves a
+# stage without hold repair.
 repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 10
+if {![info exists hold_margin_cts]} { set hold_margin_cts 10 }
+if {$hold_margin_cts ne "none"} {
+    repair_timing -hold -hold_margin $hold_margin_cts
+}
 detailed_placement
 global_connect
 

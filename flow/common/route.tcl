@@ -11,7 +11,10 @@ set_routing_layers -signal $signal_layers
 global_route -congestion_report_file $build_dir/5_congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 15
-repair_timing -hold -hold_margin 20
+if {![info exists hold_margin_global_route]} { set hold_margin_global_route 20 }
+if {$hold_margin_global_route ne "none"} {
+    repair_timing -hold -hold_margin $hold_margin_global_route
+}
 detailed_placement
 global_route
 
@@ -27,7 +30,8 @@ write_spef $build_dir/5_route.spef
 read_spef $build_dir/5_route.spef
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+if {![info exists hold_margin_extracted]} { set hold_margin_extracted 5 }
+repair_timing -hold -hold_margin $hold_margin_extracted
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build_dir/5_route_drc.rpt

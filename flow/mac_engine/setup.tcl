@@ -35,6 +35,14 @@ set tap_distance 25
 set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
                 DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
+# HOLD REPAIR
+# Hold is repaired once, on the extracted wires. The estimates after the tree and at global
+# route put the top's registers 35 ps later against the tiles' fixed clock-to-output than the
+# extraction does, so repair there bought buffers that the routed design did not need.
+set hold_margin_cts none
+set hold_margin_global_route none
+set hold_margin_extracted 5
+
 # PLACEMENT
 set place_density 0.60
 
