@@ -15,6 +15,9 @@ PNR_RUN         = FLOW_TOOL_HOOKS=$(PNR_HOOKS) $(PNR) -threads $(THREADS) -no_sp
 # For the bench targets of the Makefile.
 SIM            := poppy
 SIM_RUN         = $(SIM) sim --threads $(THREADS)
+# Gate netlists run without their specify blocks, from unknown.
+SIM_TOP_OPTION      := --top-module
+SIM_NETLIST_OPTIONS := --timescale 1ns/1ps +nospecify
 
 # EQUIVALENCE
 EQCHECK        := eqcheck
