@@ -44,6 +44,11 @@ mac_engine-final``, 2.5 to 3.5 minutes each). The tile keeps its margins.
      - 6.11%
      - +46.4 / +11.2 ps
 
-The last row is the flow's setting now. The router found no violations after the extracted round. The APB paths
+The last row is the flow's setting now. The top's sign-off run on that layout then found ``res_ready`` wired
+straight into logic, because a setup repair had taken its port buffer out. The nets between the ports and their
+buffers are now kept from repair at both levels. The rebuilt top has 7.71% of hold buffers: the operand entry
+registers, which sit behind clock gates about 45 ps after the mean arrival that the port budgets count from,
+took 133 um2 of delay cells where 46 um2 had served while the port buffers themselves could turn into delay
+cells. Routed setup and hold WNS are then +21.1 and +8.1 ps. The router found no violations after the extracted round. The APB paths
 still need most of pclk's 200 ps hold uncertainty in delay cells (five HB cells on ``apb_pwdata``), and the SRAM
 inputs their 55 ps of hold. Sign-off figures for this layout are in the top's sign-off record.

@@ -21,6 +21,10 @@ source flow/common/scan_stitch.tcl
 # buffer would be one of the delay cells freed for hold repair.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 
+# Later repair may resize these buffers but must not remove them, which it did once to res_ready
+# at the top, so the nets between the ports and their buffers are kept as they are.
+set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+
 # REPAIR AND LEGALIZATION
 source flow/$block/eco.tcl
 
