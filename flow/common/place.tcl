@@ -25,6 +25,19 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 # at the top, so the nets between the ports and their buffers are kept as they are.
 set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
 
+# PORT DELAY CELLS
+# A block may list input ports whose whole fanout needs a delay cell behind the port buffer
+# (port_delay_cells in its setup, pairs of port and cell). The cell is kept from repair too.
+if {[info exists port_delay_cells]} {
+    foreach {port cell} $port_delay_cells {
+        set port_net [get_nets -of_objects [get_ports $port]]
+        set port_buffer [get_cells -of_objects [get_pins -of_objects $port_net -filter "direction == input"]]
+        set buffered_net [get_nets -of_objects [get_pins -of_objects $port_buffer -filter "direction == output"]]
+        set delay_cell [insert_buffer -buffer_cell $cell -net $buffered_net -buffer_name ${port}_delay]
+        set_dont_touch $delay_cell
+    }
+}
+
 # REPAIR AND LEGALIZATION
 source flow/$block/eco.tcl
 

@@ -32,6 +32,11 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 5
 if {![info exists hold_margin_extracted]} { set hold_margin_extracted 5 }
 repair_timing -hold -hold_margin $hold_margin_extracted
+
+# A delay cell on a long wire can break the slew limit at the slow corner, which hold repair
+# does not check. Those nets are buffered, and hold is repaired once more behind them.
+repair_design
+repair_timing -hold -hold_margin $hold_margin_extracted
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build_dir/5_route_drc.rpt

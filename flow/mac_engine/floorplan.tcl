@@ -263,6 +263,21 @@ foreach name [ordered_pins {rst_n fault pclk presetn apb_psel apb_penable apb_pw
     place_edge_pin $name south $track
     set aim [expr {$track + $south_step}]
 }
+# The top's own clk chains run out and back from the south edge in bands by width, west
+# first, so each chain's ports stand under the middle of its share of the array, as near as
+# the free tracks west of the SRAMs allow. Its last flop is then no die width from its output.
+set clk_chains [dict get $scan_chains clk]
+set band_width [expr {($array_east - $array_x) / [llength $clk_chains]}]
+set band 0
+foreach chain $clk_chains {
+    set band_aim [to_dbu [expr {$array_x + ($band + 0.5) * $band_width}]]
+    foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+        set track [take_track south $band_aim]
+        place_edge_pin $name south $track
+        set band_aim [expr {$track + $south_step}]
+    }
+    incr band
+}
 foreach name [ordered_pins {scan_in scan_out}] {
     if {[dict exists $placed $name]} continue
     set track [take_track south $aim]
