@@ -150,10 +150,82 @@ from synthesis. "-" means the stage did not produce that figure.
      - -
      - -
      - -
+   * - `Top gate simulation`_
+     - mac_engine
+     - c2ecbdc
+     - gate-level bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `Top hold buffers`_
+     - mac_engine
+     - e0616fc
+     - detailed route
+     - +46.4
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - -
+   * - `Top hold buffers`_
+     - mac_engine
+     - 46a2a9f
+     - detailed route
+     - +21.1
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - -
+   * - `Top closing`_
+     - mac_engine
+     - 46a2a9f
+     - sign-off FAIL (electrical)
+     - +42.4
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - -
+   * - `Top closing`_
+     - both, flat
+     - 46a2a9f
+     - flat timing
+     - +1.2
+     - 0
+     - -3.2
+     - -
+     - -
+     - -
+   * - `Top closing`_
+     - mac_engine
+     - 1c24021
+     - detailed route
+     - +8.0
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - -
+   * - `Top closing`_
+     - both, flat
+     - 1c24021
+     - flat timing
+     - +8.0
+     - 0
+     - +10.5
+     - -
+     - -
+     - -
 
 The top's area includes the sixteen tiles and the three SRAMs as macros. DRC is the router's own count of
-violations at the end of detailed routing; the kit's DRC deck was not run by the flow. The router's log of these
-runs gives no global-route overflow figure, so that column is empty.
+violations at the end of detailed routing; the kit's DRC deck was not run by the flow. The router's log of the
+early runs gives no global-route overflow figure, so that column is empty there. Global routing stops with an
+error on any overflow unless it is told to accept congestion, which the flow never does, so every run that
+reached detailed routing had none.
 
 .. _First synthesis: 2026-12-22-first-synthesis.rst
 .. _Bench build size: 2026-12-23-bench-build-size.rst
@@ -161,3 +233,6 @@ runs gives no global-route overflow figure, so that column is empty.
 .. _Tile views: 2026-12-23-tile-views.rst
 .. _Tile sign-off: 2026-12-23-tile-signoff.rst
 .. _Clock and flat timing: 2026-12-23-clock-and-flat-timing.rst
+.. _Top gate simulation: 2026-12-23-top-gate-simulation.rst
+.. _Top hold buffers: 2026-12-23-top-hold-buffers.rst
+.. _Top closing: 2026-12-23-top-closing.rst
