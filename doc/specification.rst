@@ -798,6 +798,12 @@ stay under 15% of the sustained load. The ``pclk`` hold uncertainty of 200 ps me
 about 200 ps of minimum delay, so the ``pclk`` domain holds only the bridge. The kit's HB delay cells are allowed
 for hold repair there and at the SRAM inputs.
 
+The tile repairs hold after the clock tree, at global route and on the extracted wires, with margins of 10, 20
+and 5 ps. The top repairs it on the extracted wires alone, with 5 ps, because the earlier estimates place its
+registers about 35 ps later against the tiles' fixed clock-to-output than extraction does. Flat timing counts the
+port budgets from the mean arrival over every register, the tiles' included, which lies earlier than the top's
+own reference, so ``res_ready`` gets one delay cell behind its port buffer for its 268 registers.
+
 Port budgets
 ------------
 

@@ -220,8 +220,29 @@ from synthesis. "-" means the stage did not produce that figure.
      - -
      - -
      - -
+   * - `Release sign-off`_
+     - mac_tile
+     - 1c24021
+     - sign-off PASS
+     - +20.7
+     - 0
+     - +16.0
+     - 0
+     - 0
+     - 4,480.9
+   * - `Release sign-off`_
+     - mac_engine
+     - 1c24021
+     - sign-off PASS
+     - +22.6
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 5,815.2
 
-The top's area includes the sixteen tiles and the three SRAMs as macros. DRC is the router's own count of
+The top's area includes the sixteen tiles and the three SRAMs as macros, except in the sign-off rows, where both
+levels give the cell area after routing and the top's counts its own cells only. DRC is the router's own count of
 violations at the end of detailed routing; the kit's DRC deck was not run by the flow. The router's log of the
 early runs gives no global-route overflow figure, so that column is empty there. Global routing stops with an
 error on any overflow unless it is told to accept congestion, which the flow never does, so every run that
@@ -236,3 +257,4 @@ reached detailed routing had none.
 .. _Top gate simulation: 2026-12-23-top-gate-simulation.rst
 .. _Top hold buffers: 2026-12-23-top-hold-buffers.rst
 .. _Top closing: 2026-12-23-top-closing.rst
+.. _Release sign-off: 2026-12-23-release-signoff.rst

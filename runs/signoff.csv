@@ -1,18 +1,36 @@
 name,figure,value
+mac_engine,bench_idle_end_ns,7600.5
+mac_engine,bench_idle_start_ns,5600.5
+mac_engine,bench_load_end_ns,5228.5
+mac_engine,bench_load_start_ns,818.5
+mac_engine,bench_tile_cycles,210
+mac_engine,cell_area_um2,5815.15
+mac_engine,core_area_um2,173406
+mac_engine,die_area_um2,173406
+mac_engine,excepted_endpoints,2075
+mac_engine,exceptions,17
+mac_engine,hold_slack_ns,0.008931
+mac_engine,max_delays_ns,1
+mac_engine,period_ns,1
+mac_engine,power_mw,152.466
+mac_engine,setup_slack_ns,0.022588
+mac_engine,synth_cells,17310
+mac_engine,timed_endpoints,54069
+mac_engine,wire_length_um,633974
 mac_tile,bench_idle_end_ns,7600.5
 mac_tile,bench_idle_start_ns,5600.5
 mac_tile,bench_load_end_ns,5228.5
 mac_tile,bench_load_start_ns,818.5
 mac_tile,bench_tile_cycles,210
-mac_tile,cell_area_um2,4485.99
+mac_tile,cell_area_um2,4480.9
 mac_tile,core_area_um2,6130.89
 mac_tile,die_area_um2,6473.81
 mac_tile,excepted_endpoints,0
 mac_tile,exceptions,2
-mac_tile,hold_slack_ns,0.015533
+mac_tile,hold_slack_ns,0.016002
 mac_tile,period_ns,1
-mac_tile,power_mw,7.04718
-mac_tile,setup_slack_ns,0.021771
+mac_tile,power_mw,7.11251
+mac_tile,setup_slack_ns,0.020669
 mac_tile,synth_cells,24845
 mac_tile,timed_endpoints,23128
-mac_tile,wire_length_um,116278
+mac_tile,wire_length_um,116629
