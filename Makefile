@@ -157,6 +157,15 @@ $(BUILD)/$(1)/views/$(1).lef $(foreach corner,slow fast typical,$(BUILD)/$(1)/vi
 	VIEW_CORNER=fast $(stage_env) $(PNR_RUN) -log $(BUILD)/$(1)/views_fast.log flow/common/write_abstract.tcl
 	VIEW_CORNER=typical $(stage_env) $(PNR_RUN) -log $(BUILD)/$(1)/views_typical.log flow/common/write_abstract.tcl
 
+$(BUILD)/$(1)/views/$(1).func.sdc $(BUILD)/$(1)/views/$(1).shift.sdc &: $(BUILD)/$(1)/final/$(1).odb \
+    flow/common/write_constraints.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc
+	VIEW_MODE=func $(stage_env) $(PNR_RUN) -log $(BUILD)/$(1)/constraints_func.log flow/common/write_constraints.tcl
+	VIEW_MODE=shift $(stage_env) $(PNR_RUN) -log $(BUILD)/$(1)/constraints_shift.log flow/common/write_constraints.tcl
+
+$(BUILD)/$(1)/views/$(1).clock_latency.rpt: $(BUILD)/$(1)/final/$(1).odb flow/common/report_latency.tcl \
+    constraints/$(1).func.sdc
+	$(stage_env) $(PNR_RUN) -log $(BUILD)/$(1)/clock_latency.log flow/common/report_latency.tcl
+
 # CHECKS
 # The placed design against its constraints, macros and supplies, then against the RTL.
 $(BUILD)/$(1)/checks.rpt: $(BUILD)/$(1)/2_place.odb flow/common/checks.tcl constraints/$(1).func.sdc
@@ -281,4 +290,4 @@ ci-tile: mac_tile-checks mac_tile-floorplan-check mac_tile-equivalence mac_tile-
 .PHONY: check-cases ci-tile
 
 # TESTBENCH AND CONTINUOUS INTEGRATION
-include mk/bench.mk mk/stuck_drain.mk mk/pictures.mk mk/own_checks.mk mk/scan_shift.mk mk/signoff.mk mk/ci.mk
+include mk/bench.mk mk/stuck_drain.mk mk/pictures.mk mk/own_checks.mk mk/scan_shift.mk mk/signoff.mk mk/handoff.mk mk/ci.mk
