@@ -37,7 +37,8 @@ Views
 The timing models are written without a driver on the inputs, since the NPU's own cells drive them. The constraints
 keep the drivers and loads of sign-off (a ``BUFx4`` on every input, 5 fF on every output and 10 fF on ``fault``).
 Their port budgets count from a register clock pin near the mean clock arrival, which the written files name
-directly. The reasons for the exceptions are given in the source constraints in ``constraints/``.
+directly. The reasons for the exceptions are given in the source constraints in ``constraints/``. The netlists
+hold the tap, fill and decap cells too, which have no timing views, so a timer reads them as empty black boxes.
 
 Placement and routing
 ---------------------
@@ -73,10 +74,10 @@ balance its clock tree to the engines:
      - 81.0 to 104.1 ps
      - 44.8 to 55.9 ps
 
-These figures come from ``make handoff`` on the database of commit 1c24021 (the layout was rebuilt unchanged by
-the later commits). The port budgets of the specification stand in the constraints: 450 ps on the operand streams,
-500 ps on the result stream, 550 ps on ``fault`` and 4.0 ns on APB, each way. Both resets are asynchronous; the
-interface document gives their minimum lengths.
+These figures come from ``make handoff`` after ``make signoff`` on a clean checkout of commit df65912. The port
+budgets of the specification stand in the constraints: 450 ps on the operand streams, 500 ps on the result stream,
+550 ps on ``fault`` and 4.0 ns on APB, each way. Both resets are asynchronous; the interface document gives their
+minimum lengths.
 
 Test
 ----
@@ -105,23 +106,23 @@ bypasses the reset synchronizers. The tester holds ``rst_n`` and ``presetn`` hig
      - 52 flops
      - south edge
 
-The lengths come from the scan shift simulation of the final netlist (``make scan-shift``, commit 1c24021). The
+The lengths come from the scan shift simulation of the final netlist (``make scan-shift``, commit df65912). The
 four chains of the top's own registers are shorter than the array's, since the array's chains run through whole
 tile rows.
 
 Power
 -----
 
-On the sustained workload at the typical corner the block's standard cells take 197.2 mW and the three SRAMs
-8.8 mW, from a simulation of the final netlists of both levels with their parasitics (``make power-ratio``). With
-the array stalled and the streams idle, the standard cells take 4.37% of that, against a limit of 15%. Sign-off's
-own figure for the block, 152.5 mW, is lower because it counts each tile at the 7.11 mW of the tile's own bench
-run. The figures leave out glitches, since the workload runs without delays, and the SRAM's power rests on its
-typical view alone, so it is an estimate.
+On the sustained workload at the typical corner the block's standard cells take 197.2 mW and the three SRAMs 8.8
+mW, from a simulation of the final netlists of both levels with their parasitics (``make power-ratio``, commit
+df65912). With the array stalled and the streams idle, the standard cells take 4.37% of that, against a limit of
+15%. Sign-off's own figure for the block in the same run, 152.5 mW, is lower because it counts each tile at the
+7.11 mW of the tile's own bench run. The figures leave out glitches, since the workload runs without delays, and
+the SRAM's power rests on its typical view alone, so it is an estimate.
 
 The static IR drop inside the block is 0.98% on VDD and 0.99% on VSS at the top level, fed at the M9 straps, and
-0.14% inside each tile. Sign-off's IR analysis draws the block's current from its own 152.5 mW. Scaled to the
-206 mW of the simulation, the top's drop would be about 1.3%, an estimate by proportion that was not run. The
+0.14% inside each tile. Sign-off's IR analysis draws the block's current from its own 152.5 mW. Scaled to the 206
+mW of the simulation, the top's drop would be about 1.3%, an estimate by proportion that was not run. The
 specification's 3% per rail is shared between the levels, so the NPU's grid down to the engine's M9 straps has
 1.87% left at sign-off's current, and about 1.5% at the simulated one.
 

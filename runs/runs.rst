@@ -240,6 +240,26 @@ from synthesis. "-" means the stage did not produce that figure.
      - 0
      - 0
      - 5,815.2
+   * - `Hand-off`_
+     - mac_tile
+     - df65912
+     - sign-off PASS
+     - +20.7
+     - 0
+     - +16.0
+     - 0
+     - 0
+     - 4,480.9
+   * - `Hand-off`_
+     - mac_engine
+     - df65912
+     - sign-off PASS, hand-off views
+     - +22.6
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 5,815.2
 
 The top's area includes the sixteen tiles and the three SRAMs as macros, except in the sign-off rows, where both
 levels give the cell area after routing and the top's counts its own cells only. DRC is the router's own count of
@@ -258,3 +278,4 @@ reached detailed routing had none.
 .. _Top hold buffers: 2026-12-23-top-hold-buffers.rst
 .. _Top closing: 2026-12-23-top-closing.rst
 .. _Release sign-off: 2026-12-23-release-signoff.rst
+.. _Hand-off: 2026-12-23-handoff.rst
