@@ -82,3 +82,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_tile_cycles"        # FIGURE tile_cycles of the workload run, K = 64
 max = 224
+
+[[goal]]
+figure = "die_area_um2"             # the frozen outline, 411.696 x 421.2 um
+max = 173407
