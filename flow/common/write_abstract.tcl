@@ -3,6 +3,7 @@
 # of each corner, from the extracted wires. Each model is written in a session of its own
 # corner, from constraints without drivers, since the parent's cells drive the block's pins.
 # The kit file loops over a variable named corner, so the view's corner has a name of its own.
+# Each model names its library after its corner, so that a timer can load all three at once.
 set view_corner $::env(VIEW_CORNER)
 set timing_corners $view_corner
 source flow/common/settings.tcl
@@ -16,7 +17,7 @@ file mkdir $build_dir/views
 if {$view_corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build_dir/views/$block.lef
 }
-write_timing_model -cell_name $block $build_dir/views/${block}_$view_corner.lib
+write_timing_model -cell_name $block -library_name ${block}_$view_corner $build_dir/views/${block}_$view_corner.lib
 
 # A view that was not written stops the flow here, not at the parent.
 foreach view [list ${block}_$view_corner.lib {*}[expr {$view_corner eq "slow" ? "$block.lef" : ""}]] {
