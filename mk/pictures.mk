@@ -1,15 +1,20 @@
 # LAYOUT PICTURES
-# OpenROAD draws the final DEF of each level; runs/ keeps the copies that the README shows.
-PICTURE_WIDTH := 600
-picture_lefs = $(TECH_LEF) $(CELL_LEFS) $($(1)_MACRO_LEFS)
+# Each level is drawn from its final DEF without fill, decap and tap cells or wiring, its cells
+# coloured by unit (top) or by PE (tile). runs/ keeps the copies that the README shows.
+PICTURE_DIR := $(BUILD)/pictures
+mac_tile_PICTURE := --colour-by pe --width 1000
+mac_engine_PICTURE := --colour-by unit --width 1200
 
-$(foreach block,$(BLOCKS),$(eval \
-$(BUILD)/$(block)_layout.png: $(BUILD)/$(block)/final/$(block).def scripts/layout_picture.tcl ; \
-	PICTURE_DEF=$$< PICTURE_PNG=$$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
-	PICTURE_LEFS="$$(call picture_lefs,$(block))" QT_QPA_PLATFORM=offscreen \
-	openroad -threads 2 -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/$(block)_layout.log 2>&1))
+define picture_rule
+$(PICTURE_DIR)/$(1)_layout.png: $(BUILD)/$(1)/final/$(1).def $($(1)_MACRO_LEFS) scripts/layout_picture.py
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/layout_picture.py --def $$< --lef $(CELL_LEFS) $($(1)_MACRO_LEFS) \
+	  --png $$@ $($(1)_PICTURE) > $(PICTURE_DIR)/$(1)_layout.log 2>&1 \
+	  || { tail -5 $(PICTURE_DIR)/$(1)_layout.log; exit 1; }
+endef
+$(foreach block,$(BLOCKS),$(eval $(call picture_rule,$(block))))
 
-pictures: $(foreach block,$(BLOCKS),$(BUILD)/$(block)_layout.png)
+pictures: $(foreach block,$(BLOCKS),$(PICTURE_DIR)/$(block)_layout.png)
 	cp $^ runs/
 
 .PHONY: pictures
