@@ -18,7 +18,7 @@ early-mac_engine: $(BUILD)/mac_engine/synth/mac_engine.v
 
 # Two lanes run side by side: the simulation checks, and the flow with the checks that
 # follow it. Each step's output goes to its own log, whose end is printed afterwards.
-CI_CHECKS := model-test stuck-drain stuck-drain-bad function-mac_tile function-mac_engine
+CI_CHECKS := model-test stuck-drain stuck-drain-bad gating-check-rtl function-mac_tile function-mac_engine
 CI_FLOW   := ci-tile early-mac_tile early-mac_engine
 CI_STEPS  := $(CI_CHECKS) $(CI_FLOW)
 

@@ -10,7 +10,7 @@ signoff:
 	for block in $(BLOCKS); do \
 	  signoff run signoff/$$block.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$block || failed=1; \
 	done; \
-	for check in own-checks scan-shift clock-skew flat-timing; do \
+	for check in own-checks gating-check scan-shift clock-skew flat-timing; do \
 	  $(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
 	test $$failed -eq 0
