@@ -1,0 +1,558 @@
+set step $::env(HANDOFF_STEP)
+set out_dir $::env(HANDOFF_DIR)
+set handoff_sdc $::env(HANDOFF_SDC)
+file mkdir $out_dir
+
+# BOUNDARY
+# Both sides see the same ramp on every input and the hand-off loads on the outputs. The
+# ramp lies between the models' table points, so the comparison includes their interpolation.
+set boundary_slew 15.0
+set corners {slow fast typical}
+set compared_corners {slow fast}
+
+# ARCS
+# Each port with its clock. Inputs are timed against the clock, outputs from it.
+set input_arcs {{opa_data[0] clk} {res_ready clk} {apb_psel pclk}}
+set output_arcs {{res_data[0] clk} {res_valid clk} {fault clk}}
+set reset_ports {rst_n presetn}
+
+proc arc_names {} {
+    set names {}
+    foreach arc $::input_arcs { lappend names "[lindex $arc 0] setup" "[lindex $arc 0] hold" }
+    foreach arc $::output_arcs { lappend names "[lindex $arc 0] late" "[lindex $arc 0] early" }
+    return $names
+}
+
+# Setup and hold are timed from the input at zero delay, clock to output to the port at zero
+# output delay. The clock uncertainty is zero on both sides, so a setup figure is the period
+# less the worst slack, a hold figure the negated worst slack, and a clock-to-output figure
+# the latest (late) or earliest (early) arrival at the port.
+proc arc_figures {args} {
+    set figures {}
+    foreach arc $::input_arcs {
+        lassign $arc port clock
+        set period [get_property [get_clocks $clock] period]
+        foreach {check delay} {setup max hold min} {
+            set ends [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] -path_delay $delay {*}$args]
+            if {![llength $ends]} continue
+            set slack [tcl::mathfunc::min {*}[lmap end $ends { get_property $end slack }]]
+            dict set figures "$port $check" [expr {$check eq "setup" ? $period - $slack : -$slack}]
+        }
+    }
+    foreach arc $::output_arcs {
+        lassign $arc port clock
+        foreach {edge delay pick} {late max max early min min} {
+            set ends [find_timing_paths -from [get_clocks $clock] -to [get_ports $port] -path_delay $delay {*}$args]
+            if {![llength $ends]} continue
+            dict set figures "$port $edge" [tcl::mathfunc::$pick {*}[lmap end $ends { get_property $end arrival }]]
+        }
+    }
+    return $figures
+}
+
+# The hand-off constraints, one whole command a line.
+proc sdc_commands {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    return [lsearch -all -inline -not -regexp [split [string map [list "\\\n" " "] $text] \n] {^\s*(#|$)}]
+}
+
+proc write_results {file results} {
+    set channel [open $file.part w]
+    puts $channel $results
+    close $channel
+    file rename -force $file.part $file
+}
+
+# PARENT
+# A parent of one engine, placed as the NPU places it and timed with the three models.
+if {$step eq "parent"} {
+    set faults {}
+    set notes {}
+    set lef $::env(HANDOFF_LEF)
+
+    # MODELS
+    define_corners {*}$corners
+    foreach corner $corners model $::env(HANDOFF_LIBS) {
+        if {$model eq "" || ![file exists $model]} { error "no timing model for the $corner corner" }
+        read_liberty -corner $corner $model
+    }
+    set library_names [lmap library [get_libs *] { get_name $library }]
+    foreach corner $corners {
+        if {[llength [lsearch -all -exact $library_names mac_engine_$corner]] != 1} {
+            lappend faults "the $corner model must be the one library mac_engine_$corner, found libraries: $library_names"
+        }
+    }
+    if {[llength $library_names] != [llength $corners]} {
+        lappend faults "[llength $library_names] libraries read for [llength $corners] corners: $library_names"
+    }
+
+    # ABSTRACT
+    read_lef $::env(TECH_LEF)
+    read_lef [lindex $::env(CELL_LEFS) 0]
+    read_lef $lef
+    set tech [ord::get_db_tech]
+    set dbu [$tech getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster mac_engine]
+    if {$master eq "NULL" || $master eq ""} { error "$lef holds no macro mac_engine" }
+
+    # PARENT NETLIST
+    set buses {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set name [$mterm getName]
+        if {[regexp {^(.+)\[(\d+)\]$} $name -> base bit]} {
+            dict lappend buses $base $bit
+        } else {
+            set base $name
+            dict set buses $base {}
+        }
+        dict set directions $base [string tolower [$mterm getIoType]]
+    }
+    set declarations {}
+    set connections {}
+    dict for {base bits} $buses {
+        set range [expr {[llength $bits] ? "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] " : ""}]
+        lappend declarations "  [dict get $directions $base] $range$base;"
+        lappend connections "    .$base\($base\)"
+    }
+    set parent_netlist $out_dir/npu_slot.v
+    set channel [open $parent_netlist w]
+    puts $channel "module npu_slot ([join [dict keys $buses] {, }]);"
+    puts $channel [join $declarations \n]
+    puts $channel "  mac_engine u_engine (\n[join $connections ",\n"]\n  );\nendmodule"
+    close $channel
+    read_verilog $parent_netlist
+    link_design npu_slot
+
+    # FLOORPLAN
+    # The engine stands 21.6 um in from the parent's corner. That is a whole number of sites,
+    # rows, M4 and M5 tracks and M9 strap pitches, so its pins meet the parent's tracks.
+    set outline {411.696 421.2}
+    set margin 21.6
+    lassign $outline width height
+    set die [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]]
+    initialize_floorplan -site asap7sc7p5t -die_area $die -core_area $die
+    source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+    set block [ord::get_db_block]
+    set engine [$block findInst u_engine]
+    $engine setOrient R0
+    $engine setLocation [expr {round($margin * $dbu)}] [expr {round($margin * $dbu)}]
+    $engine setPlacementStatus FIRM
+    set master_width [$master getWidth]
+    set master_height [$master getHeight]
+    if {$master_width != round($width * $dbu) || $master_height != round($height * $dbu)} {
+        lappend faults [format "outline %.3f x %.3f um, not %s x %s um" \
+            [expr {$master_width / double($dbu)}] [expr {$master_height / double($dbu)}] $width $height]
+    }
+
+    # PLACEMENT
+    set grid [$tech getManufacturingGrid]
+    set die_box [$block getDieArea]
+    set engine_box [$engine getBBox]
+    lassign [$engine getLocation] engine_x engine_y
+    if {$engine_x % $grid || $engine_y % $grid} {
+        lappend faults "the engine's origin is off the manufacturing grid of $grid dbu"
+    }
+    if {[$engine getOrient] ne "R0" || ![$engine isFixed]} {
+        lappend faults "the engine is [$engine getOrient] and [$engine getPlacementStatus], not R0 and fixed"
+    }
+    if {[$engine_box xMin] < [$die_box xMin] || [$engine_box yMin] < [$die_box yMin] \
+            || [$engine_box xMax] > [$die_box xMax] || [$engine_box yMax] > [$die_box yMax]} {
+        lappend faults "the engine's outline leaves the parent's die"
+    }
+    foreach other [$block getInsts] {
+        if {$other eq $engine} continue
+        set box [$other getBBox]
+        if {[$box xMin] < [$engine_box xMax] && [$box xMax] > [$engine_box xMin] \
+                && [$box yMin] < [$engine_box yMax] && [$box yMax] > [$engine_box yMin]} {
+            lappend faults "the engine overlaps [$other getName]"
+        }
+    }
+
+    # PIN RULE
+    # From the pin tables of the specification's floorplan and the integration notes.
+    set pin_rule "west on M4: opa_*, opb_*, op_replay, scan_in 0 to 15;\
+east on M4: res_*, scan_out 0 to 15; south on M5: apb_*, pclk, presetn, clk, rst_n, fault,\
+scan_en, test_mode, scan_in and scan_out 16 to 20; north: none"
+    proc expected_side {name} {
+        if {[regexp {^(opa_|opb_|op_replay$)} $name]} { return west }
+        if {[regexp {^res_} $name]} { return east }
+        if {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> kind chain] && $chain < 16} {
+            return [expr {$kind eq "in" ? "west" : "east"}]
+        }
+        if {[regexp {^(apb_\w+|pclk|presetn|clk|rst_n|fault|scan_en|test_mode)(\[\d+\])?$} $name]
+            || [regexp {^scan_(in|out)\[(1[6-9]|20)\]$} $name]} {
+            return south
+        }
+        return ""
+    }
+    set side_layers {west M4 east M4 south M5}
+
+    # The array chains 4r to 4r + 3 sit beside tile row r, counted from the north. The south
+    # strip is 54.00 um, the rows are 88.56 um apart and the tiles are 80.46 um high.
+    proc chain_row_span {chain} {
+        set bottom [expr {54.00 + (3 - $chain / 4) * 88.56}]
+        return [list $bottom [expr {$bottom + 80.46}]]
+    }
+
+    # SIGNAL PINS
+    set tracks {}
+    foreach layer {M4 M5} {
+        set track_grid [$block findTrackGrid [$tech findLayer $layer]]
+        foreach coordinate [expr {$layer eq "M4" ? [$track_grid getGridY] : [$track_grid getGridX]}] {
+            dict set tracks $layer $coordinate 1
+        }
+    }
+    set side_count {west 0 east 0 south 0 north 0}
+    set signal_count 0
+    set supplies {}
+    foreach mterm [$master getMTerms] {
+        set name [$mterm getName]
+        set boxes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] { lappend boxes $box }
+        }
+        if {![llength $boxes]} {
+            lappend faults "pin $name has no shape"
+            continue
+        }
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            dict set supplies $name [list [$mterm getSigType] $boxes]
+            continue
+        }
+        incr signal_count
+        set layers [lsort -unique [lmap box $boxes { [$box getTechLayer] getName }]]
+        set x_min [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+        set y_min [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+        set x_max [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+        set y_max [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+        set sides {}
+        if {$x_min <= 0} { lappend sides west }
+        if {$x_max >= $master_width} { lappend sides east }
+        if {$y_min <= 0} { lappend sides south }
+        if {$y_max >= $master_height} { lappend sides north }
+        if {[llength $sides] != 1} {
+            lappend faults "port $name touches [expr {[llength $sides] ? [join $sides { and }] : {no edge}}]"
+            continue
+        }
+        set side [lindex $sides 0]
+        dict incr side_count $side
+        set expected [expected_side $name]
+        if {$expected eq ""} {
+            lappend faults "port $name is on the $side edge and in no line of the pin rule"
+        } elseif {$side ne $expected} {
+            lappend faults "port $name is on the $side edge, not the $expected edge"
+        }
+        if {$side eq "north"} continue
+        set layer [dict get $side_layers $side]
+        if {$layers ne $layer} {
+            lappend faults "port $name on the $side edge is on [join $layers {, }], not $layer"
+            continue
+        }
+        set centre [expr {$layer eq "M4" ? ($y_min + $y_max) / 2 + $engine_y : ($x_min + $x_max) / 2 + $engine_x}]
+        if {![dict exists $tracks $layer $centre]} {
+            lappend faults [format "port %s is off the parent's %s tracks at %.3f um" \
+                $name $layer [expr {$centre / double($dbu)}]]
+        }
+        if {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> kind chain] && $chain < 16} {
+            lassign [chain_row_span $chain] bottom top
+            set y [expr {($y_min + $y_max) / 2.0 / $dbu}]
+            if {$y < $bottom || $y > $top} {
+                lappend faults [format "port %s at y %.3f um is not beside tile row %d (%.2f to %.2f um)" \
+                    $name $y [expr {$chain / 4}] $bottom $top]
+            }
+        }
+    }
+    lappend notes "pin rule, $pin_rule"
+    lappend notes "signal pins $signal_count, west [dict get $side_count west], east [dict get $side_count east],\
+south [dict get $side_count south], north [dict get $side_count north]"
+
+    # SUPPLY PINS
+    # VDD and VSS are full-height M9 straps, 1.6 um wide, each net at a 21.6 um pitch.
+    foreach {name use} {VDD POWER VSS GROUND} {
+        if {![dict exists $supplies $name]} {
+            lappend faults "no $name pin"
+            continue
+        }
+        lassign [dict get $supplies $name] kind boxes
+        if {$kind ne $use} { lappend faults "pin $name is $kind, not $use" }
+        set layers [lsort -unique [lmap box $boxes { [$box getTechLayer] getName }]]
+        if {$layers ne "M9"} { lappend faults "pin $name is on [join $layers {, }], not M9 alone" }
+        set lefts {}
+        foreach box $boxes {
+            if {[$box yMin] > 0 || [$box yMax] < $master_height} {
+                lappend faults "a $name strap at x [expr {[$box xMin] / double($dbu)}] um does not span the height"
+            }
+            if {[$box getDX] != round(1.6 * $dbu)} {
+                lappend faults "a $name strap is [expr {[$box getDX] / double($dbu)}] um wide, not 1.6 um"
+            }
+            lappend lefts [$box xMin]
+        }
+        set lefts [lsort -integer $lefts]
+        foreach left [lrange $lefts 0 end-1] right [lrange $lefts 1 end] {
+            if {$right - $left != round(21.6 * $dbu)} {
+                lappend faults [format "%s straps at %.3f and %.3f um are not 21.6 um apart" \
+                    $name [expr {$left / double($dbu)}] [expr {$right / double($dbu)}]]
+            }
+        }
+        lappend notes "$name [llength $boxes] straps on $layers"
+    }
+
+    # OBSTRUCTIONS
+    # The union of the boxes inside the outline, summed over the grid of their own edges.
+    proc covered_area {boxes width height} {
+        set xs [list 0 $width]
+        set ys [list 0 $height]
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            lappend xs [expr {max(0, min($width, $x0))}] [expr {max(0, min($width, $x1))}]
+            lappend ys [expr {max(0, min($height, $y0))}] [expr {max(0, min($height, $y1))}]
+        }
+        set xs [lsort -integer -unique $xs]
+        set ys [lsort -integer -unique $ys]
+        set area 0.0
+        foreach x0 [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
+            foreach y0 [lrange $ys 0 end-1] y1 [lrange $ys 1 end] {
+                foreach box $boxes {
+                    lassign $box bx0 by0 bx1 by1
+                    if {$bx0 <= $x0 && $bx1 >= $x1 && $by0 <= $y0 && $by1 >= $y1} {
+                        set area [expr {$area + double($x1 - $x0) * ($y1 - $y0)}]
+                        break
+                    }
+                }
+            }
+        }
+        return $area
+    }
+    set obstructions {}
+    set reach 0
+    foreach box [$master getObstructions] {
+        dict lappend obstructions [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set reach [tcl::mathfunc::max $reach [expr {-[$box xMin]}] [expr {-[$box yMin]}] \
+            [expr {[$box xMax] - $master_width}] [expr {[$box yMax] - $master_height}]]
+    }
+    set outline_area [expr {double($master_width) * $master_height}]
+    foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+        set boxes [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}]
+        set share [expr {[covered_area $boxes $master_width $master_height] / $outline_area}]
+        if {$share < 1.0} {
+            lappend faults [format "obstructions on %s cover %.2f%% of the outline, not all of it" $layer [expr {100 * $share}]]
+        }
+    }
+    lappend notes "obstructions on M1 to M9 checked over the whole outline"
+    if {$reach > 0} {
+        lappend notes [format "obstructions reach %.3f um beyond the outline" [expr {$reach / double($dbu)}]]
+    }
+    if {$reach >= round($margin * $dbu)} {
+        lappend faults "obstructions reach beyond the parent's die"
+    }
+
+    # PORTS OF THE MODELS
+    foreach corner $corners {
+        set cell [get_lib_cells -quiet mac_engine_$corner/mac_engine]
+        if {$cell eq ""} {
+            lappend faults "no cell mac_engine in the $corner model"
+            continue
+        }
+        set missing {}
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            set port [$cell find_liberty_port [$mterm getName]]
+            if {$port eq "NULL" || $port eq ""} {
+                lappend missing [$mterm getName]
+            } elseif {[get_property $port direction] ne [string tolower [$mterm getIoType]]} {
+                lappend faults "port [$mterm getName] is [get_property $port direction] in the $corner model"
+            }
+        }
+        if {[llength $missing]} {
+            lappend faults "the $corner model lacks [llength $missing] ports of the abstract: [lrange $missing 0 9]"
+        }
+    }
+
+    # MODEL TIMING
+    # The parent takes the hand-off constraints' clocks, output loads and global derates.
+    # The models' checks hold the block's derates already, while their delays carry none
+    # and take the parent's, as an NPU with the same derates would time them.
+    foreach command [sdc_commands $handoff_sdc] {
+        if {[regexp {^(create_clock|set_load)\M} $command]
+                || [regexp {^set_timing_derate -(early|late) [0-9.]+$} $command]} {
+            eval $command
+        }
+    }
+    set_propagated_clock [all_clocks]
+    set_input_transition $boundary_slew [all_inputs]
+    foreach arc $input_arcs { set_input_delay 0 -clock [lindex $arc 1] [get_ports [lindex $arc 0]] }
+    foreach arc $output_arcs { set_output_delay 0 -clock [lindex $arc 1] [get_ports [lindex $arc 0]] }
+    set model_figures {}
+    foreach corner $corners {
+        dict set model_figures $corner [arc_figures -corner $corner]
+    }
+
+    foreach note $notes { puts "parent: $note" }
+    foreach fault $faults { puts "parent: FAULT: $fault" }
+    write_results $out_dir/parent.results [list faults $faults notes $notes model $model_figures]
+    exit 0
+}
+
+# FLAT
+# The engine's final netlist with its sixteen tiles and each copy's parasitics, under the
+# hand-off constraints. Driving cells are left out, since the models were written without
+# them. The measured ports and the resets lose their port delays, so that only the zero
+# delays below time the ports and no reset path reaches an output.
+if {$step eq "flat"} {
+    set corner $::env(HANDOFF_CORNER)
+    set top_build $::env(HANDOFF_TOP_BUILD)
+    set tile_build $::env(HANDOFF_TILE_BUILD)
+
+    # LIBRARIES AND NETLISTS
+    foreach library $::env(FLAT_LIBS) { read_liberty $library }
+    read_verilog $tile_build/final/mac_tile.v
+    read_verilog $top_build/final/mac_engine.v
+    link_design mac_engine
+    set tiles [get_cells -filter "ref_name == mac_tile"]
+    if {[llength $tiles] != 16} { error "[llength $tiles] tiles linked, not 16" }
+
+    # CONSTRAINTS
+    set measured [concat [lmap arc [concat $input_arcs $output_arcs] { lindex $arc 0 }] $reset_ports]
+    set kept {}
+    foreach command [sdc_commands $handoff_sdc] {
+        if {[regexp {^set_driving_cell\M} $command]} continue
+        if {[regexp {^set_(input|output)_delay\M.*\[get_ports \{?([^\]\}]+)\}?\]\s*$} $command -> kind port]
+                && $port in $measured} continue
+        lappend kept $command
+    }
+    set flat_sdc $out_dir/flat_$corner.sdc
+    set channel [open $flat_sdc w]
+    puts $channel [join $kept \n]
+    close $channel
+    read_sdc $flat_sdc
+
+    # PARASITICS
+    read_spef $top_build/final/mac_engine.spef
+    foreach tile $tiles {
+        read_spef -path [get_full_name $tile] $tile_build/final/mac_tile.spef
+    }
+    with_output_to_variable annotation { report_parasitic_annotation }
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+        error "no count of unannotated drivers in:\n$annotation"
+    }
+
+    # TIMING
+    set_clock_uncertainty 0 [all_clocks]
+    set_input_transition $boundary_slew [all_inputs]
+    foreach arc $input_arcs { set_input_delay 0 -clock [lindex $arc 1] [get_ports [lindex $arc 0]] }
+    foreach arc $output_arcs { set_output_delay 0 -clock [lindex $arc 1] [get_ports [lindex $arc 0]] }
+    set figures [arc_figures]
+
+    puts "flat $corner: [llength $tiles] tiles with parasitics read for each, $unannotated drivers without parasitics"
+    write_results $out_dir/flat_$corner.results [list figures $figures tiles [llength $tiles] unannotated $unannotated]
+    exit 0
+}
+
+# VERDICT
+# The models were written by the same timer from the same netlists and parasitics, so the two
+# sides differ only by the tables' interpolation and rounding and by the lumped pin load, about
+# 1 ps here. The limit of 3 ps or 0.5% of the figure leaves room for that and still catches a
+# model of the wrong corner or a scaled arc.
+if {$step eq "verdict"} {
+    set label handoff-check
+    set tolerance_ps 3.0
+    set tolerance_share 0.005
+    set failed 0
+
+    proc read_results {file} {
+        if {![file exists $file]} { return "" }
+        set channel [open $file]
+        set results [read $channel]
+        close $channel
+        if {[catch {dict size $results}]} { return "" }
+        return $results
+    }
+
+    # PARENT
+    set parent [read_results $out_dir/parent.results]
+    set model {}
+    if {$parent eq ""} {
+        puts "$label: the parent run left no results: FAIL"
+        set failed 1
+    } else {
+        foreach note [dict get $parent notes] { puts "$label: $note" }
+        foreach fault [dict get $parent faults] {
+            puts "$label: FAULT: $fault"
+            set failed 1
+        }
+        if {![llength [dict get $parent faults]]} {
+            puts "$label: outline, pins, supplies, obstructions, placement and model ports in the parent: PASS"
+        }
+        set model [dict get $parent model]
+    }
+
+    # TIMING
+    puts ""
+    puts "Model: the parent netlist with the three models in one session, one corner each. Flat: the final"
+    puts "netlists of both levels with each copy's parasitics, one session a corner. Both sides take a"
+    puts "$boundary_slew ps ramp on every input, the hand-off loads and derates, and no clock uncertainty."
+    puts "setup: the period less the worst setup slack from the port at zero input delay."
+    puts "hold: the negated worst hold slack from the port at zero input delay."
+    puts "late, early: the latest and earliest arrival at the port from the clock's edge at its pin."
+    puts "All figures in ps, difference = model - flat."
+    puts "$label: [format "%-20s %-7s %10s %10s %10s %8s  %s" arc corner model flat difference limit verdict]"
+    foreach corner $compared_corners {
+        set flat [read_results $out_dir/flat_$corner.results]
+        if {$flat eq ""} {
+            puts "$label: the flat run at the $corner corner left no results: FAIL"
+            set failed 1
+        }
+        foreach arc [arc_names] {
+            set model_value [expr {[dict exists $model $corner $arc] ? [dict get $model $corner $arc] : ""}]
+            set flat_value [expr {$flat ne "" && [dict exists $flat figures $arc] ? [dict get $flat figures $arc] : ""}]
+            if {$model_value eq "" || $flat_value eq ""} {
+                set shown [lmap value [list $model_value $flat_value] {
+                    if {$value eq ""} { string cat missing } else { format %.2f $value }
+                }]
+                set line [format "%-20s %-7s %10s %10s %10s %8s  %s" $arc $corner {*}$shown - - FAIL]
+                set failed 1
+            } else {
+                set difference [expr {$model_value - $flat_value}]
+                set limit [expr {max($tolerance_ps, $tolerance_share * abs($flat_value))}]
+                set verdict [expr {abs($difference) <= $limit ? "PASS" : "FAIL"}]
+                if {$verdict eq "FAIL"} { set failed 1 }
+                set line [format "%-20s %-7s %10.2f %10.2f %10.2f %8.2f  %s" $arc $corner \
+                    $model_value $flat_value $difference $limit $verdict]
+            }
+            puts "$label: $line"
+        }
+    }
+
+    # TYPICAL MODEL
+    # No flat run is made at TT. Each figure of its model must lie between those of FF and SS.
+    foreach arc [arc_names] {
+        set values [lmap corner {fast typical slow} {
+            expr {[dict exists $model $corner $arc] ? [dict get $model $corner $arc] : ""}
+        }]
+        lassign $values fast typical slow
+        if {"" in $values} {
+            puts "$label: [format "%-20s %-7s" $arc typical] missing: FAIL"
+            set failed 1
+            continue
+        }
+        set low [expr {min($fast, $slow)}]
+        set high [expr {max($fast, $slow)}]
+        set verdict [expr {$typical >= $low && $typical <= $high ? "PASS" : "FAIL"}]
+        if {$verdict eq "FAIL"} { set failed 1 }
+        puts "$label: [format "%-20s %-7s %10.2f   between %.2f and %.2f  %s" $arc typical $typical $low $high $verdict]"
+    }
+
+    puts ""
+    set rule [format "within %g ps or %g%%, whichever is larger" $tolerance_ps [expr {100 * $tolerance_share}]]
+    if {$failed} {
+        puts "$label: the abstract in a parent and the models against the flat netlists, $rule: FAIL"
+        exit 1
+    }
+    puts "$label: the abstract in a parent and the models against the flat netlists, $rule: PASS"
+    exit 0
+}
+
+error "unknown step $step"
