@@ -44,7 +44,7 @@
       "tests/cases/model_vectors.hex"
     ],
     "seconds": 40,
-    "instance": "dut.u_tile_0_0",
+    "instance": "dut.u_tile_3_3",
     "plusargs": [
       "+test=workload",
       "+test=depths",

@@ -159,13 +159,15 @@ $(POWER_DIR)/%/power.json: $(POWER_DIR)/%.vcd scripts/power_ratio.tcl
 	  || { rm -f $@; tail -n 5 $(POWER_DIR)/$*.power.log; echo "power-ratio: the router's $* run failed: FAIL"; exit 1; }
 
 power_verdict = python3 scripts/power_ratio.py --windows $(POWER_DIR)/windows.log --load-log $(POWER_DIR)/load.log \
-  --idle-log $(POWER_DIR)/idle.log --load-report $(POWER_DIR)/load --idle-report $(1)
+  --idle-log $(POWER_DIR)/idle.log --load-report $(POWER_DIR)/load --idle-report $(1) \
+  --tile-design designs/mac_tile.json $(2)
 
 power-ratio: $(POWER_DIR)/load/power.json $(POWER_DIR)/idle/power.json
 	@$(call own_run,power-ratio,$(POWER_DIR)/verdict.log,$(call power_verdict,$(POWER_DIR)/idle))
 
 # Every tile clock pin toggles in the idle window as under full load, as with clock gates
-# that never close.
+# that never close. A second case names the northwest copy, the quietest, as the tile's
+# source of activity.
 POWER_BAD_EDIT := tests/cases/power_ratio_tile_clocks_running.tcl
 
 power-ratio-bad: THREADS := $(OWN_THREADS)
@@ -178,6 +180,7 @@ power-ratio-bad: $(POWER_DIR)/load/power.json $(POWER_DIR)/idle.vcd
 	  timeout $(POWER_TIMEOUT) env $(PNR_RUN) scripts/power_ratio.tcl > $(POWER_DIR)/idle_clocks_running.power.log 2>&1 \
 	  || { tail -n 5 $(POWER_DIR)/idle_clocks_running.power.log; echo "power-ratio: the router's run failed: FAIL"; exit 1; }
 	@$(call own_run_bad,power-ratio,$(POWER_DIR)/verdict_bad.log,$(call power_verdict,$(POWER_DIR)/idle_clocks_running),of full load. typical corner. limit under 15%: FAIL)
+	@$(call own_run_bad,power-ratio,$(POWER_DIR)/verdict_quiet_tile.log,$(call power_verdict,$(POWER_DIR)/idle,--tile-instance u_tile_0_0),not from the busiest copy)
 
 # ALL
 # Every check runs, whatever the ones before it gave.

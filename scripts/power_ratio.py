@@ -84,6 +84,31 @@ def read_report(directory, faults):
     return report
 
 
+def read_tiles(directory, faults):
+    """Power of each tile copy in watts: internal, switching, leakage, total."""
+    tiles = {}
+    for line in read_lines(f"{directory}/tiles.txt", faults) or []:
+        match = re.match(r"^tile (u_tile_\d_\d)((?: -?[0-9.]+e[-+]\d+){4})$", line)
+        if match:
+            tiles[match.group(1)] = [float(value) for value in match.group(2).split()]
+        elif line.strip():
+            faults.append(f"unparsed line in {directory}/tiles.txt: {line}")
+    if len(tiles) != 16:
+        faults.append(f"{len(tiles)} tile copies in {directory}/tiles.txt, not 16")
+    return tiles
+
+
+def read_instance(path, faults):
+    """The tile copy whose activity the tile's sign-off takes, from its design description."""
+    try:
+        with open(path, encoding="utf-8") as handle:
+            instance = json.load(handle)["bench"]["instance"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        faults.append(f"no bench instance in {path}: {error!r}")
+        return None
+    return instance.split(".")[-1]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--windows", required=True, help="log of the run that gives the windows")
@@ -93,6 +118,8 @@ def main():
     parser.add_argument("--idle-report", required=True)
     parser.add_argument("--limit-pct", type=float, default=15.0)
     parser.add_argument("--min-annotated-pct", type=float, default=95.0)
+    parser.add_argument("--tile-design", required=True, help="design description of the tile, naming its copy")
+    parser.add_argument("--tile-instance", help="that copy, given directly instead")
     args = parser.parse_args()
     faults = []
 
@@ -136,6 +163,21 @@ def main():
             print(f"power-ratio: {window} window, standard cells {1000 * cells:.3f} mW "
                   f"(sequential {1000 * power['Sequential']:.3f}, combinational {1000 * power['Combinational']:.3f}, "
                   f"clock {1000 * power['Clock']:.3f}), macros {1000 * power['Macro']:.3f} mW")
+
+    # TILE COPIES
+    # The tile's sign-off takes its activity from one copy, which must be the busiest under full load.
+    tiles = read_tiles(args.load_report, faults)
+    instance = args.tile_instance or read_instance(args.tile_design, faults)
+    if len(tiles) == 16 and instance:
+        busiest = max(tiles, key=lambda tile: tiles[tile][3])
+        for tile in sorted(tiles):
+            internal, switching, leakage, total = (1000 * value for value in tiles[tile])
+            print(f"power-ratio: load window, {tile} {total:.3f} mW (internal {internal:.3f}, "
+                  f"switching {switching:.3f}, leakage {leakage:.3f})")
+        print(f"power-ratio: load window, tile copies {1000 * sum(tile[3] for tile in tiles.values()):.3f} mW "
+              f"together, busiest {busiest}, sign-off activity from {instance}")
+        if instance != busiest:
+            faults.append(f"the tile's sign-off activity comes from {instance}, not from the busiest copy {busiest}")
 
     # VERDICT
     for fault in faults:

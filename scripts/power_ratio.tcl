@@ -50,4 +50,16 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
 report_activity_annotation > $report_dir/activity.txt
 report_parasitic_annotation > $report_dir/parasitics.txt
 report_power -format json -digits 4 > $report_dir/power.json
+
+# TILES
+# The power of each tile copy, as the sum of its cells, in watts.
+set channel [open $report_dir/tiles.txt w]
+foreach tile [lsort $tiles] {
+    set sums {0.0 0.0 0.0 0.0}
+    foreach cell [get_cells $tile/*] {
+        set sums [lmap sum $sums value [sta::instance_power $cell [sta::cmd_corner]] { expr {$sum + $value} }]
+    }
+    puts $channel "tile $tile [join [lmap sum $sums { format %.6e $sum }]]"
+}
+close $channel
 report_power

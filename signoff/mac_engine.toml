@@ -7,6 +7,13 @@ synth = "build/mac_engine/synth/mac_engine.v"
 def = "build/mac_engine/final/mac_engine.def"
 gds = "build/mac_engine/final/mac_engine.gds"
 
+# POWER
+# Sign-off power and IR drop take the sustained full-load window of the workload, which the
+# bench prints, not the whole run with its start-up and idle stretches.
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mac_engine.func.sdc"]

@@ -6,6 +6,13 @@ synth = "build/mac_tile/synth/mac_tile.v"
 def = "build/mac_tile/final/mac_tile.def"
 gds = "build/mac_tile/final/mac_tile.gds"
 
+# POWER
+# Sign-off power and IR drop take the sustained full-load window of the workload, which the
+# bench prints, not the whole run with its start-up and idle stretches.
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mac_tile.func.sdc"]
