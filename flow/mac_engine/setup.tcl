@@ -29,6 +29,15 @@ set pin_pitch 0.192
 # the slow corner. One delay cell behind the port buffer serves the whole fanout.
 set port_delay_cells {res_ready HB1xp67_ASAP7_75t_R}
 
+# REGISTERS BESIDE THEIR LOADS
+# The eight inject_bit registers of the result output drive a 256-way decoder beside the result
+# pins at the east edge, but global placement left them between their source, the register
+# file at the south, and that decoder, up to 280 um west of it. Their paths crossed the die
+# through eight buffers and ended at +8 ps at SS. Before repair they are moved to the mean
+# place of the registers that they reach. Their own input is a static setting with a whole
+# cycle to arrive.
+set registers_beside_loads {u_result_output.inject_bit*}
+
 # POWER GRID
 set grid_pin_layer M9
 
