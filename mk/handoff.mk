@@ -8,7 +8,7 @@ HANDOFF_VIEWS := $(BUILD)/mac_engine/final/mac_engine.gds \
   $(BUILD)/mac_engine/views/mac_engine.lef \
   $(foreach corner,slow fast typical,$(BUILD)/mac_engine/views/mac_engine_$(corner).lib) \
   $(foreach mode,func shift,$(BUILD)/mac_engine/views/mac_engine.$(mode).sdc) \
-  $(BUILD)/mac_engine/views/mac_engine.clock_latency.rpt \
+  $(BUILD)/mac_engine/views/mac_engine.clock_latency.rpt $(BUILD)/mac_engine/views/mac_engine.port_slack.rpt \
   $(foreach level,mac_engine mac_tile,$(BUILD)/$(level)/final/$(level).v $(BUILD)/$(level)/final/$(level).spef)
 
 # The power ratio is measured on the final netlists, so it runs after them and before the copy.
@@ -26,6 +26,16 @@ handoff: $(HANDOFF_VIEWS)
 	$(MAKE) --no-print-directory handoff-check
 
 .PHONY: handoff
+
+# PORT SLACK
+# The worst setup and hold slack of each interface at SS and FF, for the integration notes.
+$(BUILD)/mac_engine/views/mac_engine.port_slack.rpt: $(BUILD)/mac_engine/final/mac_engine.odb \
+    $(BUILD)/mac_engine/final/mac_engine.spef scripts/port_slack.tcl flow/common/modes.tcl constraints/mac_engine.func.sdc
+	$(call stage_env,mac_engine) $(PNR_RUN) -log $(BUILD)/mac_engine/port_slack.log scripts/port_slack.tcl
+
+port-slack: $(BUILD)/mac_engine/views/mac_engine.port_slack.rpt
+
+.PHONY: port-slack
 
 # HAND-OFF CHECK
 # The views as the NPU reads them: the abstract placed in a parent of one engine, and the
