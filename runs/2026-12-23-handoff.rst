@@ -64,6 +64,7 @@ Not checked
   the top.
 * The power figures of the hand-off come from the flat simulation (197.2 mW of standard cells and 8.8 mW of SRAM
   at full load), while sign-off's IR analysis drew its current from sign-off's 152.5 mW, which counts each tile
-  at the power of its own bench run. The IR drop at the higher current was estimated by proportion (about 1.3%,
-  within the top's 2.0% share) and not run.
+  at the power of its own bench run. The IR drop at the higher current was later run at full load from the
+  busiest tile copy: 1.52% on VDD and 1.57% on VSS at the top, 0.21% and 0.20% in the tile (record "Power and
+  IR drop at full load", release 1.0 run on commit 86ab63c).
 * The kit's SRAM has no layout, so its three instances are empty cells in the GDS.

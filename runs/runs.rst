@@ -260,6 +260,46 @@ from synthesis. "-" means the stage did not produce that figure.
      - 0
      - 0
      - 5,815.2
+   * - `Full-load power`_
+     - mac_tile
+     - 424c4a9
+     - sign-off power and IR
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `Thin margins`_
+     - mac_engine
+     - c22ed8a
+     - routed
+     - +54.9
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - -
+   * - `Release 1.0`_
+     - mac_tile
+     - 86ab63c
+     - sign-off PASS, release
+     - +20.7
+     - 0
+     - +16.0
+     - 0
+     - 0
+     - 4,480.9
+   * - `Release 1.0`_
+     - mac_engine
+     - 86ab63c
+     - sign-off PASS, release, hand-off views
+     - +57.9
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 5,866.8
 
 The top's area includes the sixteen tiles and the three SRAMs as macros, except in the sign-off rows, where both
 levels give the cell area after routing and the top's counts its own cells only. DRC is the router's own count of
@@ -279,3 +319,6 @@ reached detailed routing had none.
 .. _Top closing: 2026-12-23-top-closing.rst
 .. _Release sign-off: 2026-12-23-release-signoff.rst
 .. _Hand-off: 2026-12-23-handoff.rst
+.. _Full-load power: 2026-12-23-full-load-power.rst
+.. _Thin margins: 2026-12-23-thin-margins.rst
+.. _Release 1.0: 2026-12-23-release-1.0.rst

@@ -4,19 +4,19 @@ mac_engine,bench_idle_start_ns,5600.5
 mac_engine,bench_load_end_ns,5228.5
 mac_engine,bench_load_start_ns,818.5
 mac_engine,bench_tile_cycles,210
-mac_engine,cell_area_um2,5815.15
+mac_engine,cell_area_um2,5866.82
 mac_engine,core_area_um2,173406
 mac_engine,die_area_um2,173406
 mac_engine,excepted_endpoints,2075
 mac_engine,exceptions,17
-mac_engine,hold_slack_ns,0.008931
+mac_engine,hold_slack_ns,0.011148
 mac_engine,max_delays_ns,1
 mac_engine,period_ns,1
-mac_engine,power_mw,152.466
-mac_engine,setup_slack_ns,0.022588
+mac_engine,power_mw,223.801
+mac_engine,setup_slack_ns,0.05789
 mac_engine,synth_cells,17310
 mac_engine,timed_endpoints,54069
-mac_engine,wire_length_um,633974
+mac_engine,wire_length_um,634566
 mac_tile,bench_idle_end_ns,7600.5
 mac_tile,bench_idle_start_ns,5600.5
 mac_tile,bench_load_end_ns,5228.5
@@ -29,7 +29,7 @@ mac_tile,excepted_endpoints,0
 mac_tile,exceptions,2
 mac_tile,hold_slack_ns,0.016002
 mac_tile,period_ns,1
-mac_tile,power_mw,7.11251
+mac_tile,power_mw,11.32
 mac_tile,setup_slack_ns,0.020669
 mac_tile,synth_cells,24845
 mac_tile,timed_endpoints,23128
