@@ -21,5 +21,5 @@ SIM_NETLIST_OPTIONS := --timescale 1ns/1ps +nospecify
 
 # EQUIVALENCE
 EQCHECK        := eqcheck
-EQCHECK_JOB    := tools/eqcheck/job.yaml.in
+EQUIVALENCE_JOB := tools/eqcheck/job.yaml.in
 EQUIVALENCE     = bash tools/eqcheck/run.sh
