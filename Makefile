@@ -171,7 +171,7 @@ $(BUILD)/$(1)/views/$(1).clock_latency.rpt: $(BUILD)/$(1)/final/$(1).odb flow/co
 $(BUILD)/$(1)/checks.rpt: $(BUILD)/$(1)/2_place.odb flow/common/checks.tcl constraints/$(1).func.sdc
 	$(stage_env) $(PNR_RUN) -log $(BUILD)/$(1)/checks.log flow/common/checks.tcl
 
-$(BUILD)/$(1)/equivalence.log: $(BUILD)/$(1)/placed.v $(BUILD)/$(1)/synth/$(1).v $($(1)_RTL) $(EQCHECK_JOB)
+$(BUILD)/$(1)/equivalence.log: $(BUILD)/$(1)/placed.v $(BUILD)/$(1)/synth/$(1).v $($(1)_RTL) $(EQUIVALENCE_JOB)
 	MACRO_LIBS="$($(1)_MACRO_LIBS)" BLACKBOXES="$($(1)_BLACKBOXES)" $(EQUIVALENCE) $(1) $(BUILD)/$(1)/placed.v $(BUILD)/$(1)/synth/hints \
 	  $(BUILD)/$(1)/equivalence "$($(1)_CLOCKS)" "$($(1)_SCAN_CONSTANTS)" "$($(1)_SCAN_OUTPUTS)" \
 	  $($(1)_RTL) | tee $$@.new
