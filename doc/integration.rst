@@ -214,13 +214,14 @@ top's own cells take 19.2 mW. With the array stalled and the streams idle, the s
 4.15% of full load, against a limit of 15%.
 
 Sign-off's figure for the same load window is 223.8 mW. It counts every tile at the busiest copy's 11.32 mW, and
-its SRAM power (23.7 mW for the three) is higher than the simulation's. The figures leave out glitches, since
-the workload runs without delays, and the SRAM's power rests on its typical view alone, so both are estimates.
+each SRAM at its Liberty power (about 2.9 mW) plus the 5.0 mW that the top's sign-off limits add to every SRAM
+instance, 23.7 mW for the three. The figures leave out glitches, since the workload runs without delays, and the
+SRAM's power rests on its typical view alone, so both are estimates.
 
-The static IR drop at sign-off's 223.8 mW is 1.52% on VDD and 1.57% on VSS at the top level, fed at the M9
-straps, against its share of 2.0%. Inside each tile, at the busiest copy's current, it is 0.21% on VDD and 0.20%
-on VSS, against 1.0%. The specification's 3% per rail is shared between the levels, so the NPU's grid down to
-the engine's M9 straps has about 1.2% left on each rail.
+The static IR drop at sign-off's 223.8 mW, so with about 7.9 mW for each SRAM against the specification's 5 mW, is
+1.52% on VDD and 1.57% on VSS at the top level, fed at the M9 straps, against its share of 2.0%. Inside each tile,
+at the busiest copy's current, it is 0.21% on VDD and 0.20% on VSS, against 1.0%. The specification's 3% per rail
+is shared between the levels, so the NPU's grid down to the engine's M9 straps has about 1.2% left on each rail.
 
 What the hand-off leaves out
 ----------------------------

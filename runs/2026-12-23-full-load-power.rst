@@ -91,6 +91,12 @@ Sign-off's 223.8 mW is 8.8% above the flat simulation's 205.7 mW (197.0 mW of st
 It counts every tile at the busiest copy's 11.32 mW, 181.1 mW together against the flat 177.8 mW. The top's own
 cells agree (18.9 mW in sign-off, 19.2 mW flat). The rest, about 15 mW, is the SRAMs: sign-off's macro power
 less the sixteen tiles leaves 23.7 mW for the three instances, against the 8.8 mW that the router's power report
-gives them in the flat run. Both rest on the SRAM's typical Liberty view alone, with no layout, and we did not
-find which of the two reads its internal power tables as intended. The IR analysis therefore runs at the higher
-of the two estimates.
+gives them in the flat run. Both rest on the SRAM's typical Liberty view alone, with no layout.
+
+Correction, made with release 1.1: the cause is known. The sign-off manual (layout, power) says that
+``macro_mw`` is added to each instance's own power, and the top's limits add 5.0 mW to each SRAM. The sign-off
+power report of this run (``power/instances.tsv``) gives the three SRAMs 2.941, 2.896 and 2.906 mW from their
+Liberty view, 8.74 mW together, which agrees with the flat run's 8.8 mW. With 3 x 5.0 mW added that is 23.74 mW,
+and the report's ``macro_power_mw`` of 204.863 mW is the sixteen tiles' 181.12 mW plus exactly that. The IR
+analysis therefore ran at about 7.9 mW per SRAM, above the 5 mW per SRAM that the specification takes for it, so
+its drop is on the safe side.
