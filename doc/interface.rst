@@ -186,13 +186,39 @@ sent unchanged.
 Fault
 -----
 
-``fault`` is a registered level. It rises for either cause below and stays high until software clears it over
-APB.
+``fault`` is a registered level. It rises for any cause below and stays high until software clears it over
+APB. Release 1.0 has the first two causes, release 1.1 all three.
 
 * A tile mismatches on its retry. ``fault`` rises at most 6 cycles after the last element of the mismatched row
   of the retry's pass two leaves the array.
 * A result beat fails its parity check. ``fault`` rises in the second cycle after that beat enters the output
   register.
+* Retries reach the retry limit (release 1.1). ``fault`` rises in the cycle before the ``op_replay`` pulse of the
+  retry that brought ``since_clear`` up to ``limit``, 81 cycles after the last handshake of the pass two that
+  mismatched.
+
+Retry limit
+~~~~~~~~~~~
+
+A tile that mismatches once and passes on its retry points to a transient fault, and a part that degrades can
+retry often without ever failing twice in a row. Release 1.1 counts such retries and raises ``fault`` when they
+reach a limit that software sets.
+
+RETRY_LIMIT.\ ``since_clear`` counts retries in the cycle in which RETRY_COUNT counts them, 79 cycles after
+the last handshake of the pass two that mismatched, and saturates at 255. A retry that follows a pass two into
+which a compare injection was made is counted by RETRY_COUNT but not by ``since_clear``, so a periodic self-test
+of the comparator never adds up to a fault. An injection into the retry's own pass two has no effect on the
+count, since that retry was counted before. Two writes zero ``since_clear``: a write of 1 to FAULT bit 0, and
+any write to RETRY_LIMIT that covers byte 0 (``apb_pstrb[0]`` high). Software restarts its counting window by
+rewriting the limit, without touching FAULT. A core reset sets ``limit``, ``since_clear`` and ``retry_limit``
+to 0, and no retry is counted while it lasts.
+
+``fault`` and FAULT.\ ``retry_limit`` are set at the edge that ends a cycle in which ``limit`` is not 0,
+``since_clear`` is ``limit`` or more, and the count is not zeroed. A limit of 0 turns the cause off. Since a
+clear zeroes the count, one write of 1 to FAULT bit 0 clears a retry-limit fault.
+
+The retry that reaches the limit is started as usual: ``op_replay`` follows one cycle after ``fault`` rises, the
+tile runs to its verdict, and it is sent if it passes. No new tile starts until the fault is cleared.
 
 While ``fault`` is high, no new tile starts. A tile already started runs to its verdict, and is sent if it passes.
 The result stream keeps sending checked tiles. When the fault is cleared, the engine starts the next tile if
@@ -239,8 +265,9 @@ are 32 bits wide. Writes honour ``apb_pstrb`` byte by byte.
      - FAULT
      - R/W1C
      - 0
-     - Bit 0 ``fault``, the state of the ``fault`` port; writing 1 clears it and both causes. Bit 1 ``mismatch``
-       and bit 2 ``parity`` record the causes seen since the last clear. Bits 2:1 are read-only
+     - Bit 0 ``fault``, the state of the ``fault`` port; writing 1 clears it and every cause. Bit 1
+       ``mismatch``, bit 2 ``parity`` and, in release 1.1, bit 3 ``retry_limit`` record the causes seen since
+       the last clear. Bits 3:1 are read-only
    * - 0x010
      - TILE_COUNT
      - RO
@@ -257,17 +284,25 @@ are 32 bits wide. Writes honour ``apb_pstrb`` byte by byte.
      - 0
      - Bit 0 ``compare_arm``, bits 12:8 ``compare_lane`` (0 to 23), bit 1 ``output_arm``, bits 23:16
        ``output_bit`` (0 to 255). An arm bit clears itself when its injection has been made
+   * - 0x01C
+     - RETRY_LIMIT
+     - RW
+     - 0
+     - Release 1.1. Bits 7:0 ``limit``, the retries that raise ``fault``, 0 for never. Bits 23:16
+       ``since_clear``, read-only, the retries counted since the count was last zeroed, saturating at 255.
+       Release 1.0 has no register here
 
 Any other address, and a write to a read-only register, completes with ``apb_pslverr`` and no effect. Reads of
-fields not listed return 0.
+fields not listed return 0, and writes to read-only fields of a read-write register are ignored. In release 1.0
+an access to 0x01C completes with ``apb_pslverr``, and from release 1.1 on it is served like any other register.
 
 Fault injection
 ~~~~~~~~~~~~~~~
 
-A compare injection inverts bit 0 of column ``compare_lane`` of the next pass-two row at the comparator's input.
-That row then mismatches, and the tile is retried. Armed again before the retry's pass two, it makes the tile
-fault. An output injection inverts bit ``output_bit`` of the next result beat as it enters the output register,
-after its parity was taken, so that the beat leaves with that bit inverted and ``fault`` rises.
+A compare injection forces a difference in bit 0 of column ``compare_lane`` of the next pass-two row at the
+comparator's input. That row then mismatches, and the tile is retried. Armed again before the retry's pass two, it
+makes the tile fault. An output injection inverts bit ``output_bit`` of the next result beat as it enters the
+output register, after its parity was taken, so that the beat leaves with that bit inverted and ``fault`` rises.
 
 Resets
 ------
@@ -283,7 +318,8 @@ Resets
      - Effect
    * - ``rst_n`` alone
      - 4 ``clk`` cycles
-     - Every core register returns to its reset value: registers, counters, fault, schedulers, buffer state
+     - Every core register returns to its reset value: registers (RETRY_LIMIT's ``limit`` and ``since_clear``
+       included), counters, fault, schedulers, buffer state
        (the buffer's contents are lost). ``opa_ready``, ``opb_ready``, ``op_replay`` and ``res_valid`` fall in
        the cycle the reset arrives. After release the array is flushed for 128 cycles (STATUS.flushing). An
        APB access that reaches the core while ``rst_n`` is asserted completes with ``apb_pslverr`` and no
@@ -329,10 +365,16 @@ Where requests meet
    * - CONTROL.enable written during the flush
      - Stored; the engine starts when the flush ends
    * - FAULT cleared while busy
-     - ``fault`` and its causes clear; the tile in progress is not affected. If a new fault is found in the
-       same cycle, ``fault`` stays high with the new cause
+     - ``fault`` and its causes clear; the tile in progress is not affected. If a mismatch or parity fault is
+       found in the same cycle, ``fault`` stays high with the new cause. In release 1.1 the clear also zeroes
+       ``since_clear``, and a retry-limit cause is never set in a cycle in which the count is zeroed
    * - FAULT cleared with ``fault`` low
-     - No effect
+     - Release 1.0: no effect. Release 1.1: ``since_clear`` is zeroed, and nothing else changes
+   * - FAULT cleared, or RETRY_LIMIT written with byte 0, in the cycle a retry is counted (release 1.1)
+     - The count is zeroed first and the retry counted after it, so ``since_clear`` reads 1. With a limit of 1
+       the fault is set one cycle later
+   * - A retry-limit fault and another cause in one cycle (release 1.1)
+     - ``fault`` rises once, and both causes are recorded
    * - INJECT written while armed
      - The new value replaces the old one
    * - A compare injection and a real mismatch in one row

@@ -14,6 +14,10 @@ file. The NPU carries eight engines.
 What is seen at the ports and registers is specified in the interface document. This document covers how the
 engine works, its schedule, floorplan and clocking.
 
+Release 1.0 is the design as built from the RTL. Release 1.1 adds a third fault cause, a limit on retries
+counted since the last clear, as a functional ECO on release 1.0's routed top level. The tile is the same in both.
+Sections that differ say which release they describe.
+
 Array and passes
 ----------------
 
@@ -429,6 +433,15 @@ holds it in ``Y``, comparator stage 1 in ``Y + 1``, the row mismatch in ``Y + 2`
 leaves the array, against the limit of 6. On a retry, ``mismatch_fault`` follows the first mismatched row rather
 than the tile's last row, so the bound holds for every row. The bench's ``inject`` run holds the fault to this
 bound from the retry's last handshake (57 cycles plus the mismatched row).
+
+Retry limit latency (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file counts a retry at the edge that ends the verdict cycle ``T + 76``, so ``since_clear`` holds
+the new count in ``T + 77``. The limit compare reads that register, and the fault flop and the ``retry_limit``
+cause are set at the edge that ends ``T + 77``. ``fault`` is high from ``T + 78 = H + 81``, one cycle before the
+retry's ``op_replay`` in ``H + 82``, where ``H`` is the last handshake of the pass two that mismatched. The
+bench checks both figures at the ports.
 
 Flush after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1096,6 +1109,28 @@ domain: the core end of the bridge, which performs the access, and the register 
 which holds the registers of the map in the Registers section of the interface description and the flop that
 drives ``fault``. The two ends talk over a toggle handshake, with one two-flop synchronizer
 (``mac_synchronizer``) in each direction.
+
+Retry limit (release 1.1)
+-------------------------
+
+Release 1.1 adds RETRY_LIMIT to the register file, with four new registers: ``limit`` (8 bits), ``since_clear``
+(8 bits), the ``retry_limit`` cause and a flag that a compare injection was made into the current tile. All
+four are reset by the core reset only. The flag is set by ``compare_injected`` and cleared by the verdict of
+the attempt, whatever it is. The verdict arrives at least two cycles after the injection into the last
+pass-two row, and the next pass two starts long after it, so the flag is read in the verdict cycle of the
+attempt that it belongs to. An injection into a retry sets the flag too, and that retry's verdict, a pass or
+a fault, clears it again before any other retry is counted. The check scheduler passes a fault verdict
+to the register file for this, beside the pass and retry verdicts that the counters take.
+
+In each cycle the count is first zeroed if a write of 1 to FAULT bit 0 or a write to RETRY_LIMIT with byte 0
+is made, and a retry without the flag then adds one unless the count after any zeroing is 255. A core reset holds
+the count at 0. The limit compare reads the registered count, so a retry is seen one cycle after it is counted.
+The fault flop and the cause are set when the limit is not 0, the count is at the limit or above it, and no
+zeroing is made in that cycle. Because the clear zeroes the count in the same cycle, a write of 1 to FAULT bit 0
+leaves the flop clear whatever the count was, unless a mismatch or parity fault arrives in that cycle.
+
+Release 1.1 is built as an ECO on release 1.0's routed top. The four registers are 18 scan flops (8, 8, 1 and
+1) on one of the top's ``clk`` chains, which becomes longer by 18.
 
 Handshake
 ---------
