@@ -48,6 +48,7 @@ mac_tile_EMPTY_MACROS :=
 mac_tile_CLOCKS := clk
 mac_tile_SCAN_CONSTANTS := west_scan_enable=0
 mac_tile_SCAN_OUTPUTS := east_scan_out
+mac_tile_MODEL_DERATES := kept
 
 mac_engine_RTL = rtl/mac_pkg.sv $(filter-out rtl/mac_pkg.sv $(mac_tile_RTL),$(wildcard rtl/*.sv)) \
                  $(filter-out rtl/mac_pkg.sv,$(mac_tile_RTL))
@@ -61,6 +62,7 @@ mac_engine_EMPTY_MACROS := fakeram7_64x256
 mac_engine_CLOCKS := clk pclk
 mac_engine_SCAN_CONSTANTS := scan_en=0 test_mode=0
 mac_engine_SCAN_OUTPUTS := scan_out
+mac_engine_MODEL_DERATES := none
 
 BLOCKS := mac_tile mac_engine
 
@@ -153,9 +155,12 @@ $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def $($(1)_MACRO_GDS) flo
 
 $(BUILD)/$(1)/views/$(1).lef $(foreach corner,slow fast typical,$(BUILD)/$(1)/views/$(1)_$(corner).lib) &: \
     $(BUILD)/$(1)/final/$(1).odb flow/common/write_abstract.tcl constraints/$(1).func.sdc
-	VIEW_CORNER=slow $(stage_env) $(PNR_RUN) -log $(BUILD)/$(1)/views_slow.log flow/common/write_abstract.tcl
-	VIEW_CORNER=fast $(stage_env) $(PNR_RUN) -log $(BUILD)/$(1)/views_fast.log flow/common/write_abstract.tcl
-	VIEW_CORNER=typical $(stage_env) $(PNR_RUN) -log $(BUILD)/$(1)/views_typical.log flow/common/write_abstract.tcl
+	VIEW_CORNER=slow MODEL_DERATES=$($(1)_MODEL_DERATES) $(stage_env) $(PNR_RUN) -log $(BUILD)/$(1)/views_slow.log \
+	  flow/common/write_abstract.tcl
+	VIEW_CORNER=fast MODEL_DERATES=$($(1)_MODEL_DERATES) $(stage_env) $(PNR_RUN) -log $(BUILD)/$(1)/views_fast.log \
+	  flow/common/write_abstract.tcl
+	VIEW_CORNER=typical MODEL_DERATES=$($(1)_MODEL_DERATES) $(stage_env) $(PNR_RUN) -log $(BUILD)/$(1)/views_typical.log \
+	  flow/common/write_abstract.tcl
 
 $(BUILD)/$(1)/views/$(1).func.sdc $(BUILD)/$(1)/views/$(1).shift.sdc &: $(BUILD)/$(1)/final/$(1).odb \
     flow/common/write_constraints.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc
@@ -233,11 +238,15 @@ check-cases: $(BUILD)/mac_tile/2_place.odb $(BUILD)/mac_tile/placed.v
 # The top's arrival at each tile's clock pin plus that tile's own latency to each of its
 # registers, from the final databases of both levels, at the slow corner. The spread across
 # all tiles' registers must stay within the specification's 100 ps.
-FINALS := $(BUILD)/mac_engine/final/mac_engine.odb $(BUILD)/mac_tile/final/mac_tile.odb
-CLOCK_SKEW := $(BUILD)/mac_engine/clock_skew
+# TOP_BUILD may name another build of the top, whose final views these checks then read
+# beside the tile's.
+TOP_BUILD ?= $(BUILD)/mac_engine
+FINALS := $(TOP_BUILD)/final/mac_engine.odb $(BUILD)/mac_tile/final/mac_tile.odb
+CLOCK_SKEW ?= $(BUILD)/mac_engine/clock_skew
+top_env = $(subst BLOCK_BUILD=$(BUILD)/mac_engine ,BLOCK_BUILD=$(TOP_BUILD) ,$(call stage_env,mac_engine))
 
 clock_skew = mkdir -p $(1) && rm -f $(1)/clock_skew.rpt && \
-  { CLOCK_SKEW_STEP=top CLOCK_SKEW_DIR=$(1) CLOCK_SKEW_EDIT=$(2) $(call stage_env,mac_engine) \
+  { CLOCK_SKEW_STEP=top CLOCK_SKEW_DIR=$(1) CLOCK_SKEW_EDIT=$(2) $(top_env) \
       $(PNR_RUN) -log $(1)/top.log scripts/clock_skew.tcl > /dev/null || { tail -3 $(1)/top.log; false; }; } && \
   { CLOCK_SKEW_STEP=tile CLOCK_SKEW_DIR=$(1) $(call stage_env,mac_tile) \
       $(PNR_RUN) -log $(1)/tile.log scripts/clock_skew.tcl > /dev/null || { tail -3 $(1)/tile.log; false; }; }
@@ -256,13 +265,13 @@ clock-skew-bad: $(FINALS)
 # FLAT TIMING ACROSS THE LEVELS
 # The top linked with the tiles' netlists, each level's extracted wires, both modes, one
 # session a corner. Both corners run before the verdict.
-FLAT_TIMING := $(BUILD)/mac_engine/flat_timing
+FLAT_TIMING ?= $(BUILD)/mac_engine/flat_timing
 FLAT_LIBS_slow = $(SLOW_LIBS) $(SRAM_LIB)
 FLAT_LIBS_fast = $(FAST_LIBS) $(SRAM_LIB)
-FLAT_INPUTS := $(FINALS) $(BUILD)/mac_engine/final/mac_engine.spef $(BUILD)/mac_tile/final/mac_tile.spef \
+FLAT_INPUTS := $(FINALS) $(TOP_BUILD)/final/mac_engine.spef $(BUILD)/mac_tile/final/mac_tile.spef \
                scripts/flat_timing.tcl constraints/mac_engine.func.sdc constraints/mac_engine.shift.sdc
 flat_corner = mkdir -p $(2) && FLAT_CORNER=$(1) FLAT_LIBS="$(FLAT_LIBS_$(1))" FLAT_DIR=$(2) FLAT_EDIT=$(3) \
-  FLAT_TOP_BUILD=$(BUILD)/mac_engine FLAT_TILE_BUILD=$(BUILD)/mac_tile \
+  FLAT_TOP_BUILD=$(TOP_BUILD) FLAT_TILE_BUILD=$(BUILD)/mac_tile \
   $(PNR_RUN) -log $(2)/$(1).log scripts/flat_timing.tcl > /dev/null
 
 flat-timing: $(FLAT_INPUTS)
@@ -290,4 +299,4 @@ ci-tile: mac_tile-checks mac_tile-floorplan-check mac_tile-equivalence mac_tile-
 .PHONY: check-cases ci-tile
 
 # TESTBENCH AND CONTINUOUS INTEGRATION
-include mk/bench.mk mk/stuck_drain.mk mk/pictures.mk mk/own_checks.mk mk/gating.mk mk/scan_shift.mk mk/signoff.mk mk/handoff.mk mk/ci.mk
+include mk/bench.mk mk/stuck_drain.mk mk/pictures.mk mk/own_checks.mk mk/gating.mk mk/scan_shift.mk mk/signoff.mk mk/handoff.mk mk/eco.mk mk/ci.mk

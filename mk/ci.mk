@@ -9,6 +9,13 @@ model-test:
 $(foreach block,$(BLOCKS),$(eval \
 function-$(block): ; signoff run signoff/$(block).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$(block)-function))
 
+# The same for release 1.1's ECO, on the patched RTL, bench and model.
+function-mac_engine_eco: eco-sources
+	signoff run signoff/mac_engine_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/mac_engine_eco-function
+
+model-test-eco: eco-sources
+	python3 -m pytest $(ECO_SOURCES)/model -q -p no:cacheprovider
+
 # Constraints and taps before routing: the placed tile, and the top's synthesized netlist.
 early-mac_tile: $(BUILD)/mac_tile/placed.def
 	signoff run signoff/mac_tile.toml --early $< --out $(CI_OUT)/mac_tile-early
@@ -16,11 +23,13 @@ early-mac_tile: $(BUILD)/mac_tile/placed.def
 early-mac_engine: $(BUILD)/mac_engine/synth/mac_engine.v
 	signoff run signoff/mac_engine.toml --early $< --out $(CI_OUT)/mac_engine-early
 
-# Two lanes run side by side: the simulation checks, and the flow with the checks that
-# follow it. Each step's output goes to its own log, whose end is printed afterwards.
+# Three lanes run side by side: the simulation checks of release 1.0, those of the ECO, and
+# the flow with the checks that follow it. Each step's output goes to its own log, whose end
+# is printed afterwards.
 CI_CHECKS := model-test stuck-drain stuck-drain-bad gating-check-rtl function-mac_tile function-mac_engine
+CI_ECO    := model-test-eco function-mac_engine_eco
 CI_FLOW   := ci-tile early-mac_tile early-mac_engine
-CI_STEPS  := $(CI_CHECKS) $(CI_FLOW)
+CI_STEPS  := $(CI_CHECKS) $(CI_ECO) $(CI_FLOW)
 
 define ci_lane
 for step in $(1); do \
@@ -32,7 +41,7 @@ endef
 ci:
 	@rm -rf $(CI_OUT)
 	@mkdir -p $(CI_OUT)
-	@( $(call ci_lane,$(CI_CHECKS)) ) & ( $(call ci_lane,$(CI_FLOW)) ); wait
+	@( $(call ci_lane,$(CI_CHECKS)) ) & ( $(call ci_lane,$(CI_ECO)) ) & ( $(call ci_lane,$(CI_FLOW)) ); wait
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  result=$$(cat $(CI_OUT)/$$step.result 2>/dev/null || echo fail); \

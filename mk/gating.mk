@@ -2,15 +2,16 @@
 # The bench runs inside a wrapper that watches every tile's root clock gate and every PE's
 # operand registers, on the RTL and on the final netlists of both levels. The probes are
 # generated for each level into the build folder.
-GATING_DIR       := $(BUILD)/gating
+GATING_DIR       ?= $(BUILD)/gating
 GATING_THREADS   := 4
 GATING_TIMEOUT   := 1800
 GATING_TOP       := gating_tb
 GATING_RUNS      := workload random1 core_reset
-GATING_RTL        = rtl/mac_pkg.sv $(filter-out rtl/mac_pkg.sv,$(sort $(wildcard rtl/*.sv))) sim/fakeram7_64x256.sv
-GATING_SOURCES   := tb/mac_engine_tb_pkg.sv tb/mac_engine_tb.sv tests/gating/gating_tb.sv
+GATING_RTL        = $(RTL_DIR)/mac_pkg.sv $(filter-out $(RTL_DIR)/mac_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv))) \
+                    sim/fakeram7_64x256.sv
+GATING_SOURCES   := $(TB_DIR)/mac_engine_tb_pkg.sv $(TB_DIR)/mac_engine_tb.sv tests/gating/gating_tb.sv
 GATING_PROBES    := tests/gating/gating_probes.py
-GATING_NETLISTS   = $(BUILD)/mac_engine/final/mac_engine.v $(BUILD)/mac_tile/final/mac_tile.v
+GATING_NETLISTS   = $(TOP_BUILD)/final/mac_engine.v $(BUILD)/mac_tile/final/mac_tile.v
 GATING_NETLIST_EDIT := tests/cases/gating_netlist_edit.py
 
 gating_args_workload := +test=workload

@@ -1,7 +1,9 @@
 # OWN CHECKS
 # The targets that the sign-off command does not measure. Each check reads what is built and
 # never builds it, so a missing file fails the check instead of starting the flow.
-OWN_DIR      := $(BUILD)/own_checks
+OWN_DIR      ?= $(BUILD)/own_checks
+RTL_DIR      ?= rtl
+TB_DIR       ?= tb
 OWN_THREADS  := 4
 OWN_TIMEOUT  := 900
 OWN_LEVELS   := mac_tile mac_engine
@@ -28,13 +30,17 @@ grep -q -e '$(4)' $(2) || { echo "$(1): failed on its bad input for another reas
 echo "$(1): failed on its bad input, as it must"
 endef
 
+# $(1) level. The folder of its build, the top's from TOP_BUILD.
+own_build = $(if $(filter mac_engine,$(1)),$(TOP_BUILD),$(BUILD)/$(1))
+
 # $(1) script, $(2) level, $(3) change to the design or empty. The final database of the level.
-own_database = env BLOCK=$(2) CHECK_DESIGN=$(BUILD)/$(2)/final/$(2).odb CHECK_EDIT=$(strip $(3)) $(PNR_RUN) $(1)
+own_database = env BLOCK=$(2) CHECK_DESIGN=$(call own_build,$(2))/final/$(2).odb CHECK_EDIT=$(strip $(3)) $(PNR_RUN) $(1)
 
 # X AFTER RESET
 X_RESET_DIR     := $(OWN_DIR)/x_after_reset
 X_RESET_TOP     := x_after_reset_tb
-X_RESET_RTL      = rtl/mac_pkg.sv $(filter-out rtl/mac_pkg.sv,$(sort $(wildcard rtl/*.sv))) sim/fakeram7_64x256.sv
+X_RESET_RTL      = $(RTL_DIR)/mac_pkg.sv $(filter-out $(RTL_DIR)/mac_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv))) \
+                   sim/fakeram7_64x256.sv
 X_RESET_SOURCES := tests/x_after_reset/x_after_reset_tb.sv
 X_RESET_PATCH   := tests/cases/x_after_reset_fault_without_reset.patch
 X_RESET_CELLS    = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -98,8 +104,8 @@ $(eval $(call database_check_bad,channel-widths,scripts/channel_widths.tcl,mac_e
 # The router takes the power of each window at the typical corner with the final parasitics.
 POWER_DIR     := $(OWN_DIR)/power_ratio
 POWER_TOP     := power_ratio_dump
-POWER_INPUTS   = $(foreach level,$(OWN_LEVELS),$(BUILD)/$(level)/final/$(level).v $(BUILD)/$(level)/final/$(level).spef)
-POWER_SOURCES := sim/fakeram7_64x256.sv tb/mac_engine_tb_pkg.sv tb/mac_engine_tb.sv tests/power_ratio/power_ratio_dump.sv
+POWER_INPUTS   = $(foreach level,$(OWN_LEVELS),$(call own_build,$(level))/final/$(level).v $(call own_build,$(level))/final/$(level).spef)
+POWER_SOURCES := sim/fakeram7_64x256.sv $(TB_DIR)/mac_engine_tb_pkg.sv $(TB_DIR)/mac_engine_tb.sv tests/power_ratio/power_ratio_dump.sv
 POWER_TIMEOUT := 3600
 POWER_SCOPE   := $(POWER_TOP)/bench/dut
 POWER_KIT_CELLS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v

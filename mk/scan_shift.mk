@@ -3,7 +3,7 @@
 # the four-state simulator with the kit's cell models. A level passes only when the trace has no fault
 # and every scan output repeats its input after the traced length, with the traced polarity and no
 # unknown once the chain has flushed. The check reads what is built and never builds it.
-SHIFT_DIR     := $(BUILD)/scan_shift
+SHIFT_DIR     ?= $(BUILD)/scan_shift
 SHIFT_THREADS := 4
 SHIFT_TIMEOUT := 600
 SHIFT_MARGIN  := 1024
@@ -42,10 +42,12 @@ $(SHIFT_DIR)/cells.stamp: $(SHIFT_CELLS)
 	@touch $@
 
 # $(1) level, $(2) folder. The final netlists are copied, so that a rebuild while the run goes
-# cannot mix two layouts.
+# cannot mix two layouts. The top's netlist comes from TOP_BUILD when that names another build.
+shift_top_source = $(if $(filter-out $(BUILD)/mac_engine,$(TOP_BUILD)), test $$netlist != mac_engine || source=$(TOP_BUILD)/final/mac_engine.v;)
+
 define shift_copy
 for netlist in $(shift_netlists_$(1)); do \
-  source=$(BUILD)/$$netlist/final/$$netlist.v; \
+  source=$(BUILD)/$$netlist/final/$$netlist.v;$(shift_top_source) \
   test -f $$source || { echo "scan-shift $(1): $$source is missing: FAIL"; exit 1; }; \
   cp $$source $(2)/ && cmp -s $$source $(2)/$$netlist.v \
     || { echo "scan-shift $(1): $$source changed while it was copied: FAIL"; exit 1; }; \

@@ -26,6 +26,8 @@ UNIT_GROUPS = [
 COLUMN_HUES = [0xE6194B, 0xF58231, 0xFFE119, 0x3CB44B, 0x42D4F4, 0x4363D8]
 CLOCK_COLOUR = 0xFFFFFF
 UNTRACED_COLOUR = 0x6A6A6A
+ADDED_COLOUR = 0xFFFF00
+DIMMED = 0.35
 PIN_COLOURS = {"input": 0xB4FF3C, "output": 0xFF5AD0}
 TILE_FILL, TILE_FRAME = 0x1E2833, 0xA8B6C4
 SRAM_FILL, SRAM_FRAME = 0x3A2C20, 0xD8AE80
@@ -201,6 +203,12 @@ def pe_colour(row, column):
 
 
 # PICTURE
+def darker(colour, factor):
+    channels = [(colour >> shift) & 0xFF for shift in (16, 8, 0)]
+    red, green, blue = (round(channel * factor) for channel in channels)
+    return red << 16 | green << 8 | blue
+
+
 class Picture:
     def __init__(self, units, step):
         self.layout = db.Layout()
@@ -222,6 +230,12 @@ class Picture:
 
     def box(self, layer, box):
         self.top.shapes(layer).insert(box)
+
+    def dim(self, keys, factor):
+        for position, key in enumerate(self.layers):
+            if key in keys:
+                index, fill, frame, solid = self.styles[position]
+                self.styles[position] = (index, darker(fill, factor), darker(frame, factor), solid)
 
     def label(self, text, x, y, height=TEXT_HEIGHT, centred=False, vertical=False):
         height = round(height * self.step)
@@ -406,7 +420,8 @@ def legend_entries(picture, colour_by):
                     if ("cells", label) in picture.layers]
     untraced = "logic not traced to a PE" if colour_by == "pe" else "logic not traced to a unit"
     named = {"clock": "clock buffers and gates", "untraced": untraced, "tile": "tile (mac_tile)",
-             "sram": "SRAM (fakeram7_64x256)", ("pin", "input"): "input pin", ("pin", "output"): "output pin"}
+             "sram": "SRAM (fakeram7_64x256)", "added": "cells added by the ECO", ("pin", "input"): "input pin",
+             ("pin", "output"): "output pin"}
     entries += [(caption, picture.layers[key]) for key, caption in named.items() if key in picture.layers]
     return entries
 
@@ -419,6 +434,8 @@ def main():
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--colour-by", choices=["unit", "pe"], required=True)
+    parser.add_argument("--mark-added", metavar="START_DEF",
+                        help="draw the cells that this earlier DEF lacks on top, in a colour of their own")
     arguments = parser.parse_args()
 
     try:
@@ -432,6 +449,15 @@ def main():
         picture.box(picture.layer("die", DIE_COLOUR, solid=False), die)
         blocks, rows_north_first = draw_cells(picture, design, cells, arguments.colour_by)
         draw_blocks(picture, blocks)
+        if arguments.mark_added:
+            start_names = {name for name, *_ in read_def(arguments.mark_added)["components"]}
+            added = [box for name, master, cell_class, box in cells if name not in start_names]
+            # The start's cells are dimmed, so that the few added ones stand out.
+            picture.dim([key for key in picture.layers if key in ("clock", "untraced") or key[0] == "cells"],
+                        DIMMED)
+            for box in added:
+                picture.box(picture.layer("added", ADDED_COLOUR), box)
+            print(f"cells: {len(added)} added since {arguments.mark_added}")
         draw_pins(picture, design)
         print(f"pins: {len(design['pins'])} signal pins")
 
