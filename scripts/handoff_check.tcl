@@ -65,6 +65,40 @@ proc write_results {file results} {
     file rename -force $file.part $file
 }
 
+# Each pin of a macro with its direction and its shapes, a layer and a box in um each.
+proc pin_records {master} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set records {}
+    foreach mterm [$master getMTerms] {
+        set shapes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [format "%s %.3f %.3f %.3f %.3f" [[$box getTechLayer] getName] \
+                    {*}[lmap coordinate [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+                        expr {$coordinate / double($dbu)}
+                    }]]
+            }
+        }
+        dict set records [$mterm getName] [list [string tolower [$mterm getIoType]] [lsort $shapes]]
+    }
+    return $records
+}
+
+# REFERENCE
+# The pins of the abstract that the NPU holds from the last release, read in a session of
+# their own, since both abstracts name their macro mac_engine.
+if {$step eq "reference"} {
+    set reference_lef $::env(HANDOFF_REFERENCE_LEF)
+    read_lef $::env(TECH_LEF)
+    read_lef $reference_lef
+    set master [[ord::get_db] findMaster mac_engine]
+    if {$master eq "NULL" || $master eq ""} { error "$reference_lef holds no macro mac_engine" }
+    set pins [pin_records $master]
+    puts "reference: [dict size $pins] pins in $reference_lef"
+    write_results $out_dir/reference.results [list lef $reference_lef pins $pins]
+    exit 0
+}
+
 # PARENT
 # A parent of one engine, placed as the NPU places it and timed with the three models.
 if {$step eq "parent"} {
@@ -372,12 +406,11 @@ south [dict get $side_count south], north [dict get $side_count north]"
     }
 
     # MODEL TIMING
-    # The parent takes the hand-off constraints' clocks, output loads and global derates.
-    # The models' checks hold the block's derates already, while their delays carry none
-    # and take the parent's, as an NPU with the same derates would time them.
+    # The parent takes the hand-off constraints' clocks and output loads. Every arc of the
+    # models holds the block's nominal timing, and the flat side is timed without derates as
+    # well, so the parent applies none.
     foreach command [sdc_commands $handoff_sdc] {
-        if {[regexp {^(create_clock|set_load)\M} $command]
-                || [regexp {^set_timing_derate -(early|late) [0-9.]+$} $command]} {
+        if {[regexp {^(create_clock|set_load)\M} $command]} {
             eval $command
         }
     }
@@ -392,15 +425,17 @@ south [dict get $side_count south], north [dict get $side_count north]"
 
     foreach note $notes { puts "parent: $note" }
     foreach fault $faults { puts "parent: FAULT: $fault" }
-    write_results $out_dir/parent.results [list faults $faults notes $notes model $model_figures]
+    write_results $out_dir/parent.results [list faults $faults notes $notes model $model_figures \
+        pins [pin_records $master]]
     exit 0
 }
 
 # FLAT
 # The engine's final netlist with its sixteen tiles and each copy's parasitics, under the
-# hand-off constraints. Driving cells are left out, since the models were written without
-# them. The measured ports and the resets lose their port delays, so that only the zero
-# delays below time the ports and no reset path reaches an output.
+# hand-off constraints. Driving cells are left out, since the models were written without them.
+# The measured ports and the resets lose their port delays, so that only the zero delays below
+# time the ports and no reset path reaches an output. The ports are timed with the derates of
+# the constraints and then without them, and only the nominal figures are compared.
 if {$step eq "flat"} {
     set corner $::env(HANDOFF_CORNER)
     set top_build $::env(HANDOFF_TOP_BUILD)
@@ -444,10 +479,13 @@ if {$step eq "flat"} {
     set_input_transition $boundary_slew [all_inputs]
     foreach arc $input_arcs { set_input_delay 0 -clock [lindex $arc 1] [get_ports [lindex $arc 0]] }
     foreach arc $output_arcs { set_output_delay 0 -clock [lindex $arc 1] [get_ports [lindex $arc 0]] }
+    set derated [arc_figures]
+    unset_timing_derate
     set figures [arc_figures]
 
     puts "flat $corner: [llength $tiles] tiles with parasitics read for each, $unannotated drivers without parasitics"
-    write_results $out_dir/flat_$corner.results [list figures $figures tiles [llength $tiles] unannotated $unannotated]
+    write_results $out_dir/flat_$corner.results [list figures $figures derated $derated tiles [llength $tiles] \
+        unannotated $unannotated]
     exit 0
 }
 
@@ -489,11 +527,54 @@ if {$step eq "verdict"} {
         set model [dict get $parent model]
     }
 
+    # PINS AGAINST THE REFERENCE
+    # Names, directions, layers and shapes must equal those of the last release's abstract.
+    set reference [read_results $out_dir/reference.results]
+    if {$reference eq ""} {
+        puts "$label: the reference run left no results: FAIL"
+        set failed 1
+    } elseif {$parent ne ""} {
+        set pins [dict get $parent pins]
+        set reference_pins [dict get $reference pins]
+        set differences {}
+        foreach name [lsort -dictionary [dict keys $reference_pins]] {
+            if {![dict exists $pins $name]} {
+                lappend differences "pin $name of the reference abstract is missing"
+                continue
+            }
+            lassign [dict get $reference_pins $name] reference_direction reference_shapes
+            lassign [dict get $pins $name] direction shapes
+            if {$direction ne $reference_direction} {
+                lappend differences "pin $name differs from the reference abstract in its direction:\
+$direction, not $reference_direction"
+            }
+            if {$shapes ne $reference_shapes} {
+                lappend differences "pin $name differs from the reference abstract in its shapes:\
+[join $shapes {, }], not [join $reference_shapes {, }]"
+            }
+        }
+        foreach name [lsort -dictionary [dict keys $pins]] {
+            if {![dict exists $reference_pins $name]} {
+                lappend differences "pin $name is not in the reference abstract"
+            }
+        }
+        foreach difference [lrange $differences 0 19] { puts "$label: FAULT: $difference" }
+        if {[llength $differences] > 20} {
+            puts "$label: FAULT: and [expr {[llength $differences] - 20}] more differences from the reference abstract"
+        }
+        if {[llength $differences]} {
+            set failed 1
+        } else {
+            puts "$label: [dict size $pins] pins with the names, directions, layers and shapes of\
+[dict get $reference lef]: PASS"
+        }
+    }
+
     # TIMING
     puts ""
     puts "Model: the parent netlist with the three models in one session, one corner each. Flat: the final"
     puts "netlists of both levels with each copy's parasitics, one session a corner. Both sides take a"
-    puts "$boundary_slew ps ramp on every input, the hand-off loads and derates, and no clock uncertainty."
+    puts "$boundary_slew ps ramp on every input and the hand-off loads, with no derates and no clock uncertainty."
     puts "setup: the period less the worst setup slack from the port at zero input delay."
     puts "hold: the negated worst hold slack from the port at zero input delay."
     puts "late, early: the latest and earliest arrival at the port from the clock's edge at its pin."
@@ -545,13 +626,34 @@ if {$step eq "verdict"} {
         puts "$label: [format "%-20s %-7s %10.2f   between %.2f and %.2f  %s" $arc typical $typical $low $high $verdict]"
     }
 
+    # DERATES
+    # Not judged. What the constraints' derates add to the flat figures, for the integration
+    # notes: a parent's delay derates scale a clock-to-output arc as a whole, but never reach
+    # the derated input path and clock tree inside a check arc.
+    puts ""
+    puts "Derated: the flat figures with the constraints' derates. All figures in ps, share = derated - flat."
+    puts "$label: [format "%-20s %-7s %10s %10s %10s" arc corner flat derated share]"
+    foreach corner $compared_corners {
+        set flat [read_results $out_dir/flat_$corner.results]
+        if {$flat eq "" || ![dict exists $flat derated]} continue
+        foreach arc [arc_names] {
+            if {![dict exists $flat figures $arc] || ![dict exists $flat derated $arc]} continue
+            set nominal [dict get $flat figures $arc]
+            set derated [dict get $flat derated $arc]
+            puts "$label: [format "%-20s %-7s %10.2f %10.2f %+10.2f" $arc $corner $nominal $derated \
+                [expr {$derated - $nominal}]]"
+        }
+    }
+
     puts ""
     set rule [format "within %g ps or %g%%, whichever is larger" $tolerance_ps [expr {100 * $tolerance_share}]]
     if {$failed} {
-        puts "$label: the abstract in a parent and the models against the flat netlists, $rule: FAIL"
+        puts "$label: the abstract in a parent and against the reference, and the models against the flat\
+netlists, $rule: FAIL"
         exit 1
     }
-    puts "$label: the abstract in a parent and the models against the flat netlists, $rule: PASS"
+    puts "$label: the abstract in a parent and against the reference, and the models against the flat\
+netlists, $rule: PASS"
     exit 0
 }
 

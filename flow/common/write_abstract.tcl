@@ -7,21 +7,34 @@
 set view_corner $::env(VIEW_CORNER)
 set timing_corners $view_corner
 source flow/common/settings.tcl
+set view_dir $build_dir/views
+if {[info exists ::env(VIEW_DIR)] && $::env(VIEW_DIR) ne ""} { set view_dir $::env(VIEW_DIR) }
 
 read_db $build_dir/final/$block.odb
 set block_views 1
 set clock_tree_built 1
 read_sdc constraints/$block.func.sdc
 read_spef $build_dir/final/$block.spef
-file mkdir $build_dir/views
+file mkdir $view_dir
 if {$view_corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $build_dir/views/$block.lef
+    write_abstract_lef -bloat_occupied_layers $view_dir/$block.lef
 }
-write_timing_model -cell_name $block -library_name ${block}_$view_corner $build_dir/views/${block}_$view_corner.lib
+
+# DERATES
+# With the constraints' derates kept, the timer folds them into the model's check arcs but
+# not into its clock-to-output arcs. The top's models are written without them, so that every
+# arc holds the nominal timing. The tile's models keep them, since the top's database was
+# built from those models.
+switch -- $::env(MODEL_DERATES) {
+    none { unset_timing_derate }
+    kept {}
+    default { error "MODEL_DERATES is none or kept, not '$::env(MODEL_DERATES)'" }
+}
+write_timing_model -cell_name $block -library_name ${block}_$view_corner $view_dir/${block}_$view_corner.lib
 
 # A view that was not written stops the flow here, not at the parent.
 foreach view [list ${block}_$view_corner.lib {*}[expr {$view_corner eq "slow" ? "$block.lef" : ""}]] {
-    if {![file exists $build_dir/views/$view]} {
+    if {![file exists $view_dir/$view]} {
         error "block view $view was not written"
     }
 }
