@@ -6,6 +6,11 @@ errors and mode changes, and the budgets. A second reading of the plan against t
 Each row gives the failing case, its severity, the fix now in the specification and the test or run that shows
 the fix, with its result at the commit named.
 
+Release 1.1's retry limit was reviewed in the same way before it was specified (R17 to R20), and its
+specification was read once more, with the requirements alone beside it, for the cases that meet in one cycle
+before the RTL patch was written (R21 to R27). Their checks are named in the bench run ``retry_limit`` on the
+patched RTL.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 37 9 27 22
@@ -140,3 +145,75 @@ the fix, with its result at the commit named.
      - The restart tile is explicit: after a core reset software puts source and sink on the same tile before it
        sets enable.
      - Bench run ``core_reset``: pass, 197d0bc
+   * - R17
+     - A retry-limit fault is cleared while ``since_clear`` still meets the limit, so the compare sets the fault
+       again in the next cycle and one clear never holds.
+     - serious
+     - The clear zeroes the count in its own cycle, and the fault is never set in a cycle with a zeroing.
+     - ``retry_limit``, review case a: one timed write of 1 to FAULT bit 0 and FAULT reads 0 after it: pass,
+       ce70967
+   * - R18
+     - A periodic compare injection, the comparator's self-test, is retried like a real mismatch, and its retries
+       add up to a retry-limit fault on a healthy part.
+     - serious
+     - The retry of a tile into which a compare injection was made is counted by RETRY_COUNT and not by
+       ``since_clear``.
+     - ``retry_limit``, review case b: limit 2, three injected retries, no fault and RETRY_COUNT 3: pass, ce70967
+   * - R19
+     - Software that wants a new counting window has to clear FAULT, which also clears a mismatch or parity fault
+       that the safety manager has not read yet.
+     - moderate
+     - Any write to RETRY_LIMIT that covers byte 0 zeroes the count, and FAULT is left as it is.
+     - ``retry_limit``, review case c: a limit rewrite zeroes the count while a mismatch fault stays set: pass,
+       ce70967
+   * - R20
+     - With a 4-bit count and limit, a part that retries more than 15 times between reads shows a wrapped or stuck
+       figure, and saturation cannot be seen at the ports in a bench of reasonable length.
+     - minor
+     - ``limit`` and ``since_clear`` are 8 bits, and the count saturates at 255.
+     - ``retry_limit``, review case d: 256 retries at K = 1 and ``since_clear`` holds 255; limit 255 faults at the
+       255th: pass, ce70967
+   * - R21
+     - A compare injection into a retry that then faults leaves the injection flag set, since no pass or retry
+       verdict clears it, and the next tile's real retry is not counted.
+     - moderate
+     - The flag is cleared by the verdict of the attempt, whatever it is, and the check scheduler passes the fault
+       verdict to the register file too.
+     - ``retry_limit``: an injection into a retry that then faults leaves the next tile's real retry counted:
+       pass, ce70967
+   * - R22
+     - The specification named a core reset among the zeroing events, which would let a retry counted in the
+       reset's cycle read 1 after it.
+     - moderate
+     - A core reset holds the count at 0 and no retry is counted while it lasts.
+     - ``retry_limit``: ``rst_n`` asserted before, in and after a retry's count cycle, and between an injection
+       and its verdict: pass, ce70967
+   * - R23
+     - That a zeroing comes before a retry counted in the same cycle is an internal order, and no single test
+       shows it at the ports.
+     - moderate
+     - No change to the rule. The bench sweeps each kind of zeroing write across a retry's count cycle.
+     - ``retry_limit``: in each sweep exactly one offset leaves ``since_clear`` 0 and no fault: pass, ce70967
+   * - R24
+     - If a compare injection inverted bit 0, an injection into the column whose bit 0 a real error already flips
+       would cancel the error, and the tile would pass unretried.
+     - moderate
+     - No change to the RTL, whose comparator forces a difference. The interface description now says so.
+     - ``retry_limit``: an injection into the column of a real error, one retry, not counted: pass, ce70967
+   * - R25
+     - A row of the interface said that a FAULT clear leaves ``fault`` low, against the rule that a mismatch or
+       parity fault found in the same cycle keeps it high.
+     - minor
+     - The row now gives both cases.
+     - ``retry_limit``: a FAULT clear swept across a parity error while a retry-limit fault is high: pass, ce70967
+   * - R26
+     - The saturation of ``since_clear`` was worded so that it could be read as a wrap to 0.
+     - minor
+     - The count stops at 255 until it is zeroed.
+     - ``retry_limit``, review case d: pass, ce70967
+   * - R27
+     - The specification gave the new registers without their scan chain, so the scan-shift check would have
+       expected release 1.0's chain lengths.
+     - minor
+     - The 18 new flops join one of the top's ``clk`` chains, which becomes longer by 18.
+     - The scan-shift check on the ECO's final netlist, 21 of 21 chains, one of them 18 longer: pass, ce70967

@@ -264,7 +264,7 @@ bypasses the reset synchronizers. The tester holds ``rst_n`` and ``presetn`` hig
      - west edge in, east edge out, four for each tile row
    * - 16 to 19
      - ``clk``
-     - 2,172 to 2,173 flops
+     - 2,172 to 2,191 flops (chain 18 holds release 1.1's 18 new flops)
      - south edge
    * - 20
      - ``pclk``
@@ -272,7 +272,7 @@ bypasses the reset synchronizers. The tester holds ``rst_n`` and ``presetn`` hig
      - south edge
 
 The chains shift at 100 MHz, the shift mode's period on both clocks. The lengths come from the scan shift
-simulation of the final netlists (``make scan-shift``), which passed on all 21 chains. The four chains of the
+simulation of release 1.1's final netlists in its run (``make eco-own-checks``), which passed on all 21 chains. The four chains of the
 top's own registers are shorter than the array's, since the array's chains run through whole tile rows.
 
 Power

@@ -300,13 +300,24 @@ from synthesis. "-" means the stage did not produce that figure.
      - 0
      - 0
      - 5,866.8
+   * - `Release 1.1`_
+     - mac_engine_eco
+     - ce70967
+     - ECO, sign-off PASS, release, hand-off views
+     - +53.5
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 5,892.3
 
 The top's area includes the sixteen tiles and the three SRAMs as macros, except in the sign-off rows, where both
-levels give the cell area after routing and the top's counts its own cells only. DRC is the router's own count of
-violations at the end of detailed routing; the kit's DRC deck was not run by the flow. The router's log of the
-early runs gives no global-route overflow figure, so that column is empty there. Global routing stops with an
-error on any overflow unless it is told to accept congestion, which the flow never does, so every run that
-reached detailed routing had none.
+levels give the cell area after routing and the top's counts its own cells only. The release 1.1 row is the ECO on
+release 1.0's routed top, and its overflow is that of its incremental global route. DRC is the router's own count
+of violations at the end of detailed routing; the kit's DRC deck was not run by the flow. The router's log of the
+early runs gives no global-route overflow figure, so that column is empty there. Global routing stops with an error
+on any overflow unless it is told to accept congestion, which the flow never does, so every run that reached
+detailed routing had none.
 
 .. _First synthesis: 2026-12-22-first-synthesis.rst
 .. _Bench build size: 2026-12-23-bench-build-size.rst
@@ -322,3 +333,4 @@ reached detailed routing had none.
 .. _Full-load power: 2026-12-23-full-load-power.rst
 .. _Thin margins: 2026-12-23-thin-margins.rst
 .. _Release 1.0: 2026-12-23-release-1.0.rst
+.. _Release 1.1: 2026-12-23-release-1.1-eco.rst

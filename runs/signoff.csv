@@ -17,6 +17,24 @@ mac_engine,setup_slack_ns,0.05789
 mac_engine,synth_cells,17310
 mac_engine,timed_endpoints,54069
 mac_engine,wire_length_um,634566
+mac_engine_eco,bench_idle_end_ns,7600.5
+mac_engine_eco,bench_idle_start_ns,5600.5
+mac_engine_eco,bench_load_end_ns,5228.5
+mac_engine_eco,bench_load_start_ns,818.5
+mac_engine_eco,bench_tile_cycles,210
+mac_engine_eco,cell_area_um2,5892.29
+mac_engine_eco,core_area_um2,173406
+mac_engine_eco,die_area_um2,173406
+mac_engine_eco,excepted_endpoints,2183
+mac_engine_eco,exceptions,17
+mac_engine_eco,hold_slack_ns,0.011446
+mac_engine_eco,max_delays_ns,1
+mac_engine_eco,period_ns,1
+mac_engine_eco,power_mw,223.831
+mac_engine_eco,setup_slack_ns,0.053473
+mac_engine_eco,synth_cells,17522
+mac_engine_eco,timed_endpoints,54143
+mac_engine_eco,wire_length_um,638658
 mac_tile,bench_idle_end_ns,7600.5
 mac_tile,bench_idle_start_ns,5600.5
 mac_tile,bench_load_end_ns,5228.5
