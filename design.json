@@ -70,7 +70,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=both_resets",
-      "+test=model_vectors"
+      "+test=model_vectors",
+      "+test=retry_limit"
     ]
   },
   "spec": "doc/specification.rst",

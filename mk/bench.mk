@@ -8,7 +8,7 @@ BENCH_SOURCES := tb/mac_engine_tb_pkg.sv tb/mac_engine_tb.sv
 BENCH_DATA    := tests/cases/model_vectors.hex
 BENCH_BINARY  := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 BENCH_RUNS    := workload depths random1 random2 backpressure retry_fault inject core_reset apb_reset both_resets \
-                 model_vectors
+                 model_vectors retry_limit
 
 # The root clock gates instantiate the kit's integrated clock gate cell.
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -24,6 +24,7 @@ bench_args_core_reset    := +test=core_reset
 bench_args_apb_reset     := +test=apb_reset
 bench_args_both_resets   := +test=both_resets
 bench_args_model_vectors := +test=model_vectors
+bench_args_retry_limit   := +test=retry_limit
 
 # A run passes when its last line, ahead of the simulator's own closing report, is BENCH PASS.
 define bench_verdict

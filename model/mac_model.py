@@ -252,16 +252,28 @@ def rows_from_signed(result):
 # CHECK SCHEDULER
 Outcome = namedtuple("Outcome", "started verdicts beats fault")
 
+# RETRY LIMIT
+LIMIT_MASK = 0xFF
+SINCE_CLEAR_MAX = 255
+SINCE_CLEAR_SHIFT = 16
+
 
 class Engine:
-    """Comparator, check scheduler, injections and result output, one tile at a time."""
+    """Comparator, check scheduler, injections, result output and fault registers, one tile at a time."""
 
     def __init__(self, fault=None, invert=True):
         self.stuck = fault
         self.invert = invert
+        self.core_reset()
+
+    def core_reset(self):
         self.fault = False
         self.mismatch = False
         self.parity = False
+        self.retry_limit = False
+        self.limit = 0
+        self.since_clear = 0
+        self.injected = False
         self.tile_count = 0
         self.retry_count = 0
         self.compare_arm = False
@@ -269,6 +281,53 @@ class Engine:
         self.output_arm = False
         self.output_bit = 0
         self.attempt_index = 0
+
+    # REGISTERS
+    def read_fault(self):
+        return int(self.fault) | self.mismatch << 1 | self.parity << 2 | self.retry_limit << 3
+
+    def read_retry_limit(self):
+        return self.limit | self.since_clear << SINCE_CLEAR_SHIFT
+
+    def write_retry_limit(self, data, strobe=0xF):
+        self.register_cycle(("retry_limit", data, strobe))
+
+    def register_cycle(self, write=None, verdict=None, mismatch=False, parity=False):
+        """One clock edge of the fault flop, its causes and RETRY_LIMIT.
+
+        write is the register write taken in this cycle, as (register, data, strobe) with register "fault"
+        or "retry_limit". verdict is the verdict of the attempt if the verdict register holds it in this
+        cycle, and mismatch and parity are the fault pulses of the cycle.
+        """
+        clear = False
+        rewrite = False
+        if write is not None:
+            register, data, strobe = write
+            if register == "fault":
+                clear = bool(strobe & 1 and data & 1)
+            elif register == "retry_limit":
+                rewrite = bool(strobe & 1)
+            else:
+                raise ValueError("no register %s here" % register)
+        zeroed = clear or rewrite
+
+        # The compare sees the count of this cycle, before the edge
+        reached = self.limit != 0 and self.since_clear >= self.limit and not zeroed
+
+        count = 0 if zeroed else self.since_clear
+        if verdict == "retry" and not self.injected and count < SINCE_CLEAR_MAX:
+            count += 1
+        self.since_clear = count
+        if verdict is not None:
+            self.injected = False
+        if rewrite:
+            self.limit = data & LIMIT_MASK
+
+        # A cause found in the cycle of a clear is kept
+        self.fault = self.fault and not clear or mismatch or parity or reached
+        self.mismatch = self.mismatch and not clear or mismatch
+        self.parity = self.parity and not clear or parity
+        self.retry_limit = self.retry_limit and not clear or reached
 
     def write_inject(self, compare_arm=False, compare_lane=0, output_arm=False, output_bit=0):
         if not 0 <= compare_lane < ARRAY_SIDE or not 0 <= output_bit < BEAT_BITS:
@@ -279,9 +338,7 @@ class Engine:
         self.output_bit = output_bit
 
     def clear_fault(self):
-        self.fault = False
-        self.mismatch = False
-        self.parity = False
+        self.register_cycle(("fault", 1, 0xF))
 
     def start_tile(self):
         """A new tile starts only while fault is low."""
@@ -290,26 +347,43 @@ class Engine:
         self.attempt_index = 0
         return True
 
-    def attempt(self, first_tile, second_tile=None):
-        """Pass one and pass two of one attempt; returns the verdict and the beats sent."""
+    def attempt(self, first_tile, second_tile=None, writes=None):
+        """Pass one and pass two of one attempt; returns the verdict and the beats sent.
+
+        writes optionally maps a cycle to a register write taken in it, as register_cycle takes it. Cycle 0
+        is the verdict cycle, in which a retry is counted, and cycle 1 the one in which the limit compare
+        sees the new count. Writes in earlier cycles are taken before the verdict, in order.
+        """
         if second_tile is None:
             second_tile = first_tile
+        writes = writes or {}
         rows_one = pass_rows(first_tile, PASS_ONE, self.stuck, self.invert)
         rows_two = [list(row) for row in pass_rows(second_tile, PASS_TWO, self.stuck, self.invert)]
-        # the injection takes the next pass-two row, row 0 of this pass
+        # the injection takes the next pass-two row, row 0 of this pass, and makes bit 0 differ
         if self.compare_arm:
-            rows_two[0][self.compare_lane] ^= 1
+            lane = self.compare_lane
+            rows_two[0][lane] = rows_two[0][lane] & ~1 | ~rows_one[0][lane] & 1
             self.compare_arm = False
+            self.injected = True
         if not mismatched_rows(rows_one, rows_two):
-            self.tile_count = to_word(self.tile_count + 1)
-            return "pass", self._send(rows_one, rows_two)
-        if self.attempt_index == 0:
+            verdict = "pass"
+        elif self.attempt_index == 0:
+            verdict = "retry"
             self.attempt_index = 1
             self.retry_count = to_word(self.retry_count + 1)
-            return "retry", []
-        self.fault = True
-        self.mismatch = True
-        return "fault", []
+        else:
+            verdict = "fault"
+
+        for cycle in sorted(cycle for cycle in writes if cycle < 0):
+            self.register_cycle(writes[cycle])
+        self.register_cycle(writes.get(0), verdict, mismatch=verdict == "fault")
+        for cycle in range(1, max([1] + list(writes)) + 1):
+            self.register_cycle(writes.get(cycle))
+
+        if verdict == "pass":
+            self.tile_count = to_word(self.tile_count + 1)
+            return verdict, self._send(rows_one, rows_two)
+        return verdict, []
 
     def run_tile(self, tile, attempts=None):
         """Both passes, the retry and the verdicts of one tile.

@@ -106,6 +106,7 @@ module mac_engine
   logic        sending;
   logic        tile_passed;
   logic        tile_retried;
+  logic        verdict_fault;
   logic        mismatch_fault;
   logic        parity_fault;
   logic        compare_injected;
@@ -158,6 +159,7 @@ module mac_engine
     .sending           (sending),
     .tile_passed       (tile_passed),
     .tile_retried      (tile_retried),
+    .tile_dropped      (verdict_fault),
     .mismatch_fault    (mismatch_fault),
     .parity_fault      (parity_fault),
     .compare_injected  (compare_injected),
@@ -180,7 +182,6 @@ module mac_engine
   logic [TILES_PER_SIDE*TILES_PER_SIDE-1:0] tile_clock_enable;
   logic                                     verdict_pass;
   logic                                     verdict_retry;
-  logic                                     verdict_fault;
   logic                                     buffer_free;
 
   mac_stream_scheduler u_stream_scheduler (
