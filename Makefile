@@ -32,6 +32,10 @@ CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
             $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
+# The GDS files carry the date of the commit that they are built from, so that a rebuild of one
+# commit gives the same bytes.
+GDS_DATE ?= $(or $(shell git log -1 --format=%cd --date=format:'%Y %-m %-d %-H %-M %-S' 2>/dev/null),2000 1 1 0 0 0)
+
 # The kit's SRAM ships a LEF and a Liberty view but no layout.
 SRAM_LEF := $(KIT_LEFS)/fakeram7_64x256.lef
 SRAM_LIB := $(KIT_LIBS)/fakeram7_64x256.lib
@@ -151,7 +155,7 @@ $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed.v &: $(BUILD)/$(1)/2_place.odb flo
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def $($(1)_MACRO_GDS) flow/common/merge_gds.py
 	$(PYTHON) flow/common/merge_gds.py $$< $$@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $($(1)_MACRO_LEFS) --gds $(CELL_GDS) $($(1)_MACRO_GDS) \
-	  --allow-empty $($(1)_EMPTY_MACROS) > $(BUILD)/$(1)/final/merge.log 2>&1 || { cat $(BUILD)/$(1)/final/merge.log; exit 1; }
+	  --allow-empty $($(1)_EMPTY_MACROS) --date $(GDS_DATE) > $(BUILD)/$(1)/final/merge.log 2>&1 || { cat $(BUILD)/$(1)/final/merge.log; exit 1; }
 
 $(BUILD)/$(1)/views/$(1).lef $(foreach corner,slow fast typical,$(BUILD)/$(1)/views/$(1)_$(corner).lib) &: \
     $(BUILD)/$(1)/final/$(1).odb flow/common/write_abstract.tcl constraints/$(1).func.sdc

@@ -90,7 +90,7 @@ $(ECO_DIR)/final/mac_engine.def $(ECO_DIR)/final/mac_engine.odb $(ECO_DIR)/final
 $(ECO_DIR)/final/mac_engine.gds: $(ECO_DIR)/final/mac_engine.def $(mac_engine_MACRO_GDS) flow/common/merge_gds.py
 	$(PYTHON) flow/common/merge_gds.py $< $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(mac_engine_MACRO_LEFS) --gds $(CELL_GDS) $(mac_engine_MACRO_GDS) \
-	  --allow-empty $(mac_engine_EMPTY_MACROS) > $(ECO_DIR)/final/merge.log 2>&1 || { cat $(ECO_DIR)/final/merge.log; exit 1; }
+	  --allow-empty $(mac_engine_EMPTY_MACROS) --date $(GDS_DATE) > $(ECO_DIR)/final/merge.log 2>&1 || { cat $(ECO_DIR)/final/merge.log; exit 1; }
 
 eco-patch: $(ECO_DIR)/patch.tcl $(ECO_DIR)/synthesized_size.rpt
 eco-route: $(ECO_DIR)/5_route.odb

@@ -1,5 +1,6 @@
 import argparse
 import os
+import struct
 import sys
 
 import klayout.db as db
@@ -14,6 +15,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--gds", nargs="+", required=True)
     parser.add_argument("--allow-empty", nargs="*", default=[])
+    parser.add_argument("--date", nargs=6, type=int, required=True, metavar=("Y", "M", "D", "h", "m", "s"))
     arguments = parser.parse_args()
 
     # LAYER MAP AND VIEWS
@@ -45,8 +47,40 @@ def main():
     if empty:
         sys.exit("merge: no layout for %s" % ", ".join(sorted(empty)[:10]))
 
-    layout.write(arguments.out)
-    print("merge: wrote %s, %d cells" % (arguments.out, layout.cells()))
+    # FIXED DATES
+    # The library and every structure get the date given, in place of the time of writing, so
+    # that a rebuild of the same sources gives the same bytes.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(arguments.out, save_options)
+    stamped = set_dates(arguments.out, arguments.date)
+    print("merge: wrote %s, %d cells, %d dates set to %s" % (arguments.out, layout.cells(), stamped,
+                                                              " ".join(map(str, arguments.date))))
+
+
+def set_dates(path, date):
+    with open(path, "rb") as stream:
+        data = bytearray(stream.read())
+    stamp = struct.pack(">12h", *(date + date))
+    position = 0
+    stamped = 0
+    while position + 4 <= len(data):
+        length, record = struct.unpack(">HH", data[position:position + 4])
+        if length < 4:
+            break
+        if record in (0x0102, 0x0502):
+            if length != 28:
+                sys.exit("merge: a date record of %d bytes at %d" % (length, position))
+            data[position + 4:position + 28] = stamp
+            stamped += 1
+        if record == 0x0400:
+            break
+        position += length
+    if stamped < 2:
+        sys.exit("merge: found %d date records in %s" % (stamped, path))
+    with open(path, "wb") as stream:
+        stream.write(data)
+    return stamped
 
 
 if __name__ == "__main__":
