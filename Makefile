@@ -66,7 +66,7 @@ mac_engine_EMPTY_MACROS := fakeram7_64x256
 mac_engine_CLOCKS := clk pclk
 mac_engine_SCAN_CONSTANTS := scan_en=0 test_mode=0
 mac_engine_SCAN_OUTPUTS := scan_out
-mac_engine_MODEL_DERATES := none
+mac_engine_MODEL_DERATES := kept
 
 BLOCKS := mac_tile mac_engine
 

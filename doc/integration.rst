@@ -48,46 +48,33 @@ hold the tap, fill and decap cells too, which have no timing views, so a timer r
 Timing models
 -------------
 
-Every arc of the three models holds the block's nominal timing. They are written with the constraints' derates
-removed, so the clock-to-output arcs and the setup and hold arcs follow the same rule, and the parent applies its
-own derates. Written with the derates in place, the timer would fold them into the setup and hold arcs but not
-into the clock-to-output arcs, and release 1.0's models were mixed in that way.
+Each model is written from the extracted wires with sign-off's derates in place, the 5% on every cell and wire
+delay and the SRAM's own. The timer folds them into the setup and hold arcs, so that each of these holds the
+block's derated input paths and clock tree as the flat netlists time them at sign-off. It leaves the
+clock-to-output arcs nominal, each with a late table and an early one (the group with an ``sdf_cond``), and the
+parent's own delay derates then scale them as a whole. A parent that times the engine by the following recipe
+gets an answer no more optimistic than the flat netlists with sign-off's derates, and needs no figure from
+these notes:
 
-The parent's derates on cell delays scale a clock-to-output arc as a whole, which gives the flat netlist's derated
-answer to within 1 ps. We timed a parent with the models of release 1.1 and sign-off's 5% once, beside the
-hand-off run, at SS with a 15 ps input ramp. It put the latest arrival of ``res_data[0]`` at 704.2 ps, against
-704.0 ps in the flat netlist with the same derates and 670.7 ps in the nominal model. Those derates never reach
-the input path and the clock tree inside a setup or hold arc, so a parent that times with the models alone misses
-what the block's own derates add to its input checks. In the hand-off run of release 1.1 the flat netlists put
-that share at:
+1. Read the three models, each into the corner of its name (``mac_engine_slow``, ``mac_engine_fast`` and
+   ``mac_engine_typical``).
+2. Set sign-off's global derates, as ``mac_engine.func.sdc`` holds them: ``set_timing_derate -early 0.95`` and
+   ``set_timing_derate -late 1.05``. Without ``-cell_check`` they derate cell and wire delays, so they scale the
+   engine's clock-to-output arcs and leave its check arcs as written.
+3. Put no other derate on the engine's cells. A ``-cell_check`` derate on them counts the block's derates twice,
+   and a parent without derates gets clock-to-output arcs about 5% short.
+4. Add no margin of its own on the engine's inputs for the block's derates, since the check arcs hold them.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 18 18 18 18
+In the hand-off check's run below, the derates add 26.5 to 66.2 ps to the flat setup and hold figures of the
+inputs at SS and 13.7 to 31.2 ps at FF, and the models carry that share. Release 1.1's models were nominal and
+left it to the NPU's margin. The check arcs hold the block's 5%, whatever derate the parent sets, so a parent
+that signs off with a larger one needs models written with it.
 
-   * - Input, clock
-     - Setup SS
-     - Hold SS
-     - Setup FF
-     - Hold FF
-   * - ``opa_data[0]``, ``clk``
-     - 35.4 ps
-     - 34.9 ps
-     - 19.0 ps
-     - 19.6 ps
-   * - ``res_ready``, ``clk``
-     - 38.7 ps
-     - 33.3 ps
-     - 21.4 ps
-     - 19.0 ps
-   * - ``apb_psel``, ``pclk``
-     - 72.6 ps
-     - 27.1 ps
-     - 34.4 ps
-     - 13.6 ps
-
-The NPU must cover this share with its own margin on the engine's inputs. The port slack below is timed with
-sign-off's derates and already includes it.
+We carry the share in the models rather than in a file of margins for each pin that the parent's constraints
+read. SDC has no command that adds a margin to one pin's check on a macro, so such a file would have to
+annotate the checks of each of the eight instances in a timer's own commands, and a parent that left it out
+would time optimistically without any warning. The models ask for nothing beyond the derates that the parent
+sets for its own cells.
 
 Hand-off check
 --------------
@@ -96,35 +83,66 @@ Hand-off check
 abstract as a fixed macro in a parent die from the kit's technology LEF and checks the pin sides, layers and
 tracks, the M9 straps, the obstructions and the placement. Every pin of the abstract, VDD and VSS included, must
 then have the name, direction, layers and shapes of the same pin in release 1.0's abstract, which the NPU already
-holds (``make handoff-reference`` writes it). Last, the check loads the three models in one multi-corner session
-and compares the setup and hold of ``opa_data[0]``, ``res_ready`` and ``apb_psel`` and the clock to output of
-``res_data[0]``, ``res_valid`` and ``fault`` with the flat netlists and parasitics at SS and FF, both sides timed
-without derates. The tolerance is 3 ps or 0.5%, whichever is larger, since both come from the same timer,
-netlists and parasitics and differ only by the models' table interpolation and the lumped pin loads.
+holds (``make handoff-reference`` writes it).
 
-In the hand-off run of release 1.1 all 788 pins matched release 1.0's abstract, and the largest differences
-between the models and the flat netlists were:
+Last, the check times the parent with the three models in one multi-corner session and with the hand-off
+constraints' clocks, loads and global derates, as the recipe above sets them. It measures every bit of the
+operand streams (``opa_*``, ``opb_*``), the result stream (``res_*``) and APB (``apb_*``), and ``op_replay`` and
+``fault``, 738 ports in all: the setup and hold of each input and the late and early clock to output of each
+output, at SS and FF. Each figure is compared with that of the final netlists of the top and the sixteen tiles,
+with their parasitics and the constraints' derates. Both sides take a 15 ps ramp on every input, the hand-off
+loads and no clock uncertainty. The margin of an arc is the parent's figure less the flat one for setup, hold and
+late arrival, and the flat one less the parent's for early arrival, so a negative margin is optimistic. The check
+fails if any margin is below -2 ps, which leaves room for the models' tables, or if an arc is timed on one side
+only. No flat run is made at TT, and each clock-to-output figure of the TT model must lie between those of FF
+and SS. The figures of every arc are written to ``timing.rpt`` in the check's folder. Seven APB inputs
+(``apb_penable``, ``apb_paddr[1:0]``, ``apb_pstrb[3]`` and ``apb_pprot``) reach no timed check on either side.
+
+We ran the check on views written by these scripts from release 1.0's top as the flow builds it at commit
+b8bc3a9 (``make handoff-check HANDOFF_TOP=build/mac_engine``). The ECO's top was not built for that run, and its
+reference abstract was the views' own, so its pin comparison proved nothing. It passed in 20 s on four threads,
+with these least margins:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 20 20
+   :widths: 22 10 34 34
 
-   * - Corner
-     - Arc
-     - Model
-     - Flat
-   * - SS
-     - ``res_valid`` early
-     - 668.75 ps
-     - 669.57 ps
-   * - FF
-     - ``res_valid`` late
-     - 501.62 ps
-     - 501.23 ps
+   * - Interface
+     - Ports
+     - SS
+     - FF
+   * - ``opa_*``
+     - 194
+     - -1.43 ps, ``opa_valid`` setup
+     - -1.35 ps, ``opa_valid`` setup
+   * - ``opb_*``
+     - 194
+     - -0.05 ps, ``opb_data[82]`` hold
+     - -0.12 ps, ``opb_data[163]`` hold
+   * - ``res_*``
+     - 260
+     - -0.05 ps, ``res_ready`` hold
+     - -0.11 ps, ``res_ready`` hold
+   * - ``apb_*``
+     - 88
+     - -0.05 ps, ``apb_pwdata[27]`` hold
+     - -0.16 ps, ``apb_paddr[6]`` hold
+   * - ``op_replay``
+     - 1
+     - +0.03 ps, late
+     - +0.08 ps, late
+   * - ``fault``
+     - 1
+     - +0.38 ps, late
+     - +0.25 ps, late
 
-Each of the check's bad inputs fails it for its own reason (``make handoff-check-bad``). An FF model written with
-the derates left in, whose setup and hold arcs are derated and whose clock-to-output arcs are not, fails on every
-setup and hold arc by 13.5 to 34.5 ps and passes on every clock-to-output arc.
+No margin was above +3.2 ps. The nominal models show the same -1.4 ps at ``opa_valid``, so it does not come from
+the derates.
+
+Each of the check's bad inputs fails it for its own reason (``make handoff-check-bad``, 104 s in the same run).
+The three models written without the derates, as release 1.1's were, fail every setup and hold arc at both
+corners, optimistic by 12.7 to 66.2 ps, and pass every clock-to-output arc. An FF model whose clock-to-output
+delays of ``res_data[0]`` are scaled by 1.1 fails on its early arrival, optimistic by 33.8 ps.
 
 Placement and routing
 ---------------------

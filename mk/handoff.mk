@@ -50,17 +50,18 @@ port-slack: $(BUILD)/mac_engine/views/mac_engine.port_slack.rpt
 
 # HAND-OFF CHECK
 # The views as the NPU reads them: the abstract placed in a parent of one engine and its pins
-# against the reference abstract, and the three timing models in one session, against the
-# flat netlists and parasitics at SS and FF. Every arc of the models is nominal, so they are
-# compared with the flat netlists timed without derates. The check reads the views and never
-# builds them.
+# against the reference abstract, and the three timing models in one session with sign-off's
+# global derates, against the flat netlists and parasitics with the same derates at SS and FF,
+# on every bit of the operand, result and APB ports and on op_replay and fault. The check reads
+# the views and never builds them. HANDOFF_VIEW_DIR may name views written elsewhere.
 HANDOFF_CHECK_DIR := $(BUILD)/handoff_check
-HANDOFF_ABSTRACT  := $(HANDOFF_TOP)/views/mac_engine.lef
-HANDOFF_MODELS    := $(foreach corner,slow fast typical,$(HANDOFF_TOP)/views/mac_engine_$(corner).lib)
+HANDOFF_VIEW_DIR  := $(HANDOFF_TOP)/views
+HANDOFF_ABSTRACT  := $(HANDOFF_VIEW_DIR)/mac_engine.lef
+HANDOFF_MODELS    := $(foreach corner,slow fast typical,$(HANDOFF_VIEW_DIR)/mac_engine_$(corner).lib)
 
 # $(1) folder, $(2) abstract, $(3) models at SS, FF and TT. Every step runs, and the verdict
 # fails on whatever an earlier step left out.
-handoff_check = bash -c 'export HANDOFF_DIR=$(strip $(1)) HANDOFF_SDC=$(HANDOFF_TOP)/views/mac_engine.func.sdc \
+handoff_check = bash -c 'export HANDOFF_DIR=$(strip $(1)) HANDOFF_SDC=$(HANDOFF_VIEW_DIR)/mac_engine.func.sdc \
     HANDOFF_TOP_BUILD=$(HANDOFF_TOP) HANDOFF_TILE_BUILD=$(BUILD)/mac_tile; \
   HANDOFF_STEP=reference HANDOFF_REFERENCE_LEF=$(HANDOFF_REFERENCE) $(PNR_RUN) scripts/handoff_check.tcl; \
   HANDOFF_STEP=parent HANDOFF_LEF=$(strip $(2)) HANDOFF_LIBS="$(strip $(3))" $(PNR_RUN) scripts/handoff_check.tcl; \
@@ -78,27 +79,27 @@ handoff-check:
 # Five bad inputs. Four are made from the views by an edit in tests/cases: res_data[0] moved
 # to the north edge, the pin shapes of res_data[0] and res_data[1] swapped, the three models
 # under one library name, and the clock-to-output delays of res_data[0] in the FF model scaled
-# by 1.1. The fifth is an FF model written with the constraints' derates kept, so that its
-# setup and hold arcs are derated and its delays are not. The patterns name the failure each
-# must cause.
+# by 1.1, which makes its early arrival later than the flat one. The fifth is the three models
+# written without the constraints' derates, whose setup and hold arcs lack what the block's own
+# derates add to them. The patterns name the failure each must cause.
 HANDOFF_BAD_DIR      := $(HANDOFF_CHECK_DIR)/bad
 HANDOFF_NORTH_DIR    := $(HANDOFF_BAD_DIR)/result_pin_north
 HANDOFF_SWAPPED_DIR  := $(HANDOFF_BAD_DIR)/result_pins_swapped
 HANDOFF_ONE_NAME_DIR := $(HANDOFF_BAD_DIR)/one_library_name
 HANDOFF_SCALED_DIR   := $(HANDOFF_BAD_DIR)/clock_to_output_scaled
-HANDOFF_DERATED_DIR  := $(HANDOFF_BAD_DIR)/checks_derated
+HANDOFF_NOMINAL_DIR  := $(HANDOFF_BAD_DIR)/models_nominal
 HANDOFF_NORTH_FAULT    := ^handoff-check: FAULT: port res_data\[0\] is on the north edge
 HANDOFF_SWAPPED_FAULT  := ^handoff-check: FAULT: pin res_data\[0\] differs from the reference abstract in its shapes
 HANDOFF_ONE_NAME_FAULT := ^handoff-check: FAULT: the slow model must be the one library mac_engine_slow
-HANDOFF_SCALED_FAULT   := ^handoff-check: res_data\[0\] late  *fast .* FAIL$$
-HANDOFF_DERATED_FAULT  := ^handoff-check: opa_data\[0\] setup  *fast .* FAIL$$
+HANDOFF_SCALED_FAULT   := ^handoff-check: res  *early  *fast .* optimistic by .* at res_data\[0\]: FAIL$$
+HANDOFF_NOMINAL_FAULT  := ^handoff-check: opa  *setup  *slow .* optimistic by .*: FAIL$$
 HANDOFF_SCALED_MODELS  := $(word 1,$(HANDOFF_MODELS)) $(HANDOFF_SCALED_DIR)/mac_engine_fast.lib $(word 3,$(HANDOFF_MODELS))
-HANDOFF_DERATED_MODELS := $(word 1,$(HANDOFF_MODELS)) $(HANDOFF_DERATED_DIR)/mac_engine_fast.lib $(word 3,$(HANDOFF_MODELS))
+HANDOFF_NOMINAL_MODELS := $(foreach corner,slow fast typical,$(HANDOFF_NOMINAL_DIR)/mac_engine_$(corner).lib)
 
 handoff-check-bad: THREADS := $(OWN_THREADS)
 handoff-check-bad:
 	@rm -rf $(HANDOFF_BAD_DIR)
-	@mkdir -p $(HANDOFF_NORTH_DIR) $(HANDOFF_SWAPPED_DIR) $(HANDOFF_ONE_NAME_DIR) $(HANDOFF_SCALED_DIR) $(HANDOFF_DERATED_DIR)
+	@mkdir -p $(HANDOFF_NORTH_DIR) $(HANDOFF_SWAPPED_DIR) $(HANDOFF_ONE_NAME_DIR) $(HANDOFF_SCALED_DIR) $(HANDOFF_NOMINAL_DIR)
 	@python3 tests/cases/mac_engine_result_pin_north.py $(HANDOFF_ABSTRACT) $(HANDOFF_NORTH_DIR)/mac_engine.lef
 	@$(call own_run_bad,handoff-check,$(HANDOFF_NORTH_DIR).log,$(call handoff_check,$(HANDOFF_NORTH_DIR),\
 	  $(HANDOFF_NORTH_DIR)/mac_engine.lef,$(HANDOFF_MODELS)),$(HANDOFF_NORTH_FAULT))
@@ -111,10 +112,12 @@ handoff-check-bad:
 	@python3 tests/cases/mac_engine_clock_to_output_scaled.py $(word 2,$(HANDOFF_MODELS)) $(HANDOFF_SCALED_DIR)/mac_engine_fast.lib
 	@$(call own_run_bad,handoff-check,$(HANDOFF_SCALED_DIR).log,$(call handoff_check,$(HANDOFF_SCALED_DIR),\
 	  $(HANDOFF_ABSTRACT),$(HANDOFF_SCALED_MODELS)),$(HANDOFF_SCALED_FAULT))
-	@VIEW_DIR=$(HANDOFF_DERATED_DIR) VIEW_CORNER=fast MODEL_DERATES=kept $(call stage_env,mac_engine) \
-	  BLOCK_BUILD=$(HANDOFF_TOP) $(PNR_RUN) -log $(HANDOFF_DERATED_DIR)/model.log flow/common/write_abstract.tcl > /dev/null \
-	  || { tail -5 $(HANDOFF_DERATED_DIR)/model.log; echo "handoff-check: the derated model was not written: FAIL"; exit 1; }
-	@$(call own_run_bad,handoff-check,$(HANDOFF_DERATED_DIR).log,$(call handoff_check,$(HANDOFF_DERATED_DIR),\
-	  $(HANDOFF_ABSTRACT),$(HANDOFF_DERATED_MODELS)),$(HANDOFF_DERATED_FAULT))
+	@for corner in slow fast typical; do \
+	  VIEW_DIR=$(HANDOFF_NOMINAL_DIR) VIEW_CORNER=$$corner MODEL_DERATES=none $(call stage_env,mac_engine) \
+	    BLOCK_BUILD=$(HANDOFF_TOP) $(PNR_RUN) -log $(HANDOFF_NOMINAL_DIR)/model_$$corner.log flow/common/write_abstract.tcl > /dev/null \
+	    || { tail -5 $(HANDOFF_NOMINAL_DIR)/model_$$corner.log; echo "handoff-check: the nominal $$corner model was not written: FAIL"; exit 1; }; \
+	done
+	@$(call own_run_bad,handoff-check,$(HANDOFF_NOMINAL_DIR).log,$(call handoff_check,$(HANDOFF_NOMINAL_DIR),\
+	  $(HANDOFF_ABSTRACT),$(HANDOFF_NOMINAL_MODELS)),$(HANDOFF_NOMINAL_FAULT))
 
 .PHONY: handoff-check handoff-check-bad

@@ -10,41 +10,71 @@ set boundary_slew 15.0
 set corners {slow fast typical}
 set compared_corners {slow fast}
 
-# ARCS
-# Each port with its clock. Inputs are timed against the clock, outputs from it.
-set input_arcs {{opa_data[0] clk} {res_ready clk} {apb_psel pclk}}
-set output_arcs {{res_data[0] clk} {res_valid clk} {fault clk}}
+# INTERFACES
+# Every bit of each interface, with the clock that times it: inputs, then outputs.
+set interfaces {
+    opa       clk  {opa_valid opa_data[*]} {opa_ready}
+    opb       clk  {opb_valid opb_data[*]} {opb_ready}
+    res       clk  {res_ready} {res_valid res_data[*] res_first res_last}
+    apb       pclk {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}
+                   {apb_prdata[*] apb_pready apb_pslverr}
+    op_replay clk  {} {op_replay}
+    fault     clk  {} {fault}
+}
 set reset_ports {rst_n presetn}
 
-proc arc_names {} {
-    set names {}
-    foreach arc $::input_arcs { lappend names "[lindex $arc 0] setup" "[lindex $arc 0] hold" }
-    foreach arc $::output_arcs { lappend names "[lindex $arc 0] late" "[lindex $arc 0] early" }
-    return $names
+# Each measured port as a list of port, clock, way and interface.
+proc measured_ports {} {
+    set measured {}
+    foreach {interface clock inputs outputs} $::interfaces {
+        foreach {way patterns} [list in $inputs out $outputs] {
+            foreach pattern $patterns {
+                set ports [lsort -dictionary [lmap port [get_ports -quiet $pattern] { get_full_name $port }]]
+                if {![llength $ports]} { error "no port matches $pattern" }
+                foreach port $ports { lappend measured [list $port $clock $way $interface] }
+            }
+        }
+    }
+    return $measured
+}
+
+proc checks_of {way} {
+    return [expr {$way eq "in" ? {setup hold} : {late early}}]
 }
 
 # Setup and hold are timed from the input at zero delay, clock to output to the port at zero
 # output delay. The clock uncertainty is zero on both sides, so a setup figure is the period
 # less the worst slack, a hold figure the negated worst slack, and a clock-to-output figure
 # the latest (late) or earliest (early) arrival at the port.
-proc arc_figures {args} {
-    set figures {}
-    foreach arc $::input_arcs {
-        lassign $arc port clock
-        set period [get_property [get_clocks $clock] period]
-        foreach {check delay} {setup max hold min} {
-            set ends [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] -path_delay $delay {*}$args]
-            if {![llength $ends]} continue
-            set slack [tcl::mathfunc::min {*}[lmap end $ends { get_property $end slack }]]
-            dict set figures "$port $check" [expr {$check eq "setup" ? $period - $slack : -$slack}]
+proc set_port_delays {measured} {
+    foreach arc $measured {
+        lassign $arc port clock way
+        if {$way eq "in"} {
+            set_input_delay 0 -clock $clock [get_ports $port]
+        } else {
+            set_output_delay 0 -clock $clock [get_ports $port]
         }
     }
-    foreach arc $::output_arcs {
-        lassign $arc port clock
-        foreach {edge delay pick} {late max max early min min} {
-            set ends [find_timing_paths -from [get_clocks $clock] -to [get_ports $port] -path_delay $delay {*}$args]
-            if {![llength $ends]} continue
-            dict set figures "$port $edge" [tcl::mathfunc::$pick {*}[lmap end $ends { get_property $end arrival }]]
+}
+
+proc arc_figures {measured args} {
+    set figures {}
+    foreach arc $measured {
+        lassign $arc port clock way
+        if {$way eq "in"} {
+            set period [get_property [get_clocks $clock] period]
+            foreach {check delay} {setup max hold min} {
+                set ends [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] -path_delay $delay {*}$args]
+                if {![llength $ends]} continue
+                set slack [tcl::mathfunc::min {*}[lmap end $ends { get_property $end slack }]]
+                dict set figures "$port $check" [expr {$check eq "setup" ? $period - $slack : -$slack}]
+            }
+        } else {
+            foreach {edge delay pick} {late max max early min min} {
+                set ends [find_timing_paths -from [get_clocks $clock] -to [get_ports $port] -path_delay $delay {*}$args]
+                if {![llength $ends]} continue
+                dict set figures "$port $edge" [tcl::mathfunc::$pick {*}[lmap end $ends { get_property $end arrival }]]
+            }
         }
     }
     return $figures
@@ -406,36 +436,50 @@ south [dict get $side_count south], north [dict get $side_count north]"
     }
 
     # MODEL TIMING
-    # The parent takes the hand-off constraints' clocks and output loads. Every arc of the
-    # models holds the block's nominal timing, and the flat side is timed without derates as
-    # well, so the parent applies none.
+    # The parent takes the hand-off constraints' clocks, output loads and global derates, as the
+    # integration notes tell the NPU to set them. The derates scale the models' clock-to-output
+    # arcs. The check arcs hold the block's derated paths already, and a derate without
+    # -cell_check leaves them alone.
+    set derates {}
     foreach command [sdc_commands $handoff_sdc] {
         if {[regexp {^(create_clock|set_load)\M} $command]} {
             eval $command
         }
+        if {[regexp {^set_timing_derate\M} $command] && ![string match {*\[*} $command]} {
+            lappend derates $command
+        }
+    }
+    foreach way {early late} {
+        if {![llength [lsearch -all -regexp $derates "^set_timing_derate -$way \[0-9.\]+\$"]]} {
+            lappend faults "the hand-off constraints hold no global $way derate for the parent"
+        }
+    }
+    foreach command $derates {
+        eval $command
+        lappend notes "parent derate: $command"
     }
     set_propagated_clock [all_clocks]
     set_input_transition $boundary_slew [all_inputs]
-    foreach arc $input_arcs { set_input_delay 0 -clock [lindex $arc 1] [get_ports [lindex $arc 0]] }
-    foreach arc $output_arcs { set_output_delay 0 -clock [lindex $arc 1] [get_ports [lindex $arc 0]] }
+    set measured [measured_ports]
+    set_port_delays $measured
     set model_figures {}
     foreach corner $corners {
-        dict set model_figures $corner [arc_figures -corner $corner]
+        dict set model_figures $corner [arc_figures $measured -corner $corner]
     }
 
     foreach note $notes { puts "parent: $note" }
     foreach fault $faults { puts "parent: FAULT: $fault" }
-    write_results $out_dir/parent.results [list faults $faults notes $notes model $model_figures \
-        pins [pin_records $master]]
+    write_results $out_dir/parent.results [list faults $faults notes $notes measured $measured \
+        model $model_figures pins [pin_records $master]]
     exit 0
 }
 
 # FLAT
 # The engine's final netlist with its sixteen tiles and each copy's parasitics, under the
-# hand-off constraints. Driving cells are left out, since the models were written without them.
-# The measured ports and the resets lose their port delays, so that only the zero delays below
-# time the ports and no reset path reaches an output. The ports are timed with the derates of
-# the constraints and then without them, and only the nominal figures are compared.
+# hand-off constraints with sign-off's derates. Driving cells are left out, since the models
+# were written without them. The measured ports and the resets lose their port delays, so
+# that only the zero delays below time the ports and no reset path reaches an output. The
+# ports are timed without the derates as well, to show what the derates add.
 if {$step eq "flat"} {
     set corner $::env(HANDOFF_CORNER)
     set top_build $::env(HANDOFF_TOP_BUILD)
@@ -450,12 +494,14 @@ if {$step eq "flat"} {
     if {[llength $tiles] != 16} { error "[llength $tiles] tiles linked, not 16" }
 
     # CONSTRAINTS
-    set measured [concat [lmap arc [concat $input_arcs $output_arcs] { lindex $arc 0 }] $reset_ports]
+    set measured [measured_ports]
+    set freed [dict create]
+    foreach port [concat [lmap arc $measured { lindex $arc 0 }] $reset_ports] { dict set freed $port 1 }
     set kept {}
     foreach command [sdc_commands $handoff_sdc] {
         if {[regexp {^set_driving_cell\M} $command]} continue
-        if {[regexp {^set_(input|output)_delay\M.*\[get_ports \{?([^\]\}]+)\}?\]\s*$} $command -> kind port]
-                && $port in $measured} continue
+        if {[regexp {^set_(?:input|output)_delay\M.*\[get_ports (?:\{([^\}]+)\}|([^\]\s]+))\]\s*$} $command \
+                -> braced bare] && [dict exists $freed "$braced$bare"]} continue
         lappend kept $command
     }
     set flat_sdc $out_dir/flat_$corner.sdc
@@ -477,27 +523,28 @@ if {$step eq "flat"} {
     # TIMING
     set_clock_uncertainty 0 [all_clocks]
     set_input_transition $boundary_slew [all_inputs]
-    foreach arc $input_arcs { set_input_delay 0 -clock [lindex $arc 1] [get_ports [lindex $arc 0]] }
-    foreach arc $output_arcs { set_output_delay 0 -clock [lindex $arc 1] [get_ports [lindex $arc 0]] }
-    set derated [arc_figures]
+    set_port_delays $measured
+    set figures [arc_figures $measured]
     unset_timing_derate
-    set figures [arc_figures]
+    set nominal [arc_figures $measured]
 
-    puts "flat $corner: [llength $tiles] tiles with parasitics read for each, $unannotated drivers without parasitics"
-    write_results $out_dir/flat_$corner.results [list figures $figures derated $derated tiles [llength $tiles] \
-        unannotated $unannotated]
+    puts "flat $corner: [llength $tiles] tiles with parasitics read for each, $unannotated drivers without parasitics,\
+[llength $measured] ports measured"
+    write_results $out_dir/flat_$corner.results [list measured $measured figures $figures nominal $nominal \
+        tiles [llength $tiles] unannotated $unannotated]
     exit 0
 }
 
 # VERDICT
-# The models were written by the same timer from the same netlists and parasitics, so the two
-# sides differ only by the tables' interpolation and rounding and by the lumped pin load, about
-# 1 ps here. The limit of 3 ps or 0.5% of the figure leaves room for that and still catches a
-# model of the wrong corner or a scaled arc.
+# A parent that times with the models and sign-off's derates must be nowhere more optimistic
+# than the flat netlists with those derates. The margin of an arc is the parent's figure less
+# the flat one for setup, hold and late arrival, and the flat one less the parent's for early
+# arrival, so a negative margin is optimistic. Both sides come from the same timer, netlists
+# and parasitics and differ by the models' table interpolation, up to 1.5 ps here at the
+# 15 ps ramp, so the limit is -2 ps.
 if {$step eq "verdict"} {
     set label handoff-check
-    set tolerance_ps 3.0
-    set tolerance_share 0.005
+    set tolerance_ps 2.0
     set failed 0
 
     proc read_results {file} {
@@ -571,89 +618,166 @@ $direction, not $reference_direction"
     }
 
     # TIMING
+    proc margin_of {check parent flat} {
+        return [expr {$check eq "early" ? $flat - $parent : $parent - $flat}]
+    }
+    proc shown {value} {
+        if {$value eq ""} { return - }
+        return [format %.2f $value]
+    }
+
+    set report $out_dir/timing.rpt
+    set channel [open $report w]
+    puts $channel "Parent: the parent netlist with the three models in one session and the hand-off constraints'\
+global derates. Flat: the final netlists of both levels with each copy's parasitics and the hand-off\
+constraints' derates, one session a corner (nominal: the same without derates). Both sides take a\
+$boundary_slew ps ramp on every input and the hand-off loads, and no clock uncertainty."
+    puts $channel "setup: the period less the worst setup slack from the port at zero input delay."
+    puts $channel "hold: the negated worst hold slack from the port at zero input delay."
+    puts $channel "late, early: the latest and earliest arrival at the port from the clock's edge at its pin."
+    puts $channel "margin: parent - flat for setup, hold and late, flat - parent for early; negative is optimistic."
+    puts $channel "All figures in ps."
+    puts $channel [format "%-10s %-16s %-6s %-7s %10s %10s %10s %8s  %s" interface port check corner \
+        parent flat nominal margin verdict]
+
     puts ""
-    puts "Model: the parent netlist with the three models in one session, one corner each. Flat: the final"
-    puts "netlists of both levels with each copy's parasitics, one session a corner. Both sides take a"
-    puts "$boundary_slew ps ramp on every input and the hand-off loads, with no derates and no clock uncertainty."
-    puts "setup: the period less the worst setup slack from the port at zero input delay."
-    puts "hold: the negated worst hold slack from the port at zero input delay."
-    puts "late, early: the latest and earliest arrival at the port from the clock's edge at its pin."
-    puts "All figures in ps, difference = model - flat."
-    puts "$label: [format "%-20s %-7s %10s %10s %10s %8s  %s" arc corner model flat difference limit verdict]"
+    puts "Parent: the views with the hand-off constraints' global derates. Flat: the final netlists with the\
+constraints' derates. margin: parent - flat for setup, hold and late, flat - parent for early, in ps;"
+    puts "negative is optimistic. added: what the derates add to the flat figure. Every arc is in $report."
+    set measured {}
+    if {$parent ne ""} { set measured [dict get $parent measured] }
+    if {![llength $measured]} {
+        puts "$label: the parent measured no ports: FAIL"
+        set failed 1
+    }
     foreach corner $compared_corners {
         set flat [read_results $out_dir/flat_$corner.results]
         if {$flat eq ""} {
             puts "$label: the flat run at the $corner corner left no results: FAIL"
             set failed 1
+            continue
         }
-        foreach arc [arc_names] {
-            set model_value [expr {[dict exists $model $corner $arc] ? [dict get $model $corner $arc] : ""}]
-            set flat_value [expr {$flat ne "" && [dict exists $flat figures $arc] ? [dict get $flat figures $arc] : ""}]
-            if {$model_value eq "" || $flat_value eq ""} {
-                set shown [lmap value [list $model_value $flat_value] {
-                    if {$value eq ""} { string cat missing } else { format %.2f $value }
+        if {[dict get $flat measured] ne $measured} {
+            puts "$label: the flat run at the $corner corner measured other ports than the parent: FAIL"
+            set failed 1
+            continue
+        }
+        set summary {}
+        foreach arc $measured {
+            lassign $arc port clock way interface
+            foreach check [checks_of $way] {
+                set key "$port $check"
+                set values [lmap side [list [dict get $model $corner] [dict get $flat figures] [dict get $flat nominal]] {
+                    expr {[dict exists $side $key] ? [dict get $side $key] : ""}
                 }]
-                set line [format "%-20s %-7s %10s %10s %10s %8s  %s" $arc $corner {*}$shown - - FAIL]
-                set failed 1
-            } else {
-                set difference [expr {$model_value - $flat_value}]
-                set limit [expr {max($tolerance_ps, $tolerance_share * abs($flat_value))}]
-                set verdict [expr {abs($difference) <= $limit ? "PASS" : "FAIL"}]
-                if {$verdict eq "FAIL"} { set failed 1 }
-                set line [format "%-20s %-7s %10.2f %10.2f %10.2f %8.2f  %s" $arc $corner \
-                    $model_value $flat_value $difference $limit $verdict]
+                lassign $values parent_value flat_value nominal_value
+                set group "$interface $check"
+                dict incr summary "$group ports"
+                if {$parent_value eq "" && $flat_value eq ""} {
+                    set verdict "no path"
+                    dict incr summary "$group unpathed"
+                    set margin ""
+                } elseif {$parent_value eq "" || $flat_value eq ""} {
+                    set verdict FAIL
+                    set margin ""
+                    dict lappend summary "$group missing" $port
+                } else {
+                    set margin [margin_of $check $parent_value $flat_value]
+                    set added [margin_of $check $flat_value $nominal_value]
+                    set verdict [expr {$margin >= -$tolerance_ps ? "PASS" : "FAIL"}]
+                    if {![dict exists $summary "$group least"] || $margin < [lindex [dict get $summary "$group least"] 0]} {
+                        dict set summary "$group least" [list $margin $port]
+                    }
+                    if {![dict exists $summary "$group most"] || $margin > [dict get $summary "$group most"]} {
+                        dict set summary "$group most" $margin
+                    }
+                    foreach {bound pick} {low min high max} {
+                        set previous [expr {[dict exists $summary "$group added $bound"] ? [dict get $summary "$group added $bound"] : $added}]
+                        dict set summary "$group added $bound" [tcl::mathfunc::$pick $previous $added]
+                    }
+                }
+                puts $channel [format "%-10s %-16s %-6s %-7s %10s %10s %10s %8s  %s" $interface $port $check $corner \
+                    [shown $parent_value] [shown $flat_value] [shown $nominal_value] [shown $margin] $verdict]
             }
-            puts "$label: $line"
+        }
+
+        # One line for each interface, check and corner.
+        foreach {interface clock inputs outputs} $interfaces {
+            foreach way {in out} {
+                if {![llength [expr {$way eq "in" ? $inputs : $outputs}]]} continue
+                foreach check [checks_of $way] {
+                    set group "$interface $check"
+                    set count [dict get $summary "$group ports"]
+                    set unpathed [expr {[dict exists $summary "$group unpathed"] ? [dict get $summary "$group unpathed"] : 0}]
+                    set head [format "%-10s %-6s %-5s %4d %s" $interface $check $corner $count [expr {$count == 1 ? "port" : "ports"}]]
+                    if {$unpathed} { append head ", $unpathed without paths" }
+                    if {[dict exists $summary "$group missing"]} {
+                        set missing [dict get $summary "$group missing"]
+                        puts "$label: $head, [llength $missing] timed on one side only: [lrange $missing 0 4]: FAIL"
+                        set failed 1
+                        continue
+                    }
+                    if {![dict exists $summary "$group least"]} {
+                        puts "$label: $head, none timed: FAIL"
+                        set failed 1
+                        continue
+                    }
+                    lassign [dict get $summary "$group least"] least at
+                    set line [format "%s, added %+.1f to %+.1f, margin %+.2f (%s) to %+.2f" $head \
+                        [dict get $summary "$group added low"] [dict get $summary "$group added high"] \
+                        $least $at [dict get $summary "$group most"]]
+                    if {$least < -$tolerance_ps} {
+                        puts "$label: $line, optimistic by [format %.2f [expr {-$least}]] ps at $at: FAIL"
+                        set failed 1
+                    } else {
+                        puts "$label: $line: PASS"
+                    }
+                }
+            }
         }
     }
 
     # TYPICAL MODEL
-    # No flat run is made at TT. Each figure of its model must lie between those of FF and SS.
-    foreach arc [arc_names] {
-        set values [lmap corner {fast typical slow} {
-            expr {[dict exists $model $corner $arc] ? [dict get $model $corner $arc] : ""}
-        }]
-        lassign $values fast typical slow
-        if {"" in $values} {
-            puts "$label: [format "%-20s %-7s" $arc typical] missing: FAIL"
-            set failed 1
-            continue
-        }
-        set low [expr {min($fast, $slow)}]
-        set high [expr {max($fast, $slow)}]
-        set verdict [expr {$typical >= $low && $typical <= $high ? "PASS" : "FAIL"}]
-        if {$verdict eq "FAIL"} { set failed 1 }
-        puts "$label: [format "%-20s %-7s %10.2f   between %.2f and %.2f  %s" $arc typical $typical $low $high $verdict]"
-    }
-
-    # DERATES
-    # Not judged. What the constraints' derates add to the flat figures, for the integration
-    # notes: a parent's delay derates scale a clock-to-output arc as a whole, but never reach
-    # the derated input path and clock tree inside a check arc.
-    puts ""
-    puts "Derated: the flat figures with the constraints' derates. All figures in ps, share = derated - flat."
-    puts "$label: [format "%-20s %-7s %10s %10s %10s" arc corner flat derated share]"
-    foreach corner $compared_corners {
-        set flat [read_results $out_dir/flat_$corner.results]
-        if {$flat eq "" || ![dict exists $flat derated]} continue
-        foreach arc [arc_names] {
-            if {![dict exists $flat figures $arc] || ![dict exists $flat derated $arc]} continue
-            set nominal [dict get $flat figures $arc]
-            set derated [dict get $flat derated $arc]
-            puts "$label: [format "%-20s %-7s %10.2f %10.2f %+10.2f" $arc $corner $nominal $derated \
-                [expr {$derated - $nominal}]]"
+    # No flat run is made at TT. Each clock-to-output figure of its model must lie between those
+    # of FF and SS. A setup or hold figure is the difference of a data path and a clock tree, which
+    # need not move together between corners, so it only has to be there.
+    set typical_count 0
+    set outside {}
+    foreach arc $measured {
+        lassign $arc port clock way
+        foreach check [checks_of $way] {
+            set key "$port $check"
+            set values [lmap corner {fast typical slow} {
+                expr {[dict exists $model $corner $key] ? [dict get $model $corner $key] : ""}
+            }]
+            if {[lsearch -exact $values ""] >= 0} {
+                if {[join $values ""] ne ""} { lappend outside "$key missing at some corners" }
+                continue
+            }
+            lassign $values fast typical slow
+            incr typical_count
+            if {$way eq "out" && ($typical < min($fast, $slow) || $typical > max($fast, $slow))} {
+                lappend outside [format "%s %.2f not between %.2f and %.2f" $key $typical $fast $slow]
+            }
         }
     }
+    if {[llength $outside]} {
+        puts "$label: typical model, [llength $outside] arcs amiss: [join [lrange $outside 0 4] {; }]: FAIL"
+        set failed 1
+    } else {
+        puts "$label: typical model, $typical_count arcs at every corner, clock to output between FF and SS: PASS"
+    }
+    close $channel
 
     puts ""
-    set rule [format "within %g ps or %g%%, whichever is larger" $tolerance_ps [expr {100 * $tolerance_share}]]
+    set rule [format "no arc more than %g ps optimistic" $tolerance_ps]
     if {$failed} {
-        puts "$label: the abstract in a parent and against the reference, and the models against the flat\
-netlists, $rule: FAIL"
+        puts "$label: the abstract in a parent and against the reference, and the models with the derates against\
+the flat netlists with the derates, $rule: FAIL"
         exit 1
     }
-    puts "$label: the abstract in a parent and against the reference, and the models against the flat\
-netlists, $rule: PASS"
+    puts "$label: the abstract in a parent and against the reference, and the models with the derates against\
+the flat netlists with the derates, $rule: PASS"
     exit 0
 }
 

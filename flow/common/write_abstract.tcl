@@ -21,10 +21,11 @@ if {$view_corner eq "slow"} {
 }
 
 # DERATES
-# With the constraints' derates kept, the timer folds them into the model's check arcs but
-# not into its clock-to-output arcs. The top's models are written without them, so that every
-# arc holds the nominal timing. The tile's models keep them, since the top's database was
-# built from those models.
+# With the constraints' derates kept, the timer folds them into the model's setup and hold
+# arcs, which hold the block's own input paths and clock tree, and leaves the clock-to-output
+# arcs nominal. A parent's own delay derates then scale those as a whole, so a parent that
+# times with the models and sign-off's derates gets the flat netlists' answer. Both levels
+# keep them. Models without them are a bad input of the hand-off check.
 switch -- $::env(MODEL_DERATES) {
     none { unset_timing_derate }
     kept {}
