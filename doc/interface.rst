@@ -5,6 +5,9 @@ The engine has two operand streams with a replay request, one result stream, a f
 Everything except the APB slave is synchronous to ``clk``. The APB slave is synchronous to ``pclk``, which is
 asynchronous to ``clk``. Widths below are for ``PE_SIDE`` = 6, an array side of 24.
 
+This description is of release 1.2. Releases 1.0 and 1.1 have the same ports, and where they differ the text
+and the register map name the release that added a register, field or cause.
+
 Ports
 -----
 
@@ -187,31 +190,35 @@ Fault
 -----
 
 ``fault`` is a registered level. It rises for any cause below and stays high until software clears it over
-APB. Release 1.0 has the first two causes, release 1.1 all three.
+APB. Release 1.0 has the first two causes, and every release from 1.1 on has all three.
 
 * A tile mismatches on its retry. ``fault`` rises at most 6 cycles after the last element of the mismatched row
   of the retry's pass two leaves the array.
 * A result beat fails its parity check. ``fault`` rises in the second cycle after that beat enters the output
   register.
-* Retries reach the retry limit (release 1.1). ``fault`` rises in the cycle before the ``op_replay`` pulse of the
-  retry that brought ``since_clear`` up to ``limit``, 81 cycles after the last handshake of the pass two that
-  mismatched.
+* Retries reach the retry limit (from release 1.1). ``fault`` rises in the cycle before the ``op_replay`` pulse
+  of the retry that brought ``since_clear`` up to ``limit``, 81 cycles after the last handshake of the pass two
+  that mismatched.
 
 Retry limit
 ~~~~~~~~~~~
 
 A tile that mismatches once and passes on its retry points to a transient fault, and a part that degrades can
-retry often without ever failing twice in a row. Release 1.1 counts such retries and raises ``fault`` when they
-reach a limit that software sets.
+retry often without ever failing twice in a row. From release 1.1 on the engine counts such retries and raises
+``fault`` when they reach a limit that software sets.
 
 RETRY_LIMIT.\ ``since_clear`` counts retries in the cycle in which RETRY_COUNT counts them, 79 cycles after
 the last handshake of the pass two that mismatched, and saturates at 255. A retry that follows a pass two into
 which a compare injection was made is counted by RETRY_COUNT but not by ``since_clear``, so a periodic self-test
 of the comparator never adds up to a fault. An injection into the retry's own pass two has no effect on the
 count, since that retry was counted before. Two writes zero ``since_clear``: a write of 1 to FAULT bit 0, and
-any write to RETRY_LIMIT that covers byte 0 (``apb_pstrb[0]`` high). Software restarts its counting window by
-rewriting the limit, without touching FAULT. A core reset sets ``limit``, ``since_clear`` and ``retry_limit``
-to 0, and no retry is counted while it lasts.
+any write to RETRY_LIMIT that covers byte 0 (``apb_pstrb[0]`` high). A core reset sets ``limit``,
+``since_clear`` and ``retry_limit`` to 0, and no retry is counted while it lasts.
+
+The count has no time window. A retry stays in ``since_clear`` until one of the two writes zeroes it, however
+long ago it came, so rare transient retries add up to a fault in the end. Software that wants a limit on the rate
+of retries writes RETRY_LIMIT with byte 0 at a fixed period, rewriting the same limit. That zeroes the count
+without touching FAULT, and the limit then counts the retries of one period.
 
 ``fault`` and FAULT.\ ``retry_limit`` are set at the edge that ends a cycle in which ``limit`` is not 0,
 ``since_clear`` is ``limit`` or more, and the count is not zeroed. A limit of 0 turns the cause off. Since a
@@ -235,28 +242,32 @@ are 32 bits wide. Writes honour ``apb_pstrb`` byte by byte.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 14 10 12 54
+   :widths: 9 13 8 9 9 52
 
    * - Offset
      - Name
      - Access
      - Reset
+     - Release
      - Fields
    * - 0x000
      - CONTROL
      - RW
      - 0
+     - 1.0
      - Bit 0 ``enable``: the engine starts new tiles only while this is 1
    * - 0x004
      - DEPTH
      - RW
      - 64
+     - 1.0
      - Bits 15:0 ``depth``, the reduction depth ``K``, 1 to 65535. A write whose result would be 0 is refused
        with ``apb_pslverr`` and changes nothing
    * - 0x008
      - STATUS
      - RO
      - 1
+     - 1.0
      - Bit 0 ``flushing`` (the array is being flushed after a core reset), bit 1 ``busy`` (a tile has started
        and has no verdict yet; a tile starts when its depth is taken and the readies rise for its first
        beat, so an enabled engine that waits for the next tile's first beat is busy), bit 2 ``blocked`` (no new tile may start because ``fault`` is high),
@@ -265,36 +276,72 @@ are 32 bits wide. Writes honour ``apb_pstrb`` byte by byte.
      - FAULT
      - R/W1C
      - 0
+     - 1.0
      - Bit 0 ``fault``, the state of the ``fault`` port; writing 1 clears it and every cause. Bit 1
-       ``mismatch``, bit 2 ``parity`` and, in release 1.1, bit 3 ``retry_limit`` record the causes seen since
-       the last clear. Bits 3:1 are read-only
+       ``mismatch``, bit 2 ``parity`` and, from release 1.1 on, bit 3 ``retry_limit`` record the causes seen
+       since the last clear. Bits 3:1 are read-only
    * - 0x010
      - TILE_COUNT
      - RO
      - 0
+     - 1.0
      - Tiles that passed their check since the core reset, wrapping at 2^32
    * - 0x014
      - RETRY_COUNT
      - RO
      - 0
+     - 1.0
      - Retries since the core reset, wrapping at 2^32
    * - 0x018
      - INJECT
      - RW
      - 0
+     - 1.0
      - Bit 0 ``compare_arm``, bits 12:8 ``compare_lane`` (0 to 23), bit 1 ``output_arm``, bits 23:16
        ``output_bit`` (0 to 255). An arm bit clears itself when its injection has been made
    * - 0x01C
      - RETRY_LIMIT
      - RW
      - 0
-     - Release 1.1. Bits 7:0 ``limit``, the retries that raise ``fault``, 0 for never. Bits 23:16
-       ``since_clear``, read-only, the retries counted since the count was last zeroed, saturating at 255.
-       Release 1.0 has no register here
+     - 1.1
+     - Bits 7:0 ``limit``, the retries that raise ``fault``, 0 for never. Bits 23:16 ``since_clear``,
+       read-only, the retries counted since the count was last zeroed, saturating at 255
+   * - 0x020
+     - REVISION
+     - RO
+     - 0x120
+     - 1.2
+     - Bits 11:8 ``major``, bits 7:4 ``minor``, bits 3:0 ``step``, the release of the part. ``step`` counts
+       the metal-only changes and is 0 in a release with new base layers
 
 Any other address, and a write to a read-only register, completes with ``apb_pslverr`` and no effect. Reads of
-fields not listed return 0, and writes to read-only fields of a read-write register are ignored. In release 1.0
-an access to 0x01C completes with ``apb_pslverr``, and from release 1.1 on it is served like any other register.
+fields not listed return 0, and writes to read-only fields of a read-write register are ignored. A release
+before the one in the Release column has no register at that offset, so it answers every access there with
+``apb_pslverr``: release 1.0 at 0x01C and 0x020, release 1.1 at 0x020.
+
+Telling releases apart
+~~~~~~~~~~~~~~~~~~~~~~
+
+An error at 0x020 alone does not show an older release, because a part whose core is in reset answers every
+address with ``apb_pslverr``. Reads of CONTROL before and after it do not settle that either, since CONTROL
+is usually at its reset value 0 anyway, so an error-free read after a short core reset looks like one without
+it. Software therefore leaves a marker in DEPTH and reads it back.
+
+#. With CONTROL.\ ``enable`` at 0, write DEPTH with a marker, any legal depth other than 64.
+#. Read 0x020.
+#. Read 0x01C.
+#. Read DEPTH.
+
+Software decides only if the write of step 1 and the read of step 4 completed without ``apb_pslverr`` and step 4
+returned the marker. Then an answer at 0x020 without error is the revision, and its ``major`` is never 0. An
+error at 0x020 means release 1.1 if 0x01C answered without error, and release 1.0 if it did not. In every other
+case a core reset came between the accesses, so software writes DEPTH again and repeats the steps.
+
+The rule holds because every core reset ends with DEPTH at 64. A reset that starts after step 1 has taken effect
+and before step 4 is served either refuses step 4 or leaves 64 for it to read, and a reset that meets step 1
+refuses it. A reset before step 1 or after step 4 changes no answer. The marker must differ from 64 for the same
+reason, and ``enable`` must be 0 because DEPTH is read when a new tile starts. Software writes the depth that it
+wants afterwards, as after any core reset.
 
 Fault injection
 ~~~~~~~~~~~~~~~
@@ -322,8 +369,8 @@ Resets
        included), counters, fault, schedulers, buffer state
        (the buffer's contents are lost). ``opa_ready``, ``opb_ready``, ``op_replay`` and ``res_valid`` fall in
        the cycle the reset arrives. After release the array is flushed for 128 cycles (STATUS.flushing). An
-       APB access that reaches the core while ``rst_n`` is asserted completes with ``apb_pslverr`` and no
-       effect, and a read returns 0. The APB bridge and the core end of its handshake are not reset
+       APB access that reaches the core while the core reset is asserted completes with ``apb_pslverr`` and
+       no effect, and a read returns 0. The APB bridge and the core end of its handshake are not reset
    * - ``presetn`` alone
      - 4 ``pclk`` cycles
      - The APB bridge and the core end of its handshake return to idle. ``apb_pready`` falls in the cycle the
@@ -332,6 +379,11 @@ Resets
    * - both
      - the longer of the two
      - Both of the above
+
+The core reset is asserted as soon as ``rst_n`` falls and released at the second rising ``clk`` edge after
+``rst_n`` rises, by the reset synchronizer of the specification's "Reset synchronizers" section. Release always
+means this synchronized release. An APB access that reaches the core before that edge is refused as during the
+reset, and one that reaches it from that edge on is served.
 
 After a core reset the engine knows of no tile. Software writes DEPTH, brings the source and the sink to the
 same tile boundary, and then writes CONTROL.enable. When the flush is over and ``enable`` is 1, the engine pulses
@@ -352,7 +404,7 @@ Where requests meet
      - They never meet: both readies are low in the ``op_replay`` cycle
    * - APB access while ``rst_n`` is asserted
      - Completes with ``apb_pslverr``, no effect, read data 0
-   * - APB access in the first cycle after ``rst_n`` is released
+   * - APB access in the first cycle after the core reset is released
      - Served normally, including during the flush
    * - SRAM port
      - Drain writes first, then compare reads, then output reads. Drain writes and compare reads belong to
@@ -366,14 +418,14 @@ Where requests meet
      - Stored; the engine starts when the flush ends
    * - FAULT cleared while busy
      - ``fault`` and its causes clear; the tile in progress is not affected. If a mismatch or parity fault is
-       found in the same cycle, ``fault`` stays high with the new cause. In release 1.1 the clear also zeroes
+       found in the same cycle, ``fault`` stays high with the new cause. From release 1.1 on the clear also zeroes
        ``since_clear``, and a retry-limit cause is never set in a cycle in which the count is zeroed
    * - FAULT cleared with ``fault`` low
-     - Release 1.0: no effect. Release 1.1: ``since_clear`` is zeroed, and nothing else changes
-   * - FAULT cleared, or RETRY_LIMIT written with byte 0, in the cycle a retry is counted (release 1.1)
+     - Release 1.0: no effect. From release 1.1 on: ``since_clear`` is zeroed, and nothing else changes
+   * - FAULT cleared, or RETRY_LIMIT written with byte 0, in the cycle a retry is counted (from release 1.1)
      - The count is zeroed first and the retry counted after it, so ``since_clear`` reads 1. With a limit of 1
        the fault is set one cycle later
-   * - A retry-limit fault and another cause in one cycle (release 1.1)
+   * - A retry-limit fault and another cause in one cycle (from release 1.1)
      - ``fault`` rises once, and both causes are recorded
    * - INJECT written while armed
      - The new value replaces the old one

@@ -14,9 +14,31 @@ file. The NPU carries eight engines.
 What is seen at the ports and registers is specified in the interface document. This document covers how the
 engine works, its schedule, floorplan and clocking.
 
-Release 1.0 is the design as built from the RTL. Release 1.1 adds a third fault cause, a limit on retries
-counted since the last clear, as a functional ECO on release 1.0's routed top level. The tile is the same in both.
-Sections that differ say which release they describe.
+Release 1.2 is the design as built from the RTL. Both levels are laid out anew for it, with the outlines, pins
+and targets of release 1.0. Its behaviour is that of release 1.1, the retry limit included, plus the REVISION
+register, and both levels carry spare cells in their base layers so that later fixes can be made in metal alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Release
+     - Built as
+     - Change
+   * - 1.0
+     - both levels from the RTL
+     - the first release
+   * - 1.1
+     - a functional ECO on release 1.0's routed top, with cells added on all layers, and release 1.0's tile
+     - a third fault cause, a limit on retries counted since the last clear (RETRY_LIMIT)
+   * - 1.2
+     - new base layers of both levels, from the RTL
+     - release 1.1's change in the source, spare cells, REVISION
+   * - 1.2.1
+     - the first metal-only ECO on release 1.2's routed top, with release 1.2's tile
+     - the reset value of RETRY_LIMIT.\ ``limit`` and REVISION's step
+
+Sections that differ between releases say which release they describe.
 
 Array and passes
 ----------------
@@ -264,10 +286,10 @@ Top units
 
 The skew-line registers of far lanes also carry the wire from the corner to their row or column, about 15 um a
 stage, so the B stream's wrap from the west pins to the north feeder needs no extra stages. The verdict crosses
-from the check scheduler to the stream scheduler in two counted register stages. SRAMs, clock gates and
-synchronizers each sit behind a wrapper (``mac_sram``, ``mac_clock_gate``, ``mac_synchronizer``,
-``mac_reset_synchronizer``). The SRAM is the kit's ``fakeram7_64x256``. The kit ships no model of it, so the
-project's own model stands in simulation.
+from the check scheduler to the stream scheduler in two counted register stages. SRAMs, clock gates,
+synchronizers and tie cells each sit behind a wrapper (``mac_sram``, ``mac_clock_gate``, ``mac_synchronizer``,
+``mac_reset_synchronizer``, ``mac_tie_cell``). The SRAM is the kit's ``fakeram7_64x256``. The kit ships no model
+of it, so the project's own model stands in simulation.
 
 Each capture stage checks the tags of every arriving row, counting only slots of its own direction (the last
 row and column also carry the other pass's train). A slot of that direction that is not occupied in some lane,
@@ -434,8 +456,8 @@ leaves the array, against the limit of 6. On a retry, ``mismatch_fault`` follows
 than the tile's last row, so the bound holds for every row. The bench's ``inject`` run holds the fault to this
 bound from the retry's last handshake (57 cycles plus the mismatched row).
 
-Retry limit latency (release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Retry limit latency
+~~~~~~~~~~~~~~~~~~~
 
 The register file counts a retry at the edge that ends the verdict cycle ``T + 76``, so ``since_clear`` holds
 the new count in ``T + 77``. The limit compare reads that register, and the fault flop and the ``retry_limit``
@@ -1110,13 +1132,13 @@ which holds the registers of the map in the Registers section of the interface d
 drives ``fault``. The two ends talk over a toggle handshake, with one two-flop synchronizer
 (``mac_synchronizer``) in each direction.
 
-Retry limit (release 1.1)
--------------------------
+Retry limit
+-----------
 
-Release 1.1 adds RETRY_LIMIT to the register file, with four new registers: ``limit`` (8 bits), ``since_clear``
-(8 bits), the ``retry_limit`` cause and a flag that a compare injection was made into the current tile. All
-four are reset by the core reset only. The flag is set by ``compare_injected`` and cleared by the verdict of
-the attempt, whatever it is. The verdict arrives at least two cycles after the injection into the last
+RETRY_LIMIT, added in release 1.1, is held in four registers of the register file: ``limit`` (8 bits),
+``since_clear`` (8 bits), the ``retry_limit`` cause and a flag that a compare injection was made into the current
+tile. All four are reset by the core reset only. The flag is set by ``compare_injected`` and cleared by the
+verdict of the attempt, whatever it is. The verdict arrives at least two cycles after the injection into the last
 pass-two row, and the next pass two starts long after it, so the flag is read in the verdict cycle of the
 attempt that it belongs to. An injection into a retry sets the flag too, and that retry's verdict, a pass or
 a fault, clears it again before any other retry is counted. The check scheduler passes a fault verdict
@@ -1129,8 +1151,42 @@ The fault flop and the cause are set when the limit is not 0, the count is at th
 zeroing is made in that cycle. Because the clear zeroes the count in the same cycle, a write of 1 to FAULT bit 0
 leaves the flop clear whatever the count was, unless a mismatch or parity fault arrives in that cycle.
 
-Release 1.1 is built as an ECO on release 1.0's routed top. The four registers are 18 scan flops (8, 8, 1 and
-1) on one of the top's ``clk`` chains, which becomes longer by 18.
+The four registers are 18 flops (8, 8, 1 and 1). Release 1.1's ECO put them on one of the top's ``clk`` chains,
+which became longer by 18. From release 1.2 on they are ordinary source, and the scan chains take them by
+location like every other register.
+
+Revision (release 1.2)
+----------------------
+
+REVISION holds no register. Each of its twelve bits is driven by a tie cell of its own in the register file, and
+the read multiplexer takes the bits like those of any other register. The three fields are named constants in
+``mac_register_file`` (``REVISION_MAJOR``, ``REVISION_MINOR`` and ``REVISION_STEP``), so a release changes one
+line of the source.
+
+Every bit is a ``mac_tie_cell`` wrapper around the kit's ``TIEHIx1_ASAP7_75t_R`` for a 1 or its
+``TIELOx1_ASAP7_75t_R`` for a 0. Both branches of the wrapper give the kit cell the same instance name, so a
+change of value changes only its master. In the netlists the tie of bit ``n`` is
+
+    ``u_register_file.g_revision[n].u_revision_tie.g_tie.tie_cell``
+
+The layout places a tie cell of the other value, with its output open, beside each of the twelve. A metal-only
+ECO changes a bit by moving the bit's net from its tie cell to the one beside it. No gate is added, because the
+read logic already takes the bit from the net.
+
+This works only while synthesis keeps the twelve ties apart and does not fold their constants into the read
+logic. With the constant folded, a bit at 0 would have no term in the read multiplexer, and moving its net to a
+tie of value 1 would change nothing that reaches ``apb_prdata``. The fix would then need new gates on the read
+path. Synthesis keeps every kit cell that the source instantiates, and it did not fold a tie's constant into the
+logic behind it, so the synthesis script holds the ties with no setting of its own. We checked this on the
+release 1.2 RTL after synthesis and placement of the top.
+
+* The placed netlist holds the twelve ties under the names above, each driving its own net into a gate of the
+  read multiplexer, and a spare tie of the other value beside each.
+* For each bit in turn, the equivalence checker proved the placed netlist with that tie's master swapped equal
+  to the RTL with that bit inverted. The same swap of bit 0, checked against the unchanged RTL, was found
+  unequal.
+
+The twelve swap runs were scratch runs and are not kept as a target. The routed netlist was not checked.
 
 Handshake
 ---------
@@ -1215,7 +1271,7 @@ Registers per domain
      - 36
      - ``clk``
    * - Register file
-     - 99
+     - 117
      - ``clk``
    * - ``rst_n`` and bridge reset synchronizers
      - 4
@@ -1241,6 +1297,8 @@ are stated here because the map does not fix them.
 * ``compare_lane`` is stored as written, 0 to 31. The check side decides what a lane above 23 does.
 * STATUS.blocked is the ``fault`` flop itself.
 * Counters wrap at 2^32. A counter read in the cycle it increments returns the old value.
+* REVISION holds no register, so a core reset leaves it as it is. A read of it while the core reset is
+  asserted is still refused, as every access then is.
 
 Reset synchronizers
 -------------------

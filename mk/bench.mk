@@ -11,7 +11,8 @@ BENCH_RUNS    := workload depths random1 random2 backpressure retry_fault inject
                  model_vectors retry_limit
 
 # The root clock gates instantiate the kit's integrated clock gate cell.
-BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+               $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 bench_args_workload      := +test=workload
 bench_args_depths        := +test=depths

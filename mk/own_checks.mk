@@ -43,7 +43,8 @@ X_RESET_RTL      = $(RTL_DIR)/mac_pkg.sv $(filter-out $(RTL_DIR)/mac_pkg.sv,$(so
                    sim/fakeram7_64x256.sv
 X_RESET_SOURCES := tests/x_after_reset/x_after_reset_tb.sv
 X_RESET_PATCH   := tests/cases/x_after_reset_fault_without_reset.patch
-X_RESET_CELLS    = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+X_RESET_CELLS    = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                   $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 # $(1) folder of the RTL, $(2) log.
 x_reset_run = bash -c '$(SIM_RUN) --top-module $(X_RESET_TOP) --timescale 1ns/1ps \

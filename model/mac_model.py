@@ -254,24 +254,65 @@ Outcome = namedtuple("Outcome", "started verdicts beats fault")
 
 # RETRY LIMIT
 LIMIT_MASK = 0xFF
+LIMIT_RESET = 0
 SINCE_CLEAR_MAX = 255
 SINCE_CLEAR_SHIFT = 16
 
+# REGISTER MAP
+CONTROL_OFFSET = 0x000
+DEPTH_OFFSET = 0x004
+STATUS_OFFSET = 0x008
+FAULT_OFFSET = 0x00C
+TILE_COUNT_OFFSET = 0x010
+RETRY_COUNT_OFFSET = 0x014
+INJECT_OFFSET = 0x018
+RETRY_LIMIT_OFFSET = 0x01C
+REVISION_OFFSET = 0x020
+READ_ONLY = (STATUS_OFFSET, TILE_COUNT_OFFSET, RETRY_COUNT_OFFSET, REVISION_OFFSET)
+DEPTH_MASK = 0xFFFF
+DEPTH_RESET = 64
+
+# RELEASE
+RELEASE = (1, 2, 0)
+
+
+def revision_word(release):
+    major, minor, step = release
+    return major << 8 | minor << 4 | step
+
+
+def register_map(release=RELEASE):
+    """Offsets that a part of the release answers without an error."""
+    offsets = [CONTROL_OFFSET, DEPTH_OFFSET, STATUS_OFFSET, FAULT_OFFSET, TILE_COUNT_OFFSET, RETRY_COUNT_OFFSET,
+               INJECT_OFFSET]
+    if release >= (1, 1, 0):
+        offsets.append(RETRY_LIMIT_OFFSET)
+    if release >= (1, 2, 0):
+        offsets.append(REVISION_OFFSET)
+    return offsets
+
 
 class Engine:
-    """Comparator, check scheduler, injections, result output and fault registers, one tile at a time."""
+    """Comparator, check scheduler, injections, result output and registers, one tile at a time.
 
-    def __init__(self, fault=None, invert=True):
+    release gives the register map of an older part, for the rule that tells releases apart. Everything
+    else behaves as in the current release.
+    """
+
+    def __init__(self, fault=None, invert=True, release=RELEASE):
         self.stuck = fault
         self.invert = invert
+        self.release = release
         self.core_reset()
 
     def core_reset(self):
+        self.enable = False
+        self.depth = DEPTH_RESET
         self.fault = False
         self.mismatch = False
         self.parity = False
         self.retry_limit = False
-        self.limit = 0
+        self.limit = LIMIT_RESET
         self.since_clear = 0
         self.injected = False
         self.tile_count = 0
@@ -339,6 +380,57 @@ class Engine:
 
     def clear_fault(self):
         self.register_cycle(("fault", 1, 0xF))
+
+    # APB
+    def read(self, offset):
+        """One APB read as (data, error).
+
+        STATUS shows blocked alone, since the model keeps no flush or busy state.
+        """
+        if offset not in register_map(self.release):
+            return 0, True
+        data = {
+            CONTROL_OFFSET: int(self.enable),
+            DEPTH_OFFSET: self.depth,
+            STATUS_OFFSET: int(self.fault) << 2,
+            FAULT_OFFSET: self.read_fault(),
+            TILE_COUNT_OFFSET: self.tile_count,
+            RETRY_COUNT_OFFSET: self.retry_count,
+            INJECT_OFFSET: (int(self.compare_arm) | self.output_arm << 1 | self.compare_lane << 8
+                            | self.output_bit << 16),
+            RETRY_LIMIT_OFFSET: self.read_retry_limit(),
+            REVISION_OFFSET: revision_word(self.release),
+        }
+        return data[offset], False
+
+    def write(self, offset, data, strobe=0xF):
+        """One APB write; returns the error flag. A refused write changes nothing."""
+        if offset not in register_map(self.release) or offset in READ_ONLY:
+            return True
+        if offset == CONTROL_OFFSET:
+            if strobe & 1:
+                self.enable = bool(data & 1)
+        elif offset == DEPTH_OFFSET:
+            depth = self.depth
+            for byte in (0, 1):
+                if strobe >> byte & 1:
+                    depth = depth & ~(0xFF << 8 * byte) | data & 0xFF << 8 * byte
+            if depth == 0:
+                return True
+            self.depth = depth
+        elif offset == FAULT_OFFSET:
+            self.register_cycle(("fault", data, strobe))
+        elif offset == RETRY_LIMIT_OFFSET:
+            self.register_cycle(("retry_limit", data, strobe))
+        else:
+            if strobe & 1:
+                self.compare_arm = bool(data & 1)
+                self.output_arm = bool(data & 2)
+            if strobe & 2:
+                self.compare_lane = data >> 8 & 0x1F
+            if strobe & 4:
+                self.output_bit = data >> 16 & 0xFF
+        return False
 
     def start_tile(self):
         """A new tile starts only while fault is low."""
@@ -416,6 +508,29 @@ class Engine:
                 self.parity = True
             beats.append((word, first, last))
         return beats
+
+
+# SOFTWARE
+DEPTH_MARKER = 48
+
+
+def identify_release(read, write, marker=DEPTH_MARKER):
+    """The interface's rule that tells releases apart, over the APB accesses of read and write.
+
+    The release as (major, minor, step), or None where a core reset may have come between the accesses,
+    in which case software restores DEPTH and asks again.
+    """
+    if marker in (0, DEPTH_RESET) or marker > DEPTH_MASK:
+        raise ValueError("the marker must be a legal depth other than the reset value")
+    refused = write(DEPTH_OFFSET, marker)
+    revision, revision_error = read(REVISION_OFFSET)
+    _, retry_limit_error = read(RETRY_LIMIT_OFFSET)
+    depth, depth_error = read(DEPTH_OFFSET)
+    if refused or depth_error or depth & DEPTH_MASK != marker:
+        return None
+    if not revision_error:
+        return (revision >> 8 & 0xF, revision >> 4 & 0xF, revision & 0xF) if revision >> 8 & 0xF else None
+    return (1, 0, 0) if retry_limit_error else (1, 1, 0)
 
 
 # SCHEDULE

@@ -652,6 +652,112 @@ def test_largest_limit(tile, bad_tile):
     assert engine.read_fault() == 0 and engine.read_retry_limit() == retry_limit_word(255, 0)
 
 
+# REGISTER MAP AND RELEASES
+def test_revision_register():
+    engine = model.Engine()
+    assert engine.read(model.REVISION_OFFSET) == (0x120, False)
+    engine.write(model.RETRY_LIMIT_OFFSET, 5)
+    before = engine.__dict__.copy()
+    for strobe in (0xF, 0x1, 0x0):
+        assert engine.write(model.REVISION_OFFSET, 0xFFFF_FFFF, strobe)
+    assert engine.__dict__ == before and engine.read(model.REVISION_OFFSET) == (0x120, False)
+    engine.core_reset()
+    assert engine.read(model.REVISION_OFFSET) == (0x120, False)
+
+
+def test_access_rules():
+    engine = model.Engine()
+    assert engine.read(model.DEPTH_OFFSET) == (64, False) and engine.read(model.CONTROL_OFFSET) == (0, False)
+    assert engine.read(0x024) == (0, True) and engine.write(0x024, 1)
+    for offset in model.READ_ONLY:
+        assert engine.write(offset, 0)
+    assert engine.write(model.DEPTH_OFFSET, 0x1_0000) and engine.depth == 64
+    assert not engine.write(model.DEPTH_OFFSET, 0x0100, strobe=0x2) and engine.depth == 0x0140
+    assert not engine.write(model.INJECT_OFFSET, 0x00C8_1703)
+    assert engine.read(model.INJECT_OFFSET) == (0x00C8_1703, False)
+
+
+@pytest.mark.parametrize("release, missing", [
+    ((1, 0, 0), [model.RETRY_LIMIT_OFFSET, model.REVISION_OFFSET]),
+    ((1, 1, 0), [model.REVISION_OFFSET]),
+    (model.RELEASE, [])])
+def test_older_maps(release, missing):
+    engine = model.Engine(release=release)
+    for offset in range(0, 0x28, 4):
+        error = offset not in model.register_map(release)
+        assert engine.read(offset)[1] == error and error == (offset in missing or offset == 0x024)
+
+
+def reset_accesses(engine, span):
+    """read and write for a part whose rst_n is asserted over span, a set of slots.
+
+    Slot 2n is access n, which then completes with an error and no effect, and slot 2n + 1 the time after
+    it. Either way the registers return to their reset values.
+    """
+    count = [0]
+
+    def access(operation, refused):
+        slot = 2 * count[0]
+        count[0] += 1
+        if slot - 1 in span:
+            engine.core_reset()
+        if slot in span:
+            engine.core_reset()
+            return refused
+        return operation()
+
+    def read(offset):
+        return access(lambda: engine.read(offset), (0, True))
+
+    def write(offset, data, strobe=0xF):
+        return access(lambda: engine.write(offset, data, strobe), True)
+
+    return read, write
+
+
+def old_rule(read, write):
+    """Reads of CONTROL around 0x020 in place of the marker, which a short core reset fools."""
+    _, before = read(model.CONTROL_OFFSET)
+    _, revision_error = read(model.REVISION_OFFSET)
+    _, after = read(model.CONTROL_OFFSET)
+    if before or after:
+        return None
+    return "older" if revision_error else "1.2 or later"
+
+
+SPANS = [set(range(first, last + 1)) for first in range(-1, 9) for last in range(first, 9)]
+
+
+# Accesses 0 to 3 are the marker write, the reads of 0x020 and 0x01C and the read back of DEPTH. A reset
+# anywhere from the write to the read back must make the rule decline.
+@pytest.mark.parametrize("release", [(1, 0, 0), (1, 1, 0), model.RELEASE])
+def test_release_rule_under_core_resets(release):
+    engine = model.Engine(release=release)
+    assert model.identify_release(engine.read, engine.write) == release
+    for span in SPANS:
+        engine = model.Engine(release=release)
+        answer = model.identify_release(*reset_accesses(engine, span))
+        assert answer == (None if span & set(range(7)) else release)
+        if answer is None:
+            assert engine.depth == model.DEPTH_RESET
+
+
+def test_old_rule_misreads_a_reset():
+    wrong = []
+    for span in SPANS:
+        if old_rule(*reset_accesses(model.Engine(), span)) == "older":
+            wrong.append(span)
+    assert {2} in wrong and all(2 in span and not span & {0, 4} for span in wrong)
+
+
+def test_release_rule_needs_a_marker_other_than_the_reset_value():
+    engine = model.Engine()
+    with pytest.raises(ValueError):
+        model.identify_release(engine.read, engine.write, marker=model.DEPTH_RESET)
+    answer = model.identify_release(engine.read, engine.write, marker=model.DEPTH_RESET - 1)
+    assert answer == model.RELEASE
+
+
 # TEST VECTORS
 def read_vectors(lines):
     """Tiles of the vector file as (index, depth, A beats, B beats, result beats)."""

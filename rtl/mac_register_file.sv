@@ -45,8 +45,16 @@ module mac_register_file (
   localparam logic [11:0] RETRY_COUNT_OFFSET = 12'h014;
   localparam logic [11:0] INJECT_OFFSET = 12'h018;
   localparam logic [11:0] RETRY_LIMIT_OFFSET = 12'h01C;
+  localparam logic [11:0] REVISION_OFFSET = 12'h020;
 
   localparam logic [15:0] DEPTH_RESET = 16'd64;
+  localparam logic [7:0] RETRY_LIMIT_RESET = 8'd0;
+
+  // RELEASE
+  localparam logic [3:0] REVISION_MAJOR = 4'h1;
+  localparam logic [3:0] REVISION_MINOR = 4'h2;
+  localparam logic [3:0] REVISION_STEP = 4'h0;   // metal step, 0 in a base-layer release
+  localparam logic [11:0] REVISION = {REVISION_MAJOR, REVISION_MINOR, REVISION_STEP};
 
   logic        select_control;
   logic        select_depth;
@@ -56,6 +64,7 @@ module mac_register_file (
   logic        select_retry_count;
   logic        select_inject;
   logic        select_retry_limit;
+  logic        select_revision;
   logic        address_valid;
   logic        read_only;
   logic [15:0] depth_written;
@@ -74,6 +83,7 @@ module mac_register_file (
   logic        limit_reached;
   logic [31:0] tile_count;
   logic [31:0] retry_count;
+  logic [11:0] revision;
 
   // DECODE
   assign select_control = access_address == CONTROL_OFFSET[11:2];
@@ -84,10 +94,11 @@ module mac_register_file (
   assign select_retry_count = access_address == RETRY_COUNT_OFFSET[11:2];
   assign select_inject = access_address == INJECT_OFFSET[11:2];
   assign select_retry_limit = access_address == RETRY_LIMIT_OFFSET[11:2];
+  assign select_revision = access_address == REVISION_OFFSET[11:2];
 
   assign address_valid = select_control | select_depth | select_status | select_fault | select_tile_count
-                       | select_retry_count | select_inject | select_retry_limit;
-  assign read_only = select_status | select_tile_count | select_retry_count;
+                       | select_retry_count | select_inject | select_retry_limit | select_revision;
+  assign read_only = select_status | select_tile_count | select_retry_count | select_revision;
 
   // A depth of 0 is refused after the strobes are applied.
   assign depth_written[7:0] = access_strobe[0] ? access_write_data[7:0] : depth[7:0];
@@ -138,7 +149,7 @@ module mac_register_file (
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      retry_limit <= '0;
+      retry_limit <= RETRY_LIMIT_RESET;
       since_clear <= '0;
       injected_attempt <= 1'b0;
     end else begin
@@ -193,6 +204,17 @@ module mac_register_file (
     end
   end
 
+  // REVISION
+  // Every bit comes from a tie cell of its own, and the layout places a spare tie of the other value
+  // beside it, so that a metal-only ECO can change any bit.
+  for (genvar index = 0; index < 12; index++) begin : g_revision
+    mac_tie_cell #(
+      .VALUE (REVISION[index])
+    ) u_revision_tie (
+      .value (revision[index])
+    );
+  end
+
   // READ
   always_comb begin
     access_read_data = '0;
@@ -217,6 +239,8 @@ module mac_register_file (
       access_read_data[7:0] = retry_limit;
       access_read_data[23:16] = since_clear;
     end
+    if (select_revision)
+      access_read_data[11:0] = revision;
   end
 
 endmodule
