@@ -9,7 +9,7 @@ model-test:
 $(foreach block,$(BLOCKS),$(eval \
 function-$(block): ; signoff run signoff/$(block).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$(block)-function))
 
-# The same for release 1.1's ECO, on the patched RTL, bench and model.
+# The same for release 1.2.1's ECO, on the patched RTL, bench and model.
 function-mac_engine_eco: eco-sources
 	signoff run signoff/mac_engine_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/mac_engine_eco-function
 
@@ -23,7 +23,7 @@ early-mac_tile: $(BUILD)/mac_tile/placed.def
 early-mac_engine: $(BUILD)/mac_engine/synth/mac_engine.v
 	signoff run signoff/mac_engine.toml --early $< --out $(CI_OUT)/mac_engine-early
 
-# Three lanes run side by side: the simulation checks of release 1.0, those of the ECO, and
+# Three lanes run side by side: the simulation checks of release 1.2, those of the ECO, and
 # the flow with the checks that follow it. Each step's output goes to its own log, whose end
 # is printed afterwards.
 CI_CHECKS := model-test stuck-drain stuck-drain-bad gating-check-rtl function-mac_tile function-mac_engine

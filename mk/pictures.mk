@@ -19,12 +19,12 @@ pictures: $(foreach block,$(BLOCKS),$(PICTURE_DIR)/$(block)_layout.png)
 
 .PHONY: pictures
 
-# Release 1.1's top, with the cells that its ECO added over release 1.0 marked.
+# Release 1.2.1's top, with the cells whose pins its ECO moved to other nets marked.
 $(PICTURE_DIR)/mac_engine_eco_layout.png: $(BUILD)/eco/final/mac_engine.def $(BUILD)/mac_engine/final/mac_engine.def \
     $(mac_engine_MACRO_LEFS) scripts/layout_picture.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/layout_picture.py --def $< --lef $(CELL_LEFS) $(mac_engine_MACRO_LEFS) \
-	  --png $@ $(mac_engine_PICTURE) --mark-added $(BUILD)/mac_engine/final/mac_engine.def \
+	  --png $@ $(mac_engine_PICTURE) --mark-rewired $(BUILD)/mac_engine/final/mac_engine.def \
 	  > $(PICTURE_DIR)/mac_engine_eco_layout.log 2>&1 || { tail -5 $(PICTURE_DIR)/mac_engine_eco_layout.log; exit 1; }
 
 eco-picture: $(PICTURE_DIR)/mac_engine_eco_layout.png

@@ -1,7 +1,7 @@
 # SIGN-OFF
-# Every level from the RTL to its GDS, release 1.1's ECO on the routed top included, then the
-# sign-off command on the tile, the top and the ECO, one at a time, and the project's own
-# checks on release 1.0 and on the ECO. Every step runs; the target fails if any did.
+# Every level from the RTL to its GDS, release 1.2.1's metal-only ECO on the routed top
+# included, then the sign-off command on the tile, the top and the ECO, one at a time, and the
+# project's own checks on release 1.2 and on the ECO. Every step runs; the target fails if any did.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS := mac_tile mac_engine mac_engine_eco

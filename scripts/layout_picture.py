@@ -27,6 +27,7 @@ COLUMN_HUES = [0xE6194B, 0xF58231, 0xFFE119, 0x3CB44B, 0x42D4F4, 0x4363D8]
 CLOCK_COLOUR = 0xFFFFFF
 UNTRACED_COLOUR = 0x6A6A6A
 ADDED_COLOUR = 0xFFFF00
+SPARE_COLOUR = 0x00FFFF
 DIMMED = 0.35
 PIN_COLOURS = {"input": 0xB4FF3C, "output": 0xFF5AD0}
 TILE_FILL, TILE_FRAME = 0x1E2833, 0xA8B6C4
@@ -119,7 +120,7 @@ def def_statements(handle, counts):
 
 
 def read_def(path):
-    design = {"units": None, "die": None, "components": [], "pins": [], "nets": []}
+    design = {"units": None, "die": None, "components": [], "pins": [], "nets": [], "net_names": []}
     component = re.compile(r"^-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
     pin_shape = re.compile(r"\+\s+LAYER\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
     pin_place = re.compile(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
@@ -152,6 +153,7 @@ def read_def(path):
             elif section == "NETS":
                 head = statement.split("+", 1)[0]
                 design["nets"].append([pair for pair in connection.findall(head) if pair[0] != "PIN"])
+                design["net_names"].append(head.split()[1])
     if design["units"] is None or design["die"] is None or not counts["END DESIGN"]:
         raise PictureError(f"{path}: no UNITS, DIEAREA or END DESIGN")
     for section in DEF_SECTIONS:
@@ -302,6 +304,8 @@ def draw_cells(picture, design, cells, colour_by):
     for name, master, cell_class, box in cells:
         if cell_class.startswith("BLOCK"):
             blocks.append((name, master, box))
+        elif name.startswith("spare_"):
+            continue
         elif CLOCK_NAME.match(name) or CLOCK_MASTER.match(master):
             clock.add(name)
         else:
@@ -330,6 +334,8 @@ def draw_cells(picture, design, cells, colour_by):
                 row_heights[label[0]].append(box.center().y)
         elif name in candidates:
             layer = picture.layer("untraced", UNTRACED_COLOUR)
+        elif name.startswith("spare_"):
+            layer = picture.layer("spare", SPARE_COLOUR)
         else:
             continue
         picture.box(layer, box)
@@ -420,10 +426,20 @@ def legend_entries(picture, colour_by):
                     if ("cells", label) in picture.layers]
     untraced = "logic not traced to a PE" if colour_by == "pe" else "logic not traced to a unit"
     named = {"clock": "clock buffers and gates", "untraced": untraced, "tile": "tile (mac_tile)",
-             "sram": "SRAM (fakeram7_64x256)", "added": "cells added by the ECO", ("pin", "input"): "input pin",
+             "sram": "SRAM (fakeram7_64x256)", "spare": "spare cells", "added": "cells added by the ECO",
+             "rewired": "cells rewired by the ECO", ("pin", "input"): "input pin",
              ("pin", "output"): "output pin"}
     entries += [(caption, picture.layers[key]) for key, caption in named.items() if key in picture.layers]
     return entries
+
+
+def pin_nets(design):
+    """Each component's pins with the name of the net that each sits on."""
+    nets = collections.defaultdict(dict)
+    for name, members in zip(design["net_names"], design["nets"]):
+        for instance, pin in members:
+            nets[instance][pin] = name
+    return nets
 
 
 # MAIN
@@ -436,6 +452,8 @@ def main():
     parser.add_argument("--colour-by", choices=["unit", "pe"], required=True)
     parser.add_argument("--mark-added", metavar="START_DEF",
                         help="draw the cells that this earlier DEF lacks on top, in a colour of their own")
+    parser.add_argument("--mark-rewired", metavar="START_DEF",
+                        help="draw the cells whose pins sit on other nets than in this earlier DEF on top")
     arguments = parser.parse_args()
 
     try:
@@ -458,6 +476,15 @@ def main():
             for box in added:
                 picture.box(picture.layer("added", ADDED_COLOUR), box)
             print(f"cells: {len(added)} added since {arguments.mark_added}")
+        if arguments.mark_rewired:
+            before = pin_nets(read_def(arguments.mark_rewired))
+            after = pin_nets(design)
+            rewired = [box for name, master, cell_class, box in cells if before.get(name) != after.get(name)]
+            picture.dim([key for key in picture.layers if key in ("clock", "untraced") or key[0] == "cells"],
+                        DIMMED)
+            for box in rewired:
+                picture.box(picture.layer("rewired", ADDED_COLOUR), box)
+            print(f"cells: {len(rewired)} rewired since {arguments.mark_rewired}")
         draw_pins(picture, design)
         print(f"pins: {len(design['pins'])} signal pins")
 

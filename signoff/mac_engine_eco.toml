@@ -1,6 +1,6 @@
 include = "signoff/mac_engine.limits.toml"
 name = "mac_engine_eco"
-design = "designs/mac_engine_eco.json"
+design = "build/eco/src/design.json"
 patience = 4
 
 [files]
@@ -9,33 +9,29 @@ def = "build/eco/final/mac_engine.def"
 gds = "build/eco/final/mac_engine.gds"
 
 # FROZEN START
-# Release 1.0's routed top. The ECO keeps its ports, pins, pin order, outline and the place of
-# every start cell.
+# Release 1.2's routed top. Release 1.2.1 changes metal and vias alone: its base layers, the
+# clock tree, ports, pins, pin order and outline stay as they were.
 [frozen]
 start = "build/mac_engine/final/mac_engine.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = [
-          "_27464_", "_27470_", "_27476_", "_27482_", "_27484_", "_27485_", "_27493_", "_27495_", "_27496_",
-          "_27497_", "_27498_", "_27499_", "_27500_", "_27501_", "_27502_", "_27505_", "_27506_", "_27507_",
-          "_27513_", "_27514_", "_27515_", "_27516_", "_27517_", "_27518_", "_27519_", "_27520_", "_27555_",
-          "_27556_", "_27560_", "_27561_", "_27562_", "_27563_", "_27564_", "_27565_", "_27566_", "_27567_",
-          "_27568_", "_27569_", "_27570_", "_27571_", "_27572_", "_27573_", "_31452_", "_32914_", "_32915_",
-          "_32916_", "rebuffer132", "rebuffer134", "rebuffer136", "rebuffer18475", "rebuffer9364"
-]
-reason = "the gates of the old fan-in cones of the changed registers that drive nothing once the new cones are in, removed by the ECO's sweep of dead gates (build/eco/patch.tcl lists the same cells)"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "clock_tree"]
 
 # ECO TARGETS
-# No start cell moves, and the ECO adds at most twice the change's own size as synthesized:
-# 256 cells, the fan-in cones and new registers that the cone copy takes from the patched
-# RTL's netlist when compared with release 1.0's synthesized netlist (build/eco/synthesized_size.rpt).
-# The outline is release 1.0's, held by the die-area goal of the limits.
+# A metal-only change adds, removes, moves and resizes no cell.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
-figure = "cells_added"
-max = 512
+figure = "cells_resized"
+max = 0
 
 # POWER
 # Sign-off power and IR drop take the sustained full-load window of the workload, which the

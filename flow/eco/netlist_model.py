@@ -1,7 +1,5 @@
-#!/usr/bin/env python3
-"""Functional patch of a routed database from the netlist of the patched RTL."""
+"""Netlists from the dumps, their cells from Liberty, and random simulation of their registers' next states."""
 
-import argparse
 import fnmatch
 import gzip
 import hashlib
@@ -283,241 +281,3 @@ def compare(start, patched, cells, simulator, skip_ports):
         if not numpy.array_equal(simulate_patched(net), simulate_start(start_net)):
             other.append("output port %s" % name)
     return changed, missing, other
-
-
-# CONE COPY
-class Patch:
-    def __init__(self, start, patched, cells, simulator, prefix):
-        self.start = start
-        self.patched = patched
-        self.cells = cells
-        self.simulator = simulator
-        self.prefix = prefix
-        self.net_map = {}
-        self.new_cells = []
-        self.new_registers = {}
-        self.new_nets = set()
-        self.reconnect = []
-        self.count = 0
-
-    def fresh(self, kind):
-        self.count += 1
-        return "%s_%s_%d" % (self.prefix, kind, self.count)
-
-    def input_port_net(self, name):
-        """The net behind an input port's buffer, if the port drives one buffer alone."""
-        net = self.start.ports[name][1]
-        loads = self.start.loads.get(net, [])
-        if len(loads) == 1 and loads[0][0] != "port":
-            inst, pin = loads[0]
-            cell = self.cells.get(self.start.insts[inst]["master"])
-            if cell and not cell.state and not cell.clock_gate and list(cell.functions.values()) == ["A"]:
-                output = [p for p, (d, n) in self.start.insts[inst]["pins"].items() if d == "OUTPUT"]
-                return self.start.net_of(inst, output[0])
-        return net
-
-    def map_net(self, net):
-        if net in self.net_map:
-            return self.net_map[net]
-        driver = self.patched.driver.get(net)
-        if driver is None:
-            raise SystemExit("cone copy: net %s of the patched netlist has no driver" % net)
-        if driver[0] == "port":
-            result = self.input_port_net(driver[1])
-        else:
-            inst, pin = driver
-            master = self.patched.insts[inst]["master"]
-            cell = self.cells.get(master)
-            if cell is None or cell.clock_gate:
-                if inst not in self.start.insts:
-                    raise SystemExit("cone copy: macro %s is not in the database" % inst)
-                result = self.start.net_of(inst, pin)
-            elif cell.state:
-                result = self.register_output(inst, pin)
-            else:
-                result = self.copy_gate(inst)[pin]
-        self.net_map[net] = result
-        return result
-
-    def register_output(self, inst, pin):
-        if inst in self.new_registers:
-            return self.new_registers[inst]["pins"][pin]
-        start_inst = self.start.insts.get(inst)
-        if start_inst is None:
-            raise SystemExit("cone copy: register %s is neither in the database nor new" % inst)
-        patched_master = self.patched.insts[inst]["master"]
-        start_master = start_inst["master"]
-        patched_function = self.cells[patched_master].functions[pin]
-        same = (self.simulator.polarity(patched_master) == self.simulator.polarity(start_master))
-        for start_pin, (direction, net) in start_inst["pins"].items():
-            if direction != "OUTPUT":
-                continue
-            function = self.cells[start_master].functions[start_pin]
-            if (function == patched_function) == same:
-                return net
-        raise SystemExit("cone copy: register %s has no output of the polarity of %s" % (inst, pin))
-
-    def copy_gate(self, inst):
-        source = self.patched.insts[inst]
-        name = self.fresh("cell")
-        pins = {}
-        outputs = {}
-        for pin, (direction, net) in source["pins"].items():
-            if direction == "OUTPUT":
-                new_net = self.fresh("net")
-                self.new_nets.add(new_net)
-                outputs[pin] = new_net
-                pins[pin] = new_net
-        self.new_cells.append({"name": name, "master": source["master"], "pins": pins, "source": inst,
-                               "outputs": set(outputs)})
-        for pin, (direction, net) in source["pins"].items():
-            if direction != "OUTPUT":
-                pins[pin] = self.map_net(net)
-        return outputs
-
-    def add_register(self, inst):
-        source = self.patched.insts[inst]
-        pins = {}
-        for pin, (direction, net) in source["pins"].items():
-            if direction == "OUTPUT":
-                new_net = self.fresh("net")
-                self.new_nets.add(new_net)
-                pins[pin] = new_net
-        self.new_registers[inst] = {"master": source["master"], "pins": pins}
-
-    def connect_data(self, inst):
-        net = self.map_net(self.patched.net_of(inst, "D"))
-        self.reconnect.append((inst, "D", net))
-
-
-def sweep(start, cells, patch):
-    """Cells of the database that drive nothing once the patch is in, repeated to a fixed point."""
-    loads = defaultdict(set)
-    for net, entries in start.loads.items():
-        for entry in entries:
-            loads[net].add(entry)
-    for inst, pin, net in patch.reconnect:
-        old = start.net_of(inst, pin) if inst in start.insts else None
-        if old:
-            loads[old].discard((inst, pin))
-    for cell in patch.new_cells:
-        for pin, net in cell["pins"].items():
-            if pin not in cell["outputs"]:
-                loads[net].add((cell["name"], pin))
-    for inst, pin, net in patch.reconnect:
-        loads[net].add((inst, pin))
-    removed = set()
-    changed = True
-    while changed:
-        changed = False
-        for name, inst in start.insts.items():
-            if name in removed:
-                continue
-            cell = cells.get(inst["master"])
-            if cell is None or cell.state:
-                continue
-            outputs = [net for pin, (direction, net) in inst["pins"].items() if direction == "OUTPUT"]
-            if not outputs:
-                continue
-            if any(loads.get(net) for net in outputs):
-                continue
-            removed.add(name)
-            changed = True
-            for pin, (direction, net) in inst["pins"].items():
-                if direction != "OUTPUT":
-                    loads[net].discard((name, pin))
-    return sorted(removed)
-
-
-# OUTPUT
-def tcl_name(name):
-    return "{" + name + "}"
-
-
-def write_tcl(path, patch, removed, start):
-    lines = ["set eco_block [ord::get_db_block]", "set eco_db [ord::get_db]", ""]
-    lines.append("# NETS")
-    for net in sorted(patch.new_nets):
-        lines.append("odb::dbNet_create $eco_block %s" % tcl_name(net))
-    lines.append("")
-    lines.append("# NEW REGISTERS")
-    for name, register in sorted(patch.new_registers.items()):
-        lines.append("eco_add_register %s %s {%s}" % (tcl_name(name), register["master"],
-                     " ".join("%s %s" % (pin, tcl_name(net)) for pin, net in sorted(register["pins"].items()))))
-    lines.append("")
-    lines.append("# CONE CELLS")
-    for cell in patch.new_cells:
-        lines.append("eco_add_cell %s %s {%s}" % (cell["name"], cell["master"],
-                     " ".join("%s %s" % (pin, tcl_name(net)) for pin, net in sorted(cell["pins"].items()))))
-    lines.append("")
-    lines.append("# REGISTER DATA INPUTS")
-    for inst, pin, net in patch.reconnect:
-        lines.append("eco_reconnect %s %s %s" % (tcl_name(inst), pin, tcl_name(net)))
-    lines.append("")
-    lines.append("# CELLS THAT DRIVE NOTHING")
-    for name in removed:
-        lines.append("eco_remove_cell %s" % tcl_name(name))
-    with open(path, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
-
-
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--start", required=True)
-    parser.add_argument("--patched", required=True)
-    parser.add_argument("--libs", nargs="+", required=True)
-    parser.add_argument("--constant", nargs="*", default=[])
-    parser.add_argument("--skip-port", nargs="*", default=[])
-    parser.add_argument("--tcl")
-    parser.add_argument("--report", required=True)
-    parser.add_argument("--prefix", default="eco")
-    parser.add_argument("--seed", type=int, default=1)
-    arguments = parser.parse_args()
-
-    start = Design(arguments.start)
-    patched = Design(arguments.patched)
-    masters = {inst["master"] for design in (start, patched) for inst in design.insts.values()}
-    cells = read_liberty(arguments.libs, masters)
-    constants = {}
-    for pair in arguments.constant:
-        name, value = pair.split("=")
-        constants[name] = int(value)
-    simulator = Simulator(cells, constants, arguments.seed)
-
-    changed, missing, other = compare(start, patched, cells, simulator, arguments.skip_port)
-    if missing or other:
-        for name in missing:
-            print("FAIL: register %s of the database is not in the patched netlist" % name)
-        for item in other:
-            print("FAIL: %s changes, and the patch handles registers only" % item)
-        sys.exit(1)
-    for name, reason in changed:
-        if reason == "clock" or reason == "enable":
-            print("FAIL: register %s changes its clock or clock gate, which the patch does not handle" % name)
-            sys.exit(1)
-
-    patch = Patch(start, patched, cells, simulator, arguments.prefix)
-    for name, reason in changed:
-        if reason == "new":
-            patch.add_register(name)
-    for name, reason in changed:
-        patch.connect_data(name)
-    removed = sweep(start, cells, patch)
-
-    lines = ["changed registers %d" % len(changed)]
-    for name, reason in changed:
-        lines.append("  %-50s %s" % (name, reason))
-    lines.append("cone cells %d" % len(patch.new_cells))
-    lines.append("new registers %d" % len(patch.new_registers))
-    lines.append("cells added %d" % (len(patch.new_cells) + len(patch.new_registers)))
-    lines.append("cells removed %d" % len(removed))
-    lines.append("patterns %d" % (64 * PATTERN_WORDS))
-    with open(arguments.report, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
-    print("\n".join(lines[:1] + lines[-5:]))
-    if arguments.tcl:
-        write_tcl(arguments.tcl, patch, removed, start)
-
-
-if __name__ == "__main__":
-    main()

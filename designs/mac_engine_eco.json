@@ -1,98 +1,0 @@
-{
-  "top": "mac_engine",
-  "files": [
-    "build/eco/src/rtl/mac_pkg.sv",
-    "build/eco/src/rtl/mac_clock_gate.sv",
-    "build/eco/src/rtl/mac_prefix_adder.sv",
-    "build/eco/src/rtl/mac_pe.sv",
-    "build/eco/src/rtl/mac_tile.sv",
-    "build/eco/src/rtl/mac_synchronizer.sv",
-    "build/eco/src/rtl/mac_reset_synchronizer.sv",
-    "build/eco/src/rtl/mac_apb_bridge.sv",
-    "build/eco/src/rtl/mac_register_file.sv",
-    "build/eco/src/rtl/mac_operand_input.sv",
-    "build/eco/src/rtl/mac_skew_line.sv",
-    "build/eco/src/rtl/mac_control_line.sv",
-    "build/eco/src/rtl/mac_train_injection.sv",
-    "build/eco/src/rtl/mac_stream_scheduler.sv",
-    "build/eco/src/rtl/mac_drain_capture.sv",
-    "build/eco/src/rtl/mac_sram.sv",
-    "build/eco/src/rtl/mac_result_buffer.sv",
-    "build/eco/src/rtl/mac_comparator.sv",
-    "build/eco/src/rtl/mac_check_scheduler.sv",
-    "build/eco/src/rtl/mac_result_output.sv",
-    "build/eco/src/rtl/mac_engine.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "pclk",
-      "period_ns": 10.0,
-      "target_ns": 10.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "presetn",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "mac_engine_tb",
-    "files": [
-      "build/eco/src/tb/mac_engine_tb_pkg.sv",
-      "build/eco/src/tb/mac_engine_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases/model_vectors.hex"
-    ],
-    "seconds": 10,
-    "plusargs": [
-      "+test=workload",
-      "+test=depths",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=backpressure",
-      "+test=retry_fault",
-      "+test=inject",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=both_resets",
-      "+test=model_vectors",
-      "+test=retry_limit"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/eco/src/model/mac_model.py",
-  "macros": [
-    "fakeram7_64x256",
-    "mac_tile"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/mac_engine/setup.tcl",
-    "sdc": [
-      "constraints/mac_engine.func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_tile_cycles",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
