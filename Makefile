@@ -110,7 +110,7 @@ $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	$(stage_env) $(PNR_RUN) -log $(BUILD)/$(1)/1_floorplan.log flow/common/floorplan.tcl
 
 $(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/1_floorplan.odb flow/common/settings.tcl flow/common/kit.tcl \
-    flow/common/place.tcl flow/common/scan_stitch.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl \
+    flow/common/place.tcl flow/common/spares.tcl flow/common/scan_stitch.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl \
     constraints/$(1).func.sdc $(PNR_HOOKS) FORCE
 	$$(call stamp,'$(SLOW_LIBS)')
 
@@ -303,4 +303,4 @@ ci-tile: mac_tile-checks mac_tile-floorplan-check mac_tile-equivalence mac_tile-
 .PHONY: check-cases ci-tile
 
 # TESTBENCH AND CONTINUOUS INTEGRATION
-include mk/bench.mk mk/stuck_drain.mk mk/pictures.mk mk/own_checks.mk mk/gating.mk mk/scan_shift.mk mk/signoff.mk mk/handoff.mk mk/eco.mk mk/ci.mk
+include mk/bench.mk mk/stuck_drain.mk mk/pictures.mk mk/own_checks.mk mk/gating.mk mk/scan_shift.mk mk/signoff.mk mk/handoff.mk mk/eco.mk mk/ci.mk mk/spares.mk

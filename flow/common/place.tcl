@@ -12,6 +12,9 @@ unset_case_analysis [get_ports $scan_enable_port]
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# SPARE CELLS
+source flow/common/spares.tcl
+
 # SCAN CHAINS
 source flow/common/scan_stitch.tcl
 

@@ -1,3 +1,6 @@
+# REVISION TIE PAIRS
+place_revision_partners
+
 # REGISTERS BESIDE THEIR LOADS
 # Each listed register goes to the mean place of the registers that its fanout reaches, and
 # the legalization below puts it on a site.
@@ -27,3 +30,6 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 20
 detailed_placement
+
+# Checked after the last legalization of the stage; the pairs are fixed for the later ones.
+check_revision_partners

@@ -69,3 +69,16 @@ set scan_out_pattern {scan_out\[(\d+)\]}
 set scan_chains {clk {16 17 18 19} pclk {20}}
 set scan_chain_layout loops
 set scan_synchronizer_pattern {first_stage}
+
+# SPARE CELLS
+set spare_distance_bound 60.0
+set spare_units {u_register_file u_apb_bridge u_stream_scheduler u_check_scheduler u_comparator u_result_output
+                 u_operand_input u_west_skew_line u_north_skew_line u_control_line u_north_valid_line
+                 u_train_injection}
+# At 30 um the grid's points fall in the middle of the west and north strips and of both
+# halves of the south strip.
+set spare_pitch {30.0 30.0}
+set spare_group {inv 3 buf 1 nand2 2 nor2 2 aoi21 1 oai21 1 ao22 1 flop 1}
+set spare_clock_port clk
+# The kit ties of the REVISION register's bits, by instance name
+set revision_ties {*revision*}

@@ -35,3 +35,13 @@ set scan_out_pattern {east_scan_out\[(\d+)\]}
 set scan_chains {clk {0 1 2 3}}
 set scan_chain_layout rows
 set scan_synchronizer_pattern {}
+
+# SPARE CELLS
+set spare_distance_bound 18.0
+# One group to each PE, on a 6 x 6 grid over the core whose points fall into the PEs
+set spare_units {{g_row\[*\].g_column\[*\].pe}}
+set spare_pitch {13.05 13.05}
+set spare_group {inv 3 buf 1 nand2 2 nor2 2 aoi21 1 oai21 1 ao22 1 flop 1}
+# The port feeds only the root clock gate, and the PE control registers take its output.
+set spare_clock_port clk
+set spare_clock_gate root_gate.integrated_gate
