@@ -839,6 +839,224 @@ registers about 35 ps later against the tiles' fixed clock-to-output than extrac
 port budgets from the mean arrival over every register, the tiles' included, which lies earlier than the top's
 own reference, so ``res_ready`` gets one delay cell behind its port buffer for its 268 registers.
 
+Spare cells
+-----------
+
+Both levels of release 1.2 carry spare cells in their base layers, so that a late fix can be
+made in metal alone. The spares stand in groups at the points of a grid over the logic that a
+fix would touch: the control units and the feeders at the top, and the PE array in the tile.
+Each group holds the kit's common gates and one scan flop. Every data input of a group is held
+low by the group's own tie cell, and every output is left open. The placement script makes the
+groups after global placement and before the scan chains are stitched, under the names of the
+spare convention (``spare_<g>_<kind>_<k>``, the tie ``spare_<g>_tie`` and its net
+``spare_<g>_tie_lo``). The gates and ties are dont_touch, so repair neither removes nor resizes
+them.
+
+Group content
+~~~~~~~~~~~~~
+
+We sized a group for the fixes that come late in a project. A changed reset value or an extra
+term in an enable or a decode takes one two-input gate and one inverter (``old | new`` is a NOR2
+and an inverter, ``old & ~new`` an inverter and a NOR2). An inverted polarity takes one inverter.
+A one-cycle delay takes one flop and, since the kit's scan flop has only an inverted output, one
+inverter. A choice between an old and a new value takes an AO22 with an inverter on the select,
+because the kit has no 2:1 mux. Two two-input gates of each kind and three inverters cover two
+such fixes in one place. A group is 12 spare cells and a tie, 1.327 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 10 52
+
+   * - Kind
+     - Cell
+     - Per group
+     - Used for
+   * - inv
+     - ``INVx1_ASAP7_75t_R``
+     - 3
+     - an inverted polarity, the true value of a spare flop, the select of a mux
+   * - buf
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - a new wire or load longer than an x1 gate drives well
+   * - nand2
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - an extra term in an enable or a decode, a reset value changed
+   * - nor2
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - an extra term in an enable or a decode, a reset value changed
+   * - aoi21
+     - ``AOI21x1_ASAP7_75t_R``
+     - 1
+     - an and-or term in one stage
+   * - oai21
+     - ``OAI21x1_ASAP7_75t_R``
+     - 1
+     - an or-and term in one stage
+   * - ao22
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - a 2:1 mux, with one of the group's inverters on the select
+   * - flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - a one-cycle delay
+   * - tie
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - holds every data input of the group low
+
+Placement
+~~~~~~~~~
+
+The script finds the units' cells in the globally placed design. Registers carry their unit in
+their names. Each combinational cell takes the unit that most of its neighbours carry on nets of
+up to 32 pins, from the registers outward, as the layout pictures do. Clock and scan pins cast no
+vote.
+
+- A grid covers the core. Every grid square that holds a cell of the units gets a group at its
+  middle.
+- Where the middle is on a macro, its halo, a blocked row or off the rows, the group goes to the
+  square's free unit cell nearest to the middle. A square whose cells all stand over macros
+  takes the nearest free place instead.
+- At the top, repair puts repeaters of the units' long nets into the horizontal channels, and
+  legalization moves there the cells that global placement left over the tiles. The free place
+  nearest to each point of a grid of two steps therefore takes a group too, unless one stands
+  within two steps of it.
+- A group's cells start on their point, and the legalization after repair spreads them onto free
+  sites.
+
+The tile's pitch of 13.05 um, a sixth of its core, gives one square to each PE. At the top, a
+pitch of 30 um puts the grid's points in the middle of the west strip (30.24 um), the north strip
+(21.06 um) and both halves of the south strip (54 um).
+
+The bound is the farthest Manhattan distance, between cell centres, from any cell of the units to
+the nearest unused spare of each kind in the final database. In the tile it is half a square each
+way (13.05 um) and the spread of a group after legalization (about 2 um), with margin. At the top the
+control units are held to the same rule on their 30 um squares, 32 um, so that a control unit
+without its nearest group fails. The feeders' long nets get repeaters in the horizontal channels,
+up to one and a half steps from a group, so the feeders are held to 45 um. A spare 18 um away adds about 3 fF of wire, about 20 ps on an x1 gate at
+the slow corner. One 60 um away adds about 10 fF, which the group's buffer should drive.
+
+.. list-table:: Tile
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - groups
+     - 36 (6 x 6)
+   * - pitch
+     - 13.05 um
+   * - cells
+     - 468 (432 spares and 36 ties)
+   * - area
+     - 47.8 um2
+   * - share of the standard-cell area
+     - 1.05% of 4,559 um2
+   * - bound
+     - 18 um
+   * - farthest, measured
+     - 14.4 um (flop)
+
+.. list-table:: Top
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - groups
+     - 70 (57 in grid squares, 1 beside squares over the tiles, 12 on free rows far from the others)
+   * - pitch
+     - 30.0 um
+   * - cells
+     - 910 (840 spares and 70 ties), and 12 revision partners
+   * - area
+     - 94.4 um2
+   * - share of the standard-cell area
+     - 1.60% of 5,893 um2
+   * - bound
+     - 32 um for the control units, 45 um for the feeders
+   * - farthest, measured
+     - 29.5 um for the control units, 39.7 um for the feeders (a train injection repeater in a channel)
+
+Spare flops
+~~~~~~~~~~~
+
+Spare flops are clocked from the level's main clock ahead of every enable gate (in the tile the
+net behind its root clock gate, at the top the ``clk`` net), stand on the scan chains, and hold D
+low from the group's tie. A fix that uses one then changes only its D and QN wiring, because its
+clock branch, scan link and shift timing were built, balanced and checked with the base layers.
+An unclocked spare would need a new clock wire in metal, unbalanced and untested, and a flop off
+the chains could not be tested after the fix.
+
+The flops stay free for the clock tree builder, so repair may resize them like any other flop.
+In the run below, 32 of the top's 70 spare flops came out as ``SDFHx2`` to ``SDFHx4`` (one in
+LVT), and all 36 of the tile's stayed ``SDFHx1``. A resized spare flop is still a spare flop.
+
+An ECO that uses a spare flop must still:
+
+- move D from the tie net to the new logic, with any reset value made in that logic, since no
+  scan flop has an asynchronous reset
+- take the value from QN, which is inverted, through one of the group's inverters or by folding
+  the inversion into the logic
+- put the enable of a register that must hold into its D logic (an AO22 and an inverter as a mux
+  of the old and the new value), since the flop's clock has no enable gate
+- leave SI, SE and the link from QN to the next scan stage as they are, and time both modes,
+  since the new functional load shares the QN net with that link
+- show the new register to the equivalence check and the scan shift check, and give the test
+  patterns the new logic
+
+Revision ties
+~~~~~~~~~~~~~
+
+Beside each REVISION tie (the ``revision_ties`` pattern of the block's settings) stands a tie of
+the other value, ``spare_revision_<bit>``, with its output open, on the adjacent site of the same
+row. The script fixes each pair in place before the legalization of the placement stage, so that
+no later legalization parts them, and checks after it that every pair abuts. In the run below all
+twelve pairs abut in the final database.
+
+Figures
+~~~~~~~
+
+The figures come from one build of both levels to GDS with the spare script on the release 1.2
+sources (commit e7d7cf3), set beside a build of the same sources without spares. The release run's
+own figures are in its run record. Timing is each level's final
+report, with extracted wires, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Level, corner
+     - Setup WNS, without / with spares
+     - Hold WNS, without / with spares
+     - Route DRC with spares
+   * - tile, slow
+     - 4.9 / 5.8
+     - 37.3 / 36.1
+     - 0
+   * - tile, fast
+     - 44.3 / 44.4
+     - 15.0 / 16.9
+     -
+   * - top, slow
+     - 35.4 / 19.1
+     - 34.1 / 27.7
+     - 0
+   * - top, fast
+     - 234.9 / 208.9
+     - 9.0 / 10.5
+     -
+
+The top's setup slack moves by tens of ps with any change to its placement. Without spares, place
+densities of 0.595, 0.605 and 0.61 gave 10.9, 27.7 and 50.8 ps. With spares, pitches of 31 and
+32 um gave -22.9 and 16.6 ps, the first on a path from the check scheduler to an SRAM. The floorplan
+checks, the spare distance check and the equivalence checks of both levels passed on this build.
+Sign-off, the scan shift simulation, flat timing and the clock skew check were not run on it.
+
 Port budgets
 ------------
 

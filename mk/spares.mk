@@ -34,8 +34,8 @@ SPARE_INVERTERS  := tests/cases/mac_engine_spare_inverters_used.tcl
 spare-distance-bad: THREADS := $(OWN_THREADS)
 spare-distance-bad:
 	@mkdir -p $(SPARE_BAD_DIR)
-	@$(call own_run_bad,spare-distance mac_engine,$(SPARE_BAD_DIR)/group_removed.log,$(call spare_run,mac_engine,$(SPARE_BAD_TOP),$(SPARE_GROUP_GONE),$(SPARE_BAD_DIR)/group_removed.rpt,),^spare-distance mac_engine: [a-z0-9]* [0-9.]* um from .* bound [0-9.]* um: FAIL)
-	@$(call own_run_bad,spare-distance mac_engine,$(SPARE_BAD_DIR)/inverters_used.log,$(call spare_run,mac_engine,$(SPARE_BAD_TOP),$(SPARE_INVERTERS),$(SPARE_BAD_DIR)/inverters_used.rpt,),^spare-distance mac_engine: inv has no free spare. bound [0-9.]* um: FAIL)
+	@$(call own_run_bad,spare-distance mac_engine,$(SPARE_BAD_DIR)/group_removed.log,$(call spare_run,mac_engine,$(SPARE_BAD_TOP),$(SPARE_GROUP_GONE),$(SPARE_BAD_DIR)/group_removed.rpt,),^spare-distance mac_engine: [a-z]* [a-z0-9]* [0-9.]* um from .* bound [0-9.]* um: FAIL)
+	@$(call own_run_bad,spare-distance mac_engine,$(SPARE_BAD_DIR)/inverters_used.log,$(call spare_run,mac_engine,$(SPARE_BAD_TOP),$(SPARE_INVERTERS),$(SPARE_BAD_DIR)/inverters_used.rpt,),^spare-distance mac_engine: inv has no free spare, bounds .*: FAIL)
 	@grep -q '^spare-distance mac_engine: used spare_[0-9]*_inv_[0-9]* INVx1_ASAP7_75t_R .*: Y drives ' $(SPARE_BAD_DIR)/inverters_used.rpt \
 	  || { echo "spare-distance mac_engine: the used inverters are not listed in $(SPARE_BAD_DIR)/inverters_used.rpt"; exit 1; }
 

@@ -50,6 +50,28 @@ set unit_groups [dict get {
 } $block]
 set units [concat {*}[dict values $unit_groups]]
 
+# A level's bound is one figure, or one for each group of its units.
+set bounds {}
+foreach class [dict keys $unit_groups] {
+    if {[llength $spare_distance_bound] == 1} {
+        dict set bounds $class $spare_distance_bound
+    } elseif {[dict exists $spare_distance_bound $class]} {
+        dict set bounds $class [dict get $spare_distance_bound $class]
+    } else {
+        lappend faults "spare_distance_bound gives no bound for the $class units"
+        dict set bounds $class 0.0
+    }
+}
+proc class_of {unit} {
+    dict for {class members} $::unit_groups {
+        if {$unit in $members} { return $class }
+    }
+    return ""
+}
+proc bound_text {} {
+    join [lmap {class bound} $::bounds { format "%s %s um" $class [um $bound] }] {, }
+}
+
 # Registers carry the path of their unit, the tile's down to the PE. The tile's PEs together
 # make its one unit.
 proc hierarchy_of {name} {
@@ -320,6 +342,7 @@ set unit_farthest {}
 foreach cell $counted {
     lassign $cell name hierarchy x y
     set unit [unit_of $hierarchy]
+    set class [class_of $unit]
     dict for {kind places} $free {
         if {![llength $places]} continue
         set nearest ""
@@ -332,8 +355,8 @@ foreach cell $counted {
                 set nearest $spare
             }
         }
-        if {![dict exists $farthest $kind] || $shortest > [lindex [dict get $farthest $kind] 0]} {
-            dict set farthest $kind [list $shortest $name $hierarchy $x $y {*}$nearest]
+        if {![dict exists $farthest $class $kind] || $shortest > [lindex [dict get $farthest $class $kind] 0]} {
+            dict set farthest $class $kind [list $shortest $name $hierarchy $x $y {*}$nearest]
         }
         if {![dict exists $unit_farthest $unit $kind] || $shortest > [dict get $unit_farthest $unit $kind]} {
             dict set unit_farthest $unit $kind $shortest
@@ -349,15 +372,19 @@ if {$reference ne ""} {
     } else {
         set channel [open $reference]
         foreach line [split [read $channel] \n] {
-            if {[regexp "^spare-distance $block: (\[a-z0-9\]+) (\[0-9.\]+) um from " $line -> kind distance]} {
-                dict set compared $kind $distance
+            if {[regexp "^spare-distance $block: (\[a-z\]+) (\[a-z0-9\]+) (\[0-9.\]+) um from " $line -> class kind distance]} {
+                dict set compared $class $kind $distance
             } elseif {[regexp "^spare-distance $block: (\[a-z0-9\]+) has no free spare" $line -> kind]} {
-                dict set compared $kind none
+                foreach class [dict keys $unit_groups] { dict set compared $class $kind none }
             }
         }
         close $channel
-        foreach kind [dict keys $kinds] {
-            if {![dict exists $compared $kind]} { lappend faults "release 1.2's report $reference gives no distance for $kind" }
+        foreach class [dict keys $unit_groups] {
+            foreach kind [dict keys $kinds] {
+                if {![dict exists $compared $class $kind]} {
+                    lappend faults "release 1.2's report $reference gives no distance for $class $kind"
+                }
+            }
         }
     }
 }
@@ -365,49 +392,51 @@ if {$reference ne ""} {
 # VERDICT
 foreach fault $faults { say "FAULT: $fault" }
 if {[llength $faults]} {
-    say "not measured, bound [um $spare_distance_bound] um: FAIL"
+    say "not measured, bounds [bound_text]: FAIL"
     set verdict FAIL
 } else {
     set over 0
     set worst 0.0
     set worst_kind ""
     foreach kind [dict keys $kinds] {
-        if {$reference ne ""} {
-            set before [dict get $compared $kind]
-            set before_text [expr {$before eq "none" ? "none free" : "[um $before] um"}]
-        }
-        if {![dict exists $farthest $kind]} {
+        if {![llength [dict get $free $kind]]} {
             if {$reference ne ""} {
-                say "$kind has no free spare, release 1.2 $before_text"
+                say "$kind has no free spare"
             } else {
-                say "$kind has no free spare, bound [um $spare_distance_bound] um: FAIL"
+                say "$kind has no free spare, bounds [bound_text]: FAIL"
                 incr over
             }
-            continue
         }
-        lassign [dict get $farthest $kind] distance name hierarchy x y spare spare_x spare_y
-        set text "$kind [um $distance] um from $name of $hierarchy at ([um $x] [um $y]) to $spare at ([um $spare_x] [um $spare_y])"
-        if {$distance > $worst} {
-            set worst $distance
-            set worst_kind $kind
-        }
-        if {$reference ne ""} {
-            if {$before ne "none"} { append before_text [format " (%+.2f um)" [expr {[um $distance] - $before}]] }
-            say "$text, release 1.2 $before_text"
-        } else {
-            set pass [expr {$distance <= $spare_distance_bound}]
-            if {!$pass} { incr over }
-            say "$text, bound [um $spare_distance_bound] um: [expr {$pass ? "PASS" : "FAIL"}]"
+    }
+    dict for {class bound} $bounds {
+        foreach kind [dict keys $kinds] {
+            if {![dict exists $farthest $class $kind]} continue
+            lassign [dict get $farthest $class $kind] distance name hierarchy x y spare spare_x spare_y
+            set text "$class $kind [um $distance] um from $name of $hierarchy at ([um $x] [um $y]) to $spare at ([um $spare_x] [um $spare_y])"
+            if {$distance > $worst} {
+                set worst $distance
+                set worst_kind "$class $kind"
+            }
+            if {$reference ne ""} {
+                set before [dict get $compared $class $kind]
+                set before_text [expr {$before eq "none" ? "none free" : "[um $before] um"}]
+                if {$before ne "none"} { append before_text [format " (%+.2f um)" [expr {[um $distance] - $before}]] }
+                say "$text, release 1.2 $before_text"
+            } else {
+                set pass [expr {$distance <= $bound}]
+                if {!$pass} { incr over }
+                say "$text, bound [um $bound] um: [expr {$pass ? "PASS" : "FAIL"}]"
+            }
         }
     }
     if {$reference ne ""} {
         say "beside release 1.2's $reference, not judged on distance: PASS"
         set verdict PASS
     } elseif {$over} {
-        say "$over kinds over the bound of [um $spare_distance_bound] um or without a free spare: FAIL"
+        say "$over kinds over their bound ([bound_text]) or without a free spare: FAIL"
         set verdict FAIL
     } else {
-        say "farthest [um $worst] um ($worst_kind), bound [um $spare_distance_bound] um: PASS"
+        say "farthest [um $worst] um ($worst_kind), bounds [bound_text]: PASS"
         set verdict PASS
     }
 }

@@ -71,7 +71,7 @@ set scan_chain_layout loops
 set scan_synchronizer_pattern {first_stage}
 
 # SPARE CELLS
-set spare_distance_bound 60.0
+set spare_distance_bound {control 32.0 feeders 45.0}
 set spare_units {u_register_file u_apb_bridge u_stream_scheduler u_check_scheduler u_comparator u_result_output
                  u_operand_input u_west_skew_line u_north_skew_line u_control_line u_north_valid_line
                  u_train_injection}
