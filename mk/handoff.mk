@@ -3,9 +3,9 @@
 # GDS with the tiles merged, the abstract, a timing model for each corner, the netlists and
 # parasitics of both levels, the constraints of each mode, the clock latency and the measured
 # power ratio.
-# Release 1.1 is handed off. Its top is the ECO of release 1.0's routed top, and its views
-# are written from the ECO's final database. Its tile is release 1.0's. Release 1.0's own
-# abstract of the top is the reference of the pin check.
+# Release 1.2.1 is handed off. Its top is the metal-only ECO of release 1.2's routed top, and
+# its views are written from the ECO's final database. Its tile is release 1.2's. Release
+# 1.2's own abstract of the top is the reference of the pin check.
 HANDOFF_DIR       := $(BUILD)/handoff
 HANDOFF_TOP       := $(BUILD)/eco
 HANDOFF_REFERENCE := $(BUILD)/mac_engine/views/mac_engine.lef
@@ -33,7 +33,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_REFERENCE)
 	@echo "hand-off: $(words $(HANDOFF_VIEWS)) views and the power ratio in $(HANDOFF_DIR)"
 	$(MAKE) --no-print-directory handoff-check
 
-# Release 1.0's abstract of the top, the reference of the pin check.
+# Release 1.2's abstract of the top, the reference of the pin check.
 handoff-reference: $(HANDOFF_REFERENCE)
 
 .PHONY: handoff handoff-reference
