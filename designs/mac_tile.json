@@ -22,6 +22,7 @@
       "rtl/mac_synchronizer.sv",
       "rtl/mac_reset_synchronizer.sv",
       "rtl/mac_apb_bridge.sv",
+      "rtl/mac_tie_cell.sv",
       "rtl/mac_register_file.sv",
       "rtl/mac_operand_input.sv",
       "rtl/mac_skew_line.sv",
