@@ -220,6 +220,15 @@ module mac_engine_tb;
   bit enable_shadow = 1'b0;
   bit check_buffer_halves = 1'b0;
 
+  // RETRY LIMIT MODEL
+  // The bench counts since_clear itself, as "Interface of the MAC engine" defines it, and predicts each
+  // retry-limit fault from that count. Runs that time writes against a retry's count turn the check off.
+  bit limit_model_on = 1'b1;
+  int limit_model = RETRY_LIMIT_RESET;
+  int since_clear_model = 0;
+  bit retry_uncounted [MAX_TILES];     // the retry follows a pass two with a compare injection
+  longint limit_fault_cycle = -1;
+
   // READY RULE STATE
   int waiting [2] = '{0, 0};           // beats transferred and not yet paired
   bit pass_open [2] = '{1'b0, 1'b0};   // ready has risen for the pass and its last beat has not transferred
@@ -297,6 +306,9 @@ module mac_engine_tb;
     depth_programmed = RESET_DEPTH;
     depth_target = RESET_DEPTH;
     depth_write_pending = 1'b0;
+    limit_model = RETRY_LIMIT_RESET;
+    since_clear_model = 0;
+    limit_fault_cycle = -1;
   endfunction
 
   function automatic void apply_restart(input int tile);
@@ -318,6 +330,19 @@ module mac_engine_tb;
     engine_wait_restart = 1'b1;
   endfunction
 
+  // A real difference in pass two makes the tile retry. The retry is counted 79 cycles after the pass's last
+  // handshake, and a count that reaches a nonzero limit sets fault two cycles later. A tile sent again after a
+  // core reset differs only if its corruption is still planned.
+  function automatic bit pass_two_differs(input int tile);
+    return (tile == corrupt_tile && corrupt_enable[2]) || (tile >= corrupt_first && tile <= corrupt_last);
+  endfunction
+
+  function automatic void count_retry(input int tile);
+    if (retry_uncounted[tile]) return;
+    if (since_clear_model < SINCE_CLEAR_MAX) since_clear_model++;
+    if (limit_model != 0 && since_clear_model >= limit_model) limit_fault_cycle = cycle + RETRY_LIMIT_FAULT_CYCLES;
+  endfunction
+
   // A pass ends when the later of its two last beats transfers.
   function automatic void pass_completed(input int tile, input int pass);
     if (last_pass_end >= 0 && cycle - last_pass_end < PASS_SPACING)
@@ -329,6 +354,7 @@ module mac_engine_tb;
       passes_two_seen++;
       last_pass_two_end = cycle;
     end
+    if (pass == 2 && pass_two_differs(tile)) count_retry(tile);
   endfunction
 
   function automatic void tile_started(input int tile);
@@ -584,12 +610,15 @@ module mac_engine_tb;
       if (fault === 1'b1) begin
         if (fault_high_cycles == 0) begin
           fault_rise_cycle = cycle;
-          if (!fault_allowed) fail("fault rose unexpectedly");
+          if (!fault_allowed && !(limit_model_on && cycle == limit_fault_cycle)) fail("fault rose unexpectedly");
         end
         fault_high_cycles++;
       end else begin
         if (fault_high_cycles > 0) fault_fall_cycle = cycle;
         fault_high_cycles = 0;
+        if (limit_model_on && cycle == limit_fault_cycle)
+          fail($sformatf("no retry-limit fault, although the bench counts %0d retries against a limit of %0d",
+                         since_clear_model, limit_model));
       end
 
       for (int stream = 0; stream < 2; stream++)
@@ -689,6 +718,7 @@ module mac_engine_tb;
   logic apb_response_error = 1'b0;
   bit apb_response_aborted = 1'b0;
   int apb_response_cycles = 0;
+  int apb_requests = 0;                // since presetn, so its parity is that of the bridge's request toggle
 
   always @(posedge pclk or negedge presetn) begin : apb_master
     if (!presetn) begin
@@ -699,6 +729,7 @@ module mac_engine_tb;
         apb_complete = 1'b1;
       end
       apb_phase = APB_IDLE;
+      apb_requests = 0;
     end else begin
       case (apb_phase)
         APB_IDLE: begin
@@ -712,6 +743,7 @@ module mac_engine_tb;
             apb_pprot <= 3'($urandom);
             apb_response_aborted = 1'b0;
             apb_response_cycles = 1;
+            apb_requests++;
             apb_phase = APB_SETUP;
           end
         end
@@ -744,10 +776,21 @@ module mac_engine_tb;
   // core takes a write some cycles before apb_pready.
   function automatic void update_shadows(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb);
     if (addr[11:2] == CONTROL_ADDR[11:2] && strb[0]) enable_shadow = data[0];
+    if (addr[11:2] == RETRY_LIMIT_ADDR[11:2] && strb[0]) begin
+      limit_model = int'(data[7:0]);
+      since_clear_model = 0;
+    end
+    if (addr[11:2] == FAULT_ADDR[11:2] && strb[0] && data[0]) since_clear_model = 0;
+  endfunction
+
+  function automatic logic [31:0] modelled_retry_limit();
+    return retry_limit_word(limit_model, since_clear_model);
   endfunction
 
   bit background_reads = 1'b0;
   logic [RESULT_BITS-1:0] vectors [VECTOR_WORDS];
+
+  typedef enum {PROBE_AGAIN, PROBE_RELEASE_1_0, PROBE_RELEASE_1_1, PROBE_REVISION} probe_verdict_t;
 
   // SEQUENCES
   // Timed tasks live in a class so that the simulator keeps one copy of each.
@@ -1044,6 +1087,8 @@ module mac_engine_tb;
       apb_expect(TILE_COUNT_ADDR, 32'(tiles_delivered), "TILE_COUNT at the end");
       apb_expect(RETRY_COUNT_ADDR, 32'(retries_seen), "RETRY_COUNT at the end");
       apb_expect(INJECT_ADDR, 32'h0, "INJECT arm bits at the end", INJECT_COMPARE_ARM | INJECT_OUTPUT_ARM);
+      if (limit_model_on) apb_expect(RETRY_LIMIT_ADDR, modelled_retry_limit(), "RETRY_LIMIT at the end");
+      apb_expect(REVISION_ADDR, 32'(EXPECTED_REVISION), "REVISION at the end");
     endtask
 
     // RUN: WORKLOAD
@@ -1194,7 +1239,8 @@ module mac_engine_tb;
       int tiles;
       int depths [] = '{50, 50, 50, 30, 50, 64, 50, 50};
 
-      // DEPTH for the next tile is written while each tile runs, so the retries must keep their own K
+      // DEPTH for the next tile is written while each tile runs, so the retries must keep their own K. RETRY_LIMIT
+      // keeps its reset value, and the bench's own count of since_clear says whether a retry reaches it.
       tiles = depths.size();
       foreach (depths[i]) make_tile(depths[i], 0);
       depth_auto = 1'b1;
@@ -1212,6 +1258,7 @@ module mac_engine_tb;
       apb_expect(RETRY_COUNT_ADDR, 32'd1, "RETRY_COUNT after one retry");
       apb_expect(TILE_COUNT_ADDR, 32'd4, "TILE_COUNT after one retry");
       apb_expect(FAULT_ADDR, 32'h0, "FAULT after one retry");
+      apb_expect(RETRY_LIMIT_ADDR, modelled_retry_limit(), "RETRY_LIMIT after one retry");
 
       // Pass two differs in both attempts: fault, the tile is dropped
       clear_corruption();
@@ -1235,6 +1282,7 @@ module mac_engine_tb;
       if (fault !== 1'b1) fail("fault fell without a clear");
       apb_expect(TILE_COUNT_ADDR, 32'd4, "TILE_COUNT after a dropped tile");
       apb_expect(RETRY_COUNT_ADDR, 32'd2, "RETRY_COUNT after a dropped tile");
+      apb_expect(RETRY_LIMIT_ADDR, modelled_retry_limit(), "RETRY_LIMIT after a dropped tile");
 
       // Clear, then the next tile starts without op_replay
       apb_write(FAULT_ADDR, FAULT_FAULT);
@@ -1242,6 +1290,7 @@ module mac_engine_tb;
       wait_cycles(2);
       if (fault !== 1'b0) fail("fault still high after the clear");
       apb_expect(FAULT_ADDR, 32'h0, "FAULT after the clear");
+      apb_expect(RETRY_LIMIT_ADDR, modelled_retry_limit(), "RETRY_LIMIT after the clear");
       wait_tile_started(5, 2000);
       apb_expect(STATUS_ADDR, STATUS_BUSY, "STATUS while a tile runs", STATUS_BUSY | STATUS_BLOCKED);
 
@@ -1276,6 +1325,7 @@ module mac_engine_tb;
       apb_write(INJECT_ADDR, inject_compare(lane));
       apb_expect(INJECT_ADDR, inject_compare(lane), "INJECT armed");
       retry_expected[1] = 1'b1;
+      retry_uncounted[1] = 1'b1;
       tile_limit = 2;
       wait_delivered(1, 5000);
       if (retries_seen != 1) fail($sformatf("%0d retries after one compare injection", retries_seen));
@@ -1287,6 +1337,7 @@ module mac_engine_tb;
       corrupt_lane[2] = 0;
       apb_write(INJECT_ADDR, inject_compare(random_range(0, SIDE - 1)));
       retry_expected[2] = 1'b1;
+      retry_uncounted[2] = 1'b1;
       tile_limit = 3;
       wait_delivered(2, 5000);
       if (retries_seen != 2) fail($sformatf("%0d retries after an injection with a real mismatch", retries_seen));
@@ -1296,6 +1347,7 @@ module mac_engine_tb;
       lane = random_range(0, SIDE - 1);
       apb_write(INJECT_ADDR, inject_compare(lane));
       retry_expected[3] = 1'b1;
+      retry_uncounted[3] = 1'b1;
       tile_dropped[3] = 1'b1;
       fault_allowed = 1'b1;
       tile_limit = 4;
@@ -1358,10 +1410,14 @@ module mac_engine_tb;
       for (int sweep_lane = 0; sweep_lane < SIDE; sweep_lane++) begin
         apb_write(INJECT_ADDR, inject_compare(sweep_lane));
         retry_expected[tile_limit] = 1'b1;
+        retry_uncounted[tile_limit] = 1'b1;
         tile_limit++;
         wait_delivered(tile_limit - 1, 3000);
       end
       if (retries_seen != 3 + SIDE) fail($sformatf("%0d retries after the lane sweep", retries_seen));
+
+      // None of the injected retries is counted
+      apb_expect(RETRY_LIMIT_ADDR, modelled_retry_limit(), "RETRY_LIMIT after the lane sweep");
 
       // Output injection into one byte after another, the sink stalled so that the next beat is known
       ready_force = 0;
@@ -1388,7 +1444,11 @@ module mac_engine_tb;
     static task automatic core_reset_at(input int kind);
       logic [31:0] data;
       logic error;
+      logic control_error;
+      logic [31:0] limit;
+      logic limit_error;
       bit aborted;
+      probe_verdict_t verdict;
       int waited;
       real length_ns;
       length_ns = (kind == 1 || kind == 2) ? clk_period_ns * real'(random_range(CORE_RESET_CYCLES, 12)) :
@@ -1428,6 +1488,15 @@ module mac_engine_tb;
         apb_transfer(1'b0, DEPTH_ADDR, '0, 4'h0, data, error, aborted);
         if (error !== 1'b1 || data !== 32'h0)
           fail($sformatf("APB read while rst_n is asserted: pslverr %b, data 0x%08h", error, data));
+        apb_transfer(1'b0, REVISION_ADDR, '0, 4'h0, data, error, aborted);
+        if (error !== 1'b1 || data !== 32'h0)
+          fail($sformatf("REVISION read while rst_n is asserted: pslverr %b, data 0x%08h", error, data));
+        apb_transfer(1'b1, REVISION_ADDR, 32'hFFFF_FFFF, 4'hF, data, error, aborted);
+        if (error !== 1'b1) fail("REVISION write while rst_n is asserted completed without pslverr");
+        probe_release(verdict, data, error, control_error, limit, limit_error);
+        if (verdict != PROBE_AGAIN || control_error !== 1'b1)
+          fail($sformatf("release probe while rst_n is asserted: %s, CONTROL pslverr %b", verdict.name(),
+                         control_error));
         wait_cycles(20);
         rst_n = 1'b1;
       end else begin
@@ -1435,8 +1504,59 @@ module mac_engine_tb;
       end
     endtask
 
-    // Restart protocol: the first access follows the release at once.
-    static task automatic restart_after_reset(input bit check_status);
+    // RELEASE PROBE
+    // Releases are told apart as "Interface of the MAC engine" tells software to: with enable at 0, a DEPTH
+    // marker is written before the reads of 0x020 and 0x01C and read back after them. Reads of CONTROL come
+    // first and last.
+    static task automatic probe_release(output probe_verdict_t verdict, output logic [31:0] revision,
+                                       output logic revision_error, output logic control_error,
+                                       output logic [31:0] limit, output logic limit_error);
+      logic [31:0] data;
+      logic [31:0] depth;
+      logic error;
+      logic marker_error;
+      logic depth_error;
+      bit aborted;
+      int marker;
+      do marker = random_range(1, 16'hFFFF);
+      while (marker == RESET_DEPTH);
+
+      apb_transfer(1'b0, CONTROL_ADDR, '0, 4'h0, data, control_error, aborted);
+      if (control_error !== 1'b1 && data[0]) fail("bench: release probe with CONTROL.enable 1");
+      apb_transfer(1'b1, DEPTH_ADDR, 32'(marker), 4'hF, data, marker_error, aborted);
+      apb_transfer(1'b0, REVISION_ADDR, '0, 4'h0, revision, revision_error, aborted);
+      apb_transfer(1'b0, RETRY_LIMIT_ADDR, '0, 4'h0, limit, limit_error, aborted);
+      apb_transfer(1'b0, DEPTH_ADDR, '0, 4'h0, depth, depth_error, aborted);
+      apb_transfer(1'b0, CONTROL_ADDR, '0, 4'h0, data, error, aborted);
+      control_error = control_error | error;
+
+      if (marker_error !== 1'b0 || depth_error !== 1'b0 || depth !== 32'(marker)) verdict = PROBE_AGAIN;
+      else if (revision_error === 1'b0) verdict = PROBE_REVISION;
+      else if (limit_error === 1'b0) verdict = PROBE_RELEASE_1_1;
+      else verdict = PROBE_RELEASE_1_0;
+
+      // Each answer of 0x020 holds by itself, whatever the rule makes of it
+      if (revision_error === 1'b1 && revision !== 32'h0)
+        fail($sformatf("REVISION read with pslverr returned 0x%08h", revision));
+      if (revision_error !== 1'b1 && revision !== 32'(EXPECTED_REVISION))
+        fail($sformatf("REVISION 0x%08h, expected 0x%08h", revision, 32'(EXPECTED_REVISION)));
+    endtask
+
+    static task automatic expect_revision(input string what);
+      probe_verdict_t verdict;
+      logic [31:0] revision;
+      logic revision_error;
+      logic control_error;
+      logic [31:0] limit;
+      logic limit_error;
+      probe_release(verdict, revision, revision_error, control_error, limit, limit_error);
+      if (verdict != PROBE_REVISION || control_error !== 1'b0)
+        fail($sformatf("%s: %s, REVISION 0x%08h, CONTROL pslverr %b", what, verdict.name(), revision, control_error));
+    endtask
+
+    // Restart protocol: the first access follows the release at once. The release probe comes before the
+    // restart, while enable is still 0.
+    static task automatic restart_after_reset(input bit check_status, input bit check_limit = 1'b1);
       logic [31:0] data;
       int tile;
       longint released;
@@ -1449,11 +1569,84 @@ module mac_engine_tb;
         fail($sformatf("STATUS 0x%08h during the flush", data));
       apb_expect(TILE_COUNT_ADDR, 32'h0, "TILE_COUNT after a core reset");
       apb_expect(CONTROL_ADDR, 32'h0, "CONTROL after a core reset");
+      if (check_limit)
+        apb_expect(RETRY_LIMIT_ADDR, retry_limit_word(RETRY_LIMIT_RESET, 0), "RETRY_LIMIT after a core reset");
+      expect_revision("release probe after a core reset");
       start_engine(tile);
+    endtask
+
+    // Short core resets inside the release probe. The rule must give the revision or ask for a repeat, and
+    // never name an older release. The resets are first swept in half pclk cycles across the read of 0x020,
+    // where a reset leaves the reads of CONTROL before and after it without error, and then fall at random
+    // points of the whole probe.
+    static task automatic probe_across_resets(input int access_cycles);
+      probe_verdict_t verdict;
+      logic [31:0] revision;
+      logic revision_error;
+      logic control_error;
+      logic [31:0] limit;
+      logic limit_error;
+      int steps;
+      int again;
+      int revision_alone;
+      steps = 2 * access_cycles + 2;
+      again = 0;
+      revision_alone = 0;
+      for (int step = 0; step < steps + 8; step++) begin
+        fork
+          probe_release(verdict, revision, revision_error, control_error, limit, limit_error);
+          begin
+            if (step < steps) begin
+              wait (apb_phase == APB_SETUP && apb_request_addr == REVISION_ADDR);
+              #(0.5 * PCLK_PERIOD_NS * real'(step) + 0.001 * real'(random_range(0, 1000)));
+            end else begin
+              wait (apb_phase == APB_SETUP);
+              #(0.001 * real'(random_range(0, 6 * access_cycles * 10000)));
+            end
+            assert_core_reset(clk_period_ns * CORE_RESET_CYCLES);
+          end
+        join
+        if (verdict == PROBE_RELEASE_1_0 || verdict == PROBE_RELEASE_1_1)
+          fail($sformatf("release probe across a core reset named %s", verdict.name()));
+        if (limit_error === 1'b0 && limit !== retry_limit_word(RETRY_LIMIT_RESET, 0))
+          fail($sformatf("RETRY_LIMIT 0x%08h in a release probe across a core reset", limit));
+        if (verdict == PROBE_AGAIN) again++;
+        if (revision_error === 1'b1 && control_error === 1'b0) revision_alone++;
+      end
+      note($sformatf("%0d release probes across a core reset: %0d asked for a repeat, %0d with the read of 0x020 alone refused",
+                     steps + 8, again, revision_alone));
+      if (revision_alone == 0) fail("bench: no core reset met the read of 0x020 alone");
+      expect_revision("release probe after the resets inside it");
+    endtask
+
+    // presetn alone in one pclk cycle of an access to 0x020, then the next access is served
+    static task automatic revision_apb_reset(input bit write, input int reset_cycle);
+      logic [31:0] data;
+      logic error;
+      bit aborted;
+      fork
+        apb_transfer(write, REVISION_ADDR, 32'hFFFF_FFFF, 4'hF, data, error, aborted);
+        begin
+          wait (apb_phase == APB_SETUP);
+          repeat (reset_cycle) @(posedge pclk);
+          #(0.001 * real'(random_range(300, 9700)));
+          presetn = 1'b0;
+          #(PCLK_PERIOD_NS * APB_RESET_CYCLES);
+          presetn = 1'b1;
+        end
+      join
+      if (!aborted && write && error !== 1'b1)
+        fail($sformatf("write of REVISION completed without pslverr, APB reset in cycle %0d", reset_cycle));
+      if (!aborted && !write && (error !== 1'b0 || data !== 32'(EXPECTED_REVISION)))
+        fail($sformatf("read of REVISION across an APB reset in cycle %0d: pslverr %b, data 0x%08h", reset_cycle,
+                       error, data));
+      apb_expect(REVISION_ADDR, 32'(EXPECTED_REVISION), $sformatf("REVISION after an APB reset in cycle %0d of a %s",
+                 reset_cycle, write ? "write" : "read"));
     endtask
 
     static task automatic run_core_reset();
       int depth;
+      int length;
       depth = random_range(20, 70);
       make_tiles(150, depth);
       valid_percent = '{80, 80};
@@ -1468,6 +1661,13 @@ module mac_engine_tb;
         core_reset_at(kind);
         restart_after_reset(1'b1);
       end
+
+      // The release probe at once after a core reset, then core resets inside it
+      wait_cycles(random_range(300, 900));
+      core_reset_at(0);
+      expect_revision("release probe at once after a core reset");
+      probe_across_resets(apb_response_cycles);
+      start_engine(current_tile());
 
       // More resets at random points of a tile
       for (int round = 0; round < 12; round++) begin
@@ -1485,6 +1685,11 @@ module mac_engine_tb;
       presetn = 1'b1;
       apb_expect(DEPTH_ADDR, 32'(depth), "DEPTH after an APB reset alone");
       apb_expect(CONTROL_ADDR, 32'h1, "CONTROL after an APB reset alone");
+
+      // presetn alone in each pclk cycle of a read and of a write of REVISION
+      length = apb_response_cycles;
+      for (int write = 0; write < 2; write++)
+        for (int reset_cycle = 0; reset_cycle <= length; reset_cycle++) revision_apb_reset(write[0], reset_cycle);
       wait_cycles(500);
       tile_limit = current_tile() + 3;
       finish_traffic(32'h0, 10000);
@@ -1501,6 +1706,8 @@ module mac_engine_tb;
       apb_expect(TILE_COUNT_ADDR, 32'h0, "TILE_COUNT reset value");
       apb_expect(RETRY_COUNT_ADDR, 32'h0, "RETRY_COUNT reset value");
       apb_expect(INJECT_ADDR, 32'h0, "INJECT reset value");
+      apb_expect(RETRY_LIMIT_ADDR, retry_limit_word(RETRY_LIMIT_RESET, 0), "RETRY_LIMIT reset value");
+      apb_expect(REVISION_ADDR, 32'(EXPECTED_REVISION), "REVISION");
       wait_cycles(FLUSH_CYCLES);
       apb_expect(STATUS_ADDR, 32'h0, "STATUS after the flush");
 
@@ -1541,6 +1748,18 @@ module mac_engine_tb;
       apb_expect(TILE_COUNT_ADDR, 32'h0, "TILE_COUNT after a refused write");
       apb_expect(RETRY_COUNT_ADDR, 32'h0, "RETRY_COUNT after a refused write");
 
+      // REVISION refuses every write, whatever its strobes, and ignores address bits 1:0
+      apb_write(REVISION_ADDR, 32'hFFFF_FFFF, 4'hF, 1'b1);
+      apb_write(REVISION_ADDR, 32'(~EXPECTED_REVISION), 4'h3, 1'b1);
+      apb_write(REVISION_ADDR, 32'h0000_0001, 4'h1, 1'b1);
+      apb_write(REVISION_ADDR, 32'h0, 4'h0, 1'b1);
+      apb_write(12'h023, 32'h0, 4'hF, 1'b1);
+      apb_expect(REVISION_ADDR, 32'(EXPECTED_REVISION), "REVISION after refused writes");
+      apb_expect(12'h022, 32'(EXPECTED_REVISION), "REVISION through an address with bits 1:0 set");
+      apb_expect(CONTROL_ADDR, 32'h0, "CONTROL after writes to REVISION");
+      apb_expect(DEPTH_ADDR, RESET_DEPTH, "DEPTH after writes to REVISION");
+      apb_expect(RETRY_LIMIT_ADDR, retry_limit_word(RETRY_LIMIT_RESET, 0), "RETRY_LIMIT after writes to REVISION");
+
       // FAULT clear with fault low
       apb_write(FAULT_ADDR, 32'hFFFF_FFFF);
       apb_expect(FAULT_ADDR, 32'h0, "FAULT after a clear with fault low");
@@ -1556,13 +1775,15 @@ module mac_engine_tb;
 
       // Unmapped addresses
       apb_transfer_expect_error(12'h024);
-      apb_transfer_expect_error(12'h020);
+      apb_transfer_expect_error(12'h03C);
       apb_transfer_expect_error(12'h100);
       apb_transfer_expect_error(12'hFFC);
       apb_expect(CONTROL_ADDR, 32'h0, "CONTROL after unmapped writes");
       apb_expect(DEPTH_ADDR, RESET_DEPTH, "DEPTH after unmapped writes");
       apb_expect(INJECT_ADDR, 32'h0, "INJECT after unmapped writes");
       apb_expect(FAULT_ADDR, 32'h0, "FAULT after unmapped writes");
+      apb_expect(RETRY_LIMIT_ADDR, retry_limit_word(RETRY_LIMIT_RESET, 0), "RETRY_LIMIT after unmapped writes");
+      apb_expect(REVISION_ADDR, 32'(EXPECTED_REVISION), "REVISION after unmapped writes");
 
       // Enable last, because the engine then waits for its first tile
       start_engine(0);
@@ -1635,6 +1856,10 @@ module mac_engine_tb;
       logic error;
       bit aborted;
       bit done;
+      int limit;
+      do limit = random_range(1, 255);
+      while (limit == RETRY_LIMIT_RESET);
+      apb_write(RETRY_LIMIT_ADDR, 32'(limit));
       old_depth = 32'(random_range(1, 16'hFFFF));
       new_depth = 32'(random_range(1, 16'hFFFF));
       if (new_depth == old_depth) new_depth = old_depth ^ 32'h0100;
@@ -1687,6 +1912,8 @@ module mac_engine_tb;
       apb_expect(CONTROL_ADDR, core_resets == 0 ? 32'h1 : 32'h0, "CONTROL after a reset in an APB transfer");
       apb_expect(INJECT_ADDR, 32'h0, "INJECT after a reset in an APB transfer");
       apb_expect(FAULT_ADDR, 32'h0, "FAULT after a reset in an APB transfer");
+      apb_expect(RETRY_LIMIT_ADDR, retry_limit_word(core ? RETRY_LIMIT_RESET : limit, 0),
+                 $sformatf("RETRY_LIMIT after %s reset in an APB transfer", core ? "a core" : "an APB"));
       apb_write(DEPTH_ADDR, 32'h0055);
       apb_expect(DEPTH_ADDR, 32'h0055, "DEPTH after the recovery write");
       repeat (30) @(posedge pclk);
@@ -1730,10 +1957,54 @@ module mac_engine_tb;
         #(0.37 * clk_period_ns);
         rst_n = 1'b1;
         apb_expect(DEPTH_ADDR, RESET_DEPTH, "DEPTH after an access inside a core reset");
+        apb_expect(RETRY_LIMIT_ADDR, retry_limit_word(RETRY_LIMIT_RESET, 0),
+                   "RETRY_LIMIT after an access inside a core reset");
       end
       wait_cycles(FLUSH_CYCLES);
       apb_expect(STATUS_ADDR, 32'h0, "STATUS at the end");
       apb_expect(FAULT_ADDR, 32'h0, "FAULT at the end");
+      test_mode_resets();
+    endtask
+
+    // In test mode each reset pin reaches its logic directly, without the synchronizer
+    static task automatic test_mode_resets();
+      logic [31:0] data;
+      logic error;
+      bit aborted;
+      note("test mode");
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      #(PCLK_PERIOD_NS * APB_RESET_CYCLES);
+      test_mode = 1'b1;
+      #(0.001 * real'(random_range(300, 9700)));
+      rst_n = 1'b1;
+      presetn = 1'b1;
+      apb_expect(DEPTH_ADDR, RESET_DEPTH, "DEPTH after both resets in test mode");
+      apb_expect(REVISION_ADDR, 32'(EXPECTED_REVISION), "REVISION in test mode");
+      apb_write(DEPTH_ADDR, 32'h0066);
+
+      // rst_n alone: an access inside it is refused, and the next one finds the reset values
+      rst_n = 1'b0;
+      wait_cycles(CORE_RESET_CYCLES);
+      apb_transfer(1'b0, DEPTH_ADDR, '0, 4'h0, data, error, aborted);
+      if (error !== 1'b1 || data !== 32'h0)
+        fail($sformatf("read inside a core reset in test mode: pslverr %b, data 0x%08h", error, data));
+      #(0.37 * clk_period_ns);
+      rst_n = 1'b1;
+      apb_expect(DEPTH_ADDR, RESET_DEPTH, "DEPTH after a core reset in test mode");
+      apb_expect(RETRY_LIMIT_ADDR, retry_limit_word(RETRY_LIMIT_RESET, 0), "RETRY_LIMIT after a core reset in test mode");
+
+      // presetn alone leaves the registers alone
+      apb_write(DEPTH_ADDR, 32'h0077);
+      #(0.001 * real'(random_range(300, 9700)));
+      presetn = 1'b0;
+      #(PCLK_PERIOD_NS * APB_RESET_CYCLES);
+      presetn = 1'b1;
+      apb_expect(DEPTH_ADDR, 32'h0077, "DEPTH after an APB reset in test mode");
+
+      test_mode = 1'b0;
+      apb_expect(DEPTH_ADDR, 32'h0077, "DEPTH after test mode");
+      apb_expect(REVISION_ADDR, 32'(EXPECTED_REVISION), "REVISION after test mode");
     endtask
 
     // RUN: BOTH RESETS
@@ -1741,14 +2012,15 @@ module mac_engine_tb;
       logic [31:0] data;
       logic error;
       bit aborted;
-      logic [11:0] addresses [5] = '{STATUS_ADDR, TILE_COUNT_ADDR, FAULT_ADDR, RETRY_COUNT_ADDR, DEPTH_ADDR};
+      logic [11:0] addresses [7] = '{STATUS_ADDR, TILE_COUNT_ADDR, FAULT_ADDR, RETRY_COUNT_ADDR, DEPTH_ADDR,
+                                     RETRY_LIMIT_ADDR, REVISION_ADDR};
       logic [11:0] addr;
       int resets_before;
       int delivered_before;
       forever begin
         repeat (random_range(1, 20)) @(posedge pclk);
         if (background_reads && presetn && rst_n) begin
-          addr = addresses[random_range(0, 4)];
+          addr = addresses[random_range(0, 6)];
           resets_before = core_resets;
           delivered_before = tiles_delivered;
           apb_transfer(1'b0, addr, '0, 4'h0, data, error, aborted);
@@ -1762,6 +2034,10 @@ module mac_engine_tb;
             if (addr == FAULT_ADDR && data != 32'h0) fail($sformatf("FAULT 0x%08h during traffic", data));
             if (addr == DEPTH_ADDR && data != 32'(depth_programmed))
               fail($sformatf("DEPTH 0x%08h during traffic, expected 0x%08h", data, depth_programmed));
+            if (addr == RETRY_LIMIT_ADDR && data != modelled_retry_limit())
+              fail($sformatf("RETRY_LIMIT 0x%08h during traffic, expected 0x%08h", data, modelled_retry_limit()));
+            if (addr == REVISION_ADDR && data != 32'(EXPECTED_REVISION))
+              fail($sformatf("REVISION 0x%08h during traffic", data));
             if (addr == STATUS_ADDR && (data & (STATUS_BLOCKED | STATUS_FLUSHING)) != 32'h0 &&
                 cycle - release_cycle > FLUSH_CYCLES + 100)
               fail($sformatf("STATUS 0x%08h during traffic", data));
@@ -2217,12 +2493,22 @@ module mac_engine_tb;
 
     // presetn alone keeps the limit and the count. Writes to the read-only and unlisted fields change nothing.
     static task automatic apb_reset_keeps_limit();
+      int requests;
       apb_write(RETRY_LIMIT_ADDR, retry_limit_word(2, 0));
       real_retry(1'b0);
       wait_delivered(tile_limit - 1, 1000);
       apb_write(RETRY_LIMIT_ADDR, 32'h00AB_0000, 4'h4);
       apb_write(RETRY_LIMIT_ADDR, 32'hFFFF_FF00, 4'hE);
       apb_expect(RETRY_LIMIT_ADDR, retry_limit_word(2, 1), "RETRY_LIMIT after writes without byte 0");
+
+      // The last access before presetn zeroes the count, and a retry is counted after it. The access leaves the
+      // request toggle at 1, so a core end that kept its own toggle through the reset would take it again.
+      if (apb_requests % 2 == 1) apb_expect(RETRY_LIMIT_ADDR, retry_limit_word(2, 1), "RETRY_LIMIT before a rewrite");
+      apb_write(RETRY_LIMIT_ADDR, retry_limit_word(2, 0));
+      requests = apb_requests;
+      real_retry(1'b0);
+      wait_delivered(tile_limit - 1, 1000);
+      if (apb_requests != requests) fail("bench: an APB access came between the rewrite and the APB reset");
       #(0.001 * real'(random_range(50, 9950)));
       presetn = 1'b0;
       #(PCLK_PERIOD_NS * APB_RESET_CYCLES);
@@ -2268,7 +2554,8 @@ module mac_engine_tb;
       fault_allowed = 1'b0;
       clear_corruption();
       restart_after_reset(1'b1);
-      apb_expect(RETRY_LIMIT_ADDR, 32'h0, "RETRY_LIMIT after a core reset at a retry's count");
+      apb_expect(RETRY_LIMIT_ADDR, retry_limit_word(RETRY_LIMIT_RESET, 0),
+                 "RETRY_LIMIT after a core reset at a retry's count");
       apb_expect(FAULT_ADDR, 32'h0, "FAULT after a core reset at a retry's count");
       apb_expect(RETRY_COUNT_ADDR, 32'h0, "RETRY_COUNT after a core reset at a retry's count");
       wait_delivered(tile, 1000);
@@ -2297,9 +2584,11 @@ module mac_engine_tb;
 
       plan_corruption(tile, 2, 0);
       fault_allowed = 1'b1;
+      apb_expect(RETRY_LIMIT_ADDR, retry_limit_word(RETRY_LIMIT_RESET, 0),
+                 "RETRY_LIMIT after a core reset between an injection and its verdict");
       apb_write(RETRY_LIMIT_ADDR, retry_limit_word(1, 0));
       retries = retries_seen;
-      restart_after_reset(1'b0);
+      restart_after_reset(1'b0, 1'b0);
       wait_retries(retries + 1, 1000);
       check_retry_limit_fault(last_pass_two_end);
       wait_delivered(tile, 1000);
@@ -2578,10 +2867,14 @@ module mac_engine_tb;
       foreach (depths[i]) make_tile(depths[i], 0);
       depth_auto = 1'b1;
       ready_force = 1;
+
+      // Zeroing writes are timed against a retry's count here, and the bench's own count takes a write only when
+      // it completes, so this run checks each retry-limit fault by its own timing.
+      limit_model_on = 1'b0;
       power_on();
 
       // Register
-      apb_expect(RETRY_LIMIT_ADDR, 32'h0, "RETRY_LIMIT reset value");
+      apb_expect(RETRY_LIMIT_ADDR, retry_limit_word(RETRY_LIMIT_RESET, 0), "RETRY_LIMIT reset value");
       apb_write(RETRY_LIMIT_ADDR, 32'hFFFF_FFFF);
       apb_expect(RETRY_LIMIT_ADDR, retry_limit_word(255, 0), "RETRY_LIMIT after writing all ones");
       apb_write(RETRY_LIMIT_ADDR, 32'h1234_5678);
@@ -2657,6 +2950,7 @@ module mac_engine_tb;
       tile_sent[i] = 1'b0;
       tile_start_seen[i] = 1'b0;
       retry_expected[i] = 1'b0;
+      retry_uncounted[i] = 1'b0;
       tile_dropped[i] = 1'b0;
       beats_delivered[i] = 0;
       first_beat_cycle[i] = 0;

@@ -26,6 +26,10 @@ package mac_engine_tb_pkg;
   localparam real PCLK_PERIOD_NS = 10.004;       // drifts 4 ps a cycle against clk
   localparam real SLOW_CLK_PERIOD_NS = 23.0;     // clk below pclk for one APB phase
 
+  // RELEASE
+  localparam logic [11:0] EXPECTED_REVISION = 12'h120;  // major, minor, metal step
+  localparam int RETRY_LIMIT_RESET = 0;                 // RETRY_LIMIT.limit after a core reset
+
   // REGISTER MAP
   localparam logic [11:0] CONTROL_ADDR = 12'h000;
   localparam logic [11:0] DEPTH_ADDR = 12'h004;
@@ -35,6 +39,7 @@ package mac_engine_tb_pkg;
   localparam logic [11:0] RETRY_COUNT_ADDR = 12'h014;
   localparam logic [11:0] INJECT_ADDR = 12'h018;
   localparam logic [11:0] RETRY_LIMIT_ADDR = 12'h01C;
+  localparam logic [11:0] REVISION_ADDR = 12'h020;
 
   localparam logic [31:0] STATUS_FLUSHING = 32'h1;
   localparam logic [31:0] STATUS_BUSY = 32'h2;
