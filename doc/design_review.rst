@@ -11,6 +11,10 @@ specification was read once more, with the requirements alone beside it, for the
 before the RTL patch was written (R21 to R27). Their checks are named in the bench run ``retry_limit`` on the
 patched RTL.
 
+Releases 1.2 and 1.2.1 were read against their specification change before the RTL was written: the four cases
+R28 to R31 from the reading of the change itself, and R32 to R42 from a reading with the requirements and the
+change alone beside it, which worked each reset and mode against REVISION, RETRY_LIMIT and the spare cells.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 37 9 27 22
@@ -217,3 +221,111 @@ patched RTL.
      - minor
      - The 18 new flops join one of the top's ``clk`` chains, which becomes longer by 18.
      - The scan-shift check on the ECO's final netlist, 21 of 21 chains, one of them 18 longer: pass, ce70967
+   * - R28
+     - A part in core reset answers 0x020 with ``apb_pslverr``, as it answers every address, so software would take
+       a release 1.2.1 part for release 1.0 or 1.1.
+     - serious
+     - The interface gives software a rule that tells a reset from a missing register (R32).
+     - ``core_reset`` and ``both_resets``: REVISION read during a core reset gives the error and data 0, and the
+       release check around it gives 0x120 or asks for a repeat; the same on release 1.2.1's patched bench gives
+       0x121
+   * - R29
+     - A spare distance measured from every cell counts the tap rows of the channels, about 170 um from any spare,
+       and a bound wide enough for them misses a group absent beside the register file.
+     - moderate
+     - The check counts only the cells of the named units, found by hierarchy and traced through nets, and leaves
+       out taps, fill, ties, clock-tree cells and hold buffers. The top's control units and feeders have bounds of
+       their own (32 and 45 um), since the feeders' repeaters in the channels need the wider one.
+     - ``make spare-distance-bad``: the top without the group nearest the register file fails, the APB bridge
+       43.9 um from a free inverter against 32 um
+   * - R30
+     - A spare that the ECO uses still counts as free, or an ECO'd top fails the distance check that release 1.2
+       passed.
+     - moderate
+     - A spare whose output drives a load, or whose data inputs left its tie, counts as used and is listed. On an
+       ECO'd top the check sets each distance beside release 1.2's and does not judge it.
+     - The ECO's own checks on release 1.2.1: the inverter and NAND2 that the ECO used are listed as used, and the
+       check passes; ``make spare-distance-bad``: every spare inverter driving a port leaves no free inverter
+   * - R31
+     - A script that moves every revision bit to its other tie reads 0xEDF.
+     - moderate
+     - The spare patch moves only the ties whose value the patched RTL's netlist changes, found by instance name,
+       and checks the result against that netlist by random simulation.
+     - Gate-level runs of release 1.2.1's bench on the ECO's final netlist (sign-off ``gatesim``) read 0x121; the
+       ECO's patch report lists one tie moved
+   * - R32
+     - Reads of CONTROL before and after the read of 0x020 do not show a core reset that starts and ends between
+       them: a reset of the minimum length inside the 0x020 access gives the error with both CONTROL reads clean.
+     - serious
+     - Software writes a DEPTH marker other than 64, reads 0x020, and reads the marker back. Only clean accesses
+       and the marker read back tell a missing register from a reset.
+     - ``core_reset``: 20 release checks with a short reset inside name no older release, and one of them is the
+       case that fools the CONTROL rule; model tests of both rules
+   * - R33
+     - If ``rst_n`` reset the core end of the APB handshake, an access could repeat or be lost after either reset
+       alone.
+     - serious (as read)
+     - No change. The core end of the handshake is reset by ``presetn`` only, as the specification's reset
+       synchronizer section states.
+     - ``apb_reset``, ``core_reset`` and ``both_resets``; ``retry_limit``: a zeroing write of RETRY_LIMIT just
+       before ``presetn`` is made once, not twice
+   * - R34
+     - Synthesis could fold a revision tie's constant into the read logic and drop the unloaded tie of the other
+       value, and placement could part them, so a metal swap would reach nothing.
+     - moderate
+     - One wrapper per bit with one named kit cell. The layout makes the tie of the other value, fixes each pair
+       abutting before the placement's legalization and checks it after.
+     - The placed netlist holds the twelve ties, each driving the read logic; the place stage reports twelve
+       abutting pairs; the ECO's patch moves bit 0 by 0.162 um
+   * - R35
+     - The new reset value of one bit of ``limit`` must come from spare gates alone, with no cell moved.
+     - moderate
+     - The register's reset is synchronous in its data logic and its clock is not gated, so the new data input is
+       the old one or the core reset: an inverter and a NAND2 of a nearby spare group, with no change of the
+       flop's polarity.
+     - Sign-off ``equiv`` of release 1.2.1 against its patched RTL's netlist; ``frozen`` with no cell added,
+       removed, moved or resized
+   * - R36
+     - Tests and software that assume ``limit`` 0 after a core reset get a retry-limit fault at the 16th retry of a
+       long run.
+     - moderate
+     - The bench keeps its own retry count and predicts every retry-limit fault, and the tests that need a limit
+       write it. The interface tells software to write RETRY_LIMIT after every core reset.
+     - Release 1.2.1's patched bench (``retry_limit``): 15 counted retries after a core reset give no fault, the
+       16th gives the retry-limit cause, and after a write of 0 none does
+   * - R37
+     - The retry count has no time window, so a part that retries once an hour reaches a limit of 16 in a day.
+     - minor
+     - No change. The interface says so, and software that wants a rate rewrites RETRY_LIMIT periodically.
+     - None; interface text only
+   * - R38
+     - Spare flops that are unclocked or off the chains need new clock wiring and cannot be tested after a fix, and
+       clocked ones cost idle power.
+     - moderate
+     - Spare flops are clocked ahead of every enable gate and stand on the scan chains, so a fix changes only D
+       and QN. At the top they are clocked by ``clk``, so a fix in the ``pclk`` bridge uses spare gates alone.
+     - ``make scan-shift``: 21 of 21 chains at the top and 4 of 4 in the tile with the spare flops; the power
+       ratio with them
+   * - R39
+     - Spread by area, most spares land in the feeders, and the register file, where fixes such as release
+       1.2.1's land, gets one group.
+     - minor
+     - Groups stand on a 30 um grid over every unit, and the control units are held to their own bound.
+     - ``make spare-distance``: the register file 27.0 um from a free inverter
+   * - R40
+     - The spares raise the tile's utilization in its frozen outline.
+     - minor
+     - No change to the outline. The utilization check counts the spares.
+     - ``make utilization``: 74.8% of the tile's free core against 75%
+   * - R41
+     - "The first cycle after ``rst_n`` is released" could be read as the pin's release, while the core still sees
+       the synchronized reset for two edges.
+     - minor
+     - The interface now counts from the synchronized release.
+     - ``core_reset``: accesses right after the release
+   * - R42
+     - Test patterns made for release 1.2 observe REVISION bit 0 and ``limit`` bit 4 and fail on release 1.2.1
+       parts.
+     - minor
+     - The integration notes tell the NPU to make its patterns from release 1.2.1's netlist.
+     - None; the project makes no test patterns
