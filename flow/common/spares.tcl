@@ -359,6 +359,12 @@ proc place_revision_partners {} {
         set tie [$db_block findInst $tie_name]
         if {$tie eq "NULL"} { error "spares: revision tie $tie_name is gone" }
         set partner [odb::dbInst_create $db_block [$db findMaster TIE${other}x1_ASAP7_75t_R] spare_revision_$bit]
+
+        # The partner drives a net of its own with no load, so that it stands in the netlist like the
+        # other spares, and a swap exchanges two nets instead of joining a floating cell.
+        set stub [odb::dbNet_create $db_block spare_revision_${bit}_stub]
+        [$partner findITerm [expr {$other eq "HI" ? "H" : "L"}]] connect $stub
+        $stub setDoNotTouch 1
         set tie_width [[$tie getMaster] getWidth]
         set width [expr {$tie_width + [[$partner getMaster] getWidth]}]
         lassign [$tie getLocation] x y
@@ -415,6 +421,10 @@ proc check_revision_partners {} {
         puts "spares: revision bit $bit [[$tie getMaster] getName] and [[$partner getMaster] getName] at\
             ([microns [$tie_box xMin]] [microns [$tie_box yMin]]) [expr {$abut ? "abut" : "DO NOT ABUT"}]"
         if {!$abut} { error "spares: revision bit $bit and its partner do not abut" }
+        set stub [[lindex [lmap iterm [$partner getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0] getNet]
+        if {$stub eq "NULL" || [$stub getName] ne "spare_revision_${bit}_stub" || [llength [$stub getITerms]] != 1} {
+            error "spares: the partner of revision bit $bit does not drive its own stub net alone"
+        }
     }
 }
 

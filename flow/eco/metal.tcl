@@ -64,10 +64,10 @@ proc spare_connect {name pin net_name} {
 global_route -start_incremental
 source $::env(ECO_PATCH)
 
-# Tie nets that lost every load take their wires with them.
+# Nets that lost every pin take their wires with them.
 foreach name [dict keys $touched_nets] {
     set net [$db_block findNet $name]
-    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
         odb::dbNet_destroy $net
         dict unset touched_nets $name
     }

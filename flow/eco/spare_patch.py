@@ -62,7 +62,8 @@ def connect(design, inst, pin, direction, net):
     old = design.insts[inst]["pins"].get(pin)
     if old:
         if old[0] == "OUTPUT":
-            design.driver.pop(old[1], None)
+            if design.driver.get(old[1]) == (inst, pin):
+                del design.driver[old[1]]
         else:
             design.loads[old[1]] = [entry for entry in design.loads[old[1]] if entry != (inst, pin)]
     design.insts[inst]["pins"][pin] = (direction, net)
@@ -89,13 +90,18 @@ def tie_swaps(start, patched, pattern):
         if len(outputs) != 1:
             sys.exit("FAIL: tie %s drives no net" % name)
         pin, net = outputs[0]
-        partners = [other for other, entry in start.insts.items()
-                    if other.startswith("spare_revision_") and tie_value(entry["master"]) == value
-                    and not any(direction == "OUTPUT" for direction, _ in entry["pins"].values())]
+        # A free partner drives a stub net with no load, which the swap hands to the old tie.
+        partners = []
+        for other, entry in start.insts.items():
+            if not other.startswith("spare_revision_") or tie_value(entry["master"]) != value:
+                continue
+            stubs = [stub for direction, stub in entry["pins"].values() if direction == "OUTPUT"]
+            if len(stubs) == 1 and not start.loads.get(stubs[0]):
+                partners.append((other, stubs[0]))
         if not partners:
             sys.exit("FAIL: no free tie of value %d beside %s" % (value, name))
-        partner = min(partners, key=lambda other: distance(start, name, other))
-        swaps.append({"tie": name, "pin": pin, "net": net, "partner": partner,
+        partner, stub = min(partners, key=lambda pair: distance(start, name, pair[0]))
+        swaps.append({"tie": name, "pin": pin, "net": net, "partner": partner, "stub": stub,
                       "partner_pin": "H" if value else "L", "distance": distance(start, name, partner)})
     return swaps
 
@@ -189,8 +195,8 @@ def write_tcl(path, swaps, corrections, new_nets):
     lines += ["spare_new_net %s" % braced(net) for net in new_nets]
     lines += ["", "# TIES"]
     for swap in swaps:
-        lines.append("spare_disconnect %s %s" % (braced(swap["tie"]), swap["pin"]))
         lines.append("spare_connect %s %s %s" % (braced(swap["partner"]), swap["partner_pin"], braced(swap["net"])))
+        lines.append("spare_connect %s %s %s" % (braced(swap["tie"]), swap["pin"], braced(swap["stub"])))
     lines += ["", "# REGISTER CORRECTIONS"]
     for correction in corrections:
         for step in correction["steps"]:
@@ -226,10 +232,10 @@ def main():
     # TIE SWAPS
     swaps = tie_swaps(start, patched, arguments.ties)
     for swap in swaps:
-        connect(start, swap["tie"], swap["pin"], "OUTPUT", "spare_unused_" + swap["tie"])
         connect(start, swap["partner"], swap["partner_pin"], "OUTPUT", swap["net"])
-        lines.append("tie %s: net %s moved to %s, %.3f um away" % (swap["tie"], swap["net"], swap["partner"],
-                                                                   swap["distance"] / 1000.0))
+        connect(start, swap["tie"], swap["pin"], "OUTPUT", swap["stub"])
+        lines.append("tie %s: net %s moved to %s, %.3f um away, and %s to the old tie" % (
+            swap["tie"], swap["net"], swap["partner"], swap["distance"] / 1000.0, swap["stub"]))
 
     # CHANGED REGISTERS
     changed, missing, other = compare(start, patched, cells, simulator, arguments.skip_port)
