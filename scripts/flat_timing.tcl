@@ -61,11 +61,14 @@ foreach line [split $annotation \n] {
     # One step from an output reaches its wire's loads and, through arcs inside the cell,
     # other outputs of the same cell (a full adder's sum follows its carry). Every arc is
     # walked, since the mode's constants stop the timer's own walk at the scan enable's nets.
-    set cell [file dirname $name]
+    # The report escapes the brackets of a name and the timer's own names do not, so both are
+    # compared without escapes.
+    set plain [string map {\\ ""} $name]
+    set cell [file dirname $plain]
     set loads 0
     foreach reached [get_fanout -from $pin -pin_levels 1 -trace_arcs all] {
-        set reached_name [get_full_name $reached]
-        if {$reached_name ne $name && [file dirname $reached_name] ne $cell} { incr loads }
+        set reached_name [string map {\\ ""} [get_full_name $reached]]
+        if {$reached_name ne $plain && [file dirname $reached_name] ne $cell} { incr loads }
     }
     if {$loads} {
         lappend unannotated $name
