@@ -3,8 +3,8 @@ Integration notes for the MAC engine
 
 The engine is handed to the NPU as one hard block, ``mac_engine``, which the NPU places eight times. Each copy is
 the same layout of 411.696 x 421.2 um with the sixteen tiles and three SRAMs inside it. These notes cover release
-1.1, whose top is the retry-limit ECO of release 1.0's routed top and whose tile is release 1.0's. ``make handoff``
-writes the views below from the ECO's final database and copies them into ``build/handoff``, with their SHA-256
+1.2.1, whose top is the first metal-only ECO of release 1.2's routed top and whose tile is release 1.2's. ``make
+handoff`` writes the views below from the ECO's final database and copies them into ``build/handoff``, with their SHA-256
 sums and the commit they came from. The ports and registers are specified in the interface document, and the
 floorplan and clocking in the specification.
 
@@ -24,8 +24,8 @@ Views
        whole outline
    * - ``mac_engine_slow.lib``, ``mac_engine_fast.lib``, ``mac_engine_typical.lib``
      - timing models at SS, FF and TT, each written in a session of its own corner from the extracted wires,
-       with the libraries ``mac_engine_slow``, ``mac_engine_fast`` and ``mac_engine_typical``, and every arc
-       nominal
+       with the libraries ``mac_engine_slow``, ``mac_engine_fast`` and ``mac_engine_typical``, the block's
+       own derates in the setup and hold arcs and the clock-to-output arcs nominal
    * - ``mac_engine.func.sdc``, ``mac_engine.shift.sdc``
      - the constraints of each mode as the block was signed off, written from the routed block
    * - ``mac_engine.clock_latency.rpt``
@@ -65,8 +65,8 @@ these notes:
    and a parent without derates gets clock-to-output arcs about 5% short.
 4. Add no margin of its own on the engine's inputs for the block's derates, since the check arcs hold them.
 
-In the hand-off check's run below, the derates add 26.5 to 66.2 ps to the flat setup and hold figures of the
-inputs at SS and 13.7 to 31.2 ps at FF, and the models carry that share. Release 1.1's models were nominal and
+In the hand-off check's run below, the derates add 26.6 to 72.0 ps to the flat setup and hold figures of the
+inputs at SS and 13.4 to 33.9 ps at FF, and the models carry that share. Release 1.1's models were nominal and
 left it to the NPU's margin. The check arcs hold the block's 5%, whatever derate the parent sets, so a parent
 that signs off with a larger one needs models written with it.
 
@@ -82,7 +82,7 @@ Hand-off check
 ``make handoff`` ends with a check that reads the views as a parent does (``make handoff-check``). It places the
 abstract as a fixed macro in a parent die from the kit's technology LEF and checks the pin sides, layers and
 tracks, the M9 straps, the obstructions and the placement. Every pin of the abstract, VDD and VSS included, must
-then have the name, direction, layers and shapes of the same pin in release 1.0's abstract, which the NPU already
+then have the name, direction, layers and shapes of the same pin in release 1.2's abstract, which the NPU already
 holds (``make handoff-reference`` writes it).
 
 Last, the check times the parent with the three models in one multi-corner session and with the hand-off
@@ -98,9 +98,7 @@ only. No flat run is made at TT, and each clock-to-output figure of the TT model
 and SS. The figures of every arc are written to ``timing.rpt`` in the check's folder. Seven APB inputs
 (``apb_penable``, ``apb_paddr[1:0]``, ``apb_pstrb[3]`` and ``apb_pprot``) reach no timed check on either side.
 
-We ran the check on views written by these scripts from release 1.0's top as the flow builds it at commit
-b8bc3a9 (``make handoff-check HANDOFF_TOP=build/mac_engine``). The ECO's top was not built for that run, and its
-reference abstract was the views' own, so its pin comparison proved nothing. It passed in 20 s on four threads,
+In the hand-off run of release 1.2.1 on a895761 all 788 pins matched release 1.2's abstract, and the check passed
 with these least margins:
 
 .. list-table::
@@ -113,36 +111,36 @@ with these least margins:
      - FF
    * - ``opa_*``
      - 194
-     - -1.43 ps, ``opa_valid`` setup
-     - -1.35 ps, ``opa_valid`` setup
+     - -0.08 ps, ``opa_data[77]`` hold
+     - -0.19 ps, ``opa_data[190]`` hold
    * - ``opb_*``
      - 194
-     - -0.05 ps, ``opb_data[82]`` hold
-     - -0.12 ps, ``opb_data[163]`` hold
+     - -0.08 ps, ``opb_data[171]`` hold
+     - -0.19 ps, ``opb_data[81]`` hold
    * - ``res_*``
      - 260
-     - -0.05 ps, ``res_ready`` hold
-     - -0.11 ps, ``res_ready`` hold
+     - -0.07 ps, ``res_ready`` hold
+     - -0.18 ps, ``res_ready`` hold
    * - ``apb_*``
      - 88
-     - -0.05 ps, ``apb_pwdata[27]`` hold
-     - -0.16 ps, ``apb_paddr[6]`` hold
+     - -0.06 ps, ``apb_psel`` hold
+     - -0.17 ps, ``apb_pwdata[22]`` hold
    * - ``op_replay``
      - 1
-     - +0.03 ps, late
-     - +0.08 ps, late
+     - +0.09 ps, late
+     - -0.02 ps, late
    * - ``fault``
      - 1
-     - +0.38 ps, late
-     - +0.25 ps, late
+     - +0.33 ps, late
+     - +0.15 ps, late
 
-No margin was above +3.2 ps. The nominal models show the same -1.4 ps at ``opa_valid``, so it does not come from
-the derates.
+No margin was above +3.9 ps. The derates added 26.6 to 72.0 ps to the flat setup and hold figures of the inputs
+at SS and 13.4 to 33.9 ps at FF, which the models now carry.
 
-Each of the check's bad inputs fails it for its own reason (``make handoff-check-bad``, 104 s in the same run).
+Each of the check's bad inputs fails it for its own reason (``make handoff-check-bad``, run after the hand-off).
 The three models written without the derates, as release 1.1's were, fail every setup and hold arc at both
-corners, optimistic by 12.7 to 66.2 ps, and pass every clock-to-output arc. An FF model whose clock-to-output
-delays of ``res_data[0]`` are scaled by 1.1 fails on its early arrival, optimistic by 33.8 ps.
+corners, and pass every clock-to-output arc. An FF model whose clock-to-output delays of ``res_data[0]`` are
+scaled by 1.1 fails on its early arrival.
 
 Placement and routing
 ---------------------
@@ -174,15 +172,14 @@ balance its clock tree to the engines:
      - SS, 5% OCV
      - FF, 5% OCV
    * - ``clk``
-     - 459.7 to 578.0 ps
-     - 256.0 to 316.2 ps
+     - 442.3 to 577.1 ps
+     - 254.2 to 323.8 ps
    * - ``pclk``
-     - 81.2 to 104.4 ps
-     - 44.9 to 55.9 ps
+     - 81.8 to 104.6 ps
+     - 45.4 to 56.5 ps
 
-The latency, the port slack, the power ratio and the check's figures come from the hand-off run of release 1.1,
-``make handoff`` on the ECO's final database. All other figures in these notes come from the release 1.0 run,
-``make signoff`` and ``make handoff`` on a clean checkout of commit 86ab63c. The port budgets of the
+All figures in these notes come from the release run of releases 1.2 and 1.2.1, ``make signoff`` and ``make
+handoff`` on a clean checkout of commit a895761, with the views written from release 1.2.1's final database. The port budgets of the
 specification stand in the constraints: 450 ps on the operand streams, 500 ps on the result stream, 550 ps on
 ``fault`` and 4.0 ns on APB, each way. Within those budgets the ports keep the following slack in the
 functional mode (``mac_engine.port_slack.rpt``):
@@ -199,52 +196,51 @@ functional mode (``mac_engine.port_slack.rpt``):
      - Hold FF
    * - Operand streams (``opa_*``, ``opb_*`` inputs)
      - in
-     - +54.0 ps
-     - +51.2 ps
-     - +259.6 ps
-     - +26.6 ps
+     - +44.1 ps
+     - +51.0 ps
+     - +241.6 ps
+     - +24.0 ps
    * - Operand handshake (``opa_ready``, ``opb_ready``, ``op_replay``)
      - out
-     - +61.4 ps
-     - +186.2 ps
-     - +260.0 ps
-     - +91.3 ps
+     - +131.2 ps
+     - +144.0 ps
+     - +278.8 ps
+     - +82.7 ps
    * - Result stream (``res_valid``, ``res_data``, ``res_first``, ``res_last``)
      - out
-     - +46.1 ps
-     - +76.0 ps
-     - +215.8 ps
-     - +24.4 ps
+     - +34.2 ps
+     - +70.6 ps
+     - +208.9 ps
+     - +25.8 ps
    * - ``res_ready``
      - in
-     - +71.0 ps
-     - +43.7 ps
-     - +252.8 ps
-     - +27.2 ps
+     - +20.7 ps
+     - +74.0 ps
+     - +231.4 ps
+     - +26.8 ps
    * - ``fault``
      - out
-     - +135.7 ps
-     - +118.2 ps
-     - +291.2 ps
-     - +41.7 ps
+     - +143.6 ps
+     - +105.3 ps
+     - +285.3 ps
+     - +45.4 ps
    * - APB requests
      - in
-     - +4,312.9 ps
-     - +244.8 ps
-     - +5,107.6 ps
-     - +15.8 ps
+     - +4,326.1 ps
+     - +243.3 ps
+     - +5,118.6 ps
+     - +14.6 ps
    * - APB responses
      - out
-     - +4,900.0 ps
-     - +270.1 ps
-     - +5,391.9 ps
-     - +25.6 ps
+     - +4,630.6 ps
+     - +268.1 ps
+     - +5,264.4 ps
+     - +21.7 ps
 
-The thinnest is the hold of the APB inputs at FF, at ``apb_pstrb[1]``, where delay cells cover most of pclk's
-200 ps hold uncertainty. The report is timed in the flow's own session with the kit's views as they are. In
-release 1.0, sign-off, which corrects the kit's register views, put that path at +11.1 ps, the block's worst hold.
-Of the core interfaces, the result stream's hold at FF (+24.4 ps) is the thinnest. The ECO took the setup slack at
-SS of the result stream from +90.6 to +46.1 ps and of the operand handshake from +103.4 to +61.4 ps.
+The thinnest is the hold of the APB inputs at FF, at ``apb_pstrb[0]``, where delay cells cover most of pclk's
+200 ps hold uncertainty. The report is timed in the flow's own session with the kit's views as they are, and
+sign-off put the block's worst hold, on that input, at +9.5 ps. Of the core interfaces, ``res_ready``'s setup at
+SS (+20.7 ps) is the thinnest.
 
 Reset
 -----
@@ -262,6 +258,12 @@ The engine then pulses ``op_replay`` once and raises the readies, and both strea
 tile. The sink drops a tile that the reset cut short, and tiles checked but not yet sent are lost. An APB access that reaches the core while ``rst_n`` is low ends with ``apb_pslverr`` and no effect. The
 interface document gives the full rules.
 
+From release 1.2.1 a core reset sets RETRY_LIMIT.\ ``limit`` to 16, so a part whose software never writes it gets
+the retry-limit cause at the 16th counted retry. Software that wants another limit, or none, writes RETRY_LIMIT
+after every core reset and reads it back. REVISION at 0x020 gives the release (0x120 for release 1.2, 0x121 for
+release 1.2.1), and releases 1.0 and 1.1 answer that address with ``apb_pslverr``. The interface document gives
+the rule, with a DEPTH marker, that tells a missing register from a core reset.
+
 Test
 ----
 
@@ -278,40 +280,53 @@ bypasses the reset synchronizers. The tester holds ``rst_n`` and ``presetn`` hig
      - Pins
    * - 0 to 15
      - ``clk``
-     - 5,076 flops
+     - 5,112 flops
      - west edge in, east edge out, four for each tile row
    * - 16 to 19
      - ``clk``
-     - 2,172 to 2,191 flops (chain 18 holds release 1.1's 18 new flops)
+     - 2,194 to 2,195 flops
      - south edge
    * - 20
      - ``pclk``
      - 52 flops
      - south edge
 
-The chains shift at 100 MHz, the shift mode's period on both clocks. The lengths come from the scan shift
-simulation of release 1.1's final netlists in its run (``make eco-own-checks``), which passed on all 21 chains. The four chains of the
+The chains shift at 100 MHz, the shift mode's period on both clocks. The lengths, spare flops included, come from
+the scan shift simulation of release 1.2's final netlists in the release run on a895761, which passed on all 21
+chains, as it did on release 1.2.1's (``make eco-own-checks``). The four chains of the
 top's own registers are shorter than the array's, since the array's chains run through whole tile rows.
 
 Power
 -----
 
-On the sustained workload at the typical corner the block's standard cells take 197.0 mW and the three SRAMs 8.8
-mW, from a simulation of the final netlists of both levels with their parasitics. In the hand-off run of release
-1.1 this is the ECO's own power-ratio check, run on the ECO's top and bench. The sixteen tile copies take 177.8 mW
-of that, from 10.88 mW (``u_tile_0_0``, northwest) to 11.35 mW (``u_tile_3_3``, southeast), rising towards the
-south and east with the drains that each copy forwards. The top's own cells take 19.2 mW. With the array stalled
-and the streams idle, the standard cells take 8.21 mW, 4.17% of full load, against a limit of 15%.
+On the sustained workload at the typical corner the block's standard cells take 192.1 mW and the three SRAMs 8.8
+mW, from a simulation of the final netlists of both levels with their parasitics (the power-ratio check of
+release 1.2.1's top and bench). The sixteen tile copies take 172.5 mW of that, from 10.54 mW (``u_tile_0_0``,
+northwest) to 11.03 mW (``u_tile_3_3``, southeast), rising towards the south and east with the drains that each
+copy forwards. The top's own cells take 19.5 mW. With the array stalled and the streams idle, the standard cells
+take 8.68 mW, 4.52% of full load, against a limit of 15%. The spare flops are clocked, and their clock pins are
+part of the idle figure.
 
-Release 1.0's sign-off figure for the same load window is 223.8 mW. It counts every tile at the busiest copy's
-11.32 mW, and each SRAM at its Liberty power (about 2.9 mW) plus the 5.0 mW that the top's sign-off limits add to
-every SRAM instance, 23.7 mW for the three. The figures leave out glitches, since the workload runs without
-delays, and the SRAM's power rests on its typical view alone, so both are estimates.
+Sign-off's figure for the same load window is 219.1 mW. It counts every tile at the busiest copy's 11.00 mW, and
+each SRAM at its Liberty power (about 2.9 mW) plus the 5.0 mW that the top's sign-off limits add to every SRAM
+instance, 23.7 mW for the three. The figures leave out glitches, since the workload runs without delays, and the
+SRAM's power rests on its typical view alone, so both are estimates.
 
-The static IR drop at sign-off's 223.8 mW, so with about 7.9 mW for each SRAM against the specification's 5 mW, is
-1.52% on VDD and 1.57% on VSS at the top level, fed at the M9 straps, against its share of 2.0%. Inside each tile,
-at the busiest copy's current, it is 0.21% on VDD and 0.20% on VSS, against 1.0%. The specification's 3% per rail
+The static IR drop at sign-off's 219.1 mW, so with about 7.9 mW for each SRAM against the specification's 5 mW, is
+1.47% on VDD and 1.53% on VSS at the top level, fed at the M9 straps, against its share of 2.0%. Inside each tile,
+at the busiest copy's current, it is 0.22% on VDD and 0.23% on VSS, against 1.0%. The specification's 3% per rail
 is shared between the levels, so the NPU's grid down to the engine's M9 straps has about 1.2% left on each rail.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for later metal-only fixes: 36 groups in each tile and 70 in the top, each of three
+inverters, a buffer, two NAND2, two NOR2, an AOI21, an OAI21, an AO22 and a scan flop, with a tie cell that holds
+their inputs low. They are named ``spare_<group>_<kind>_<n>``, their outputs are open, and the specification's
+floorplan notes give where they stand. The spare flops are clocked and on the scan chains, so the chain lengths
+below include them. Release 1.2.1 used one inverter and one NAND2 of the group beside the register file, and one
+of the twelve ties of the other value that stand beside the REVISION ties (``spare_revision_<bit>``). The NPU's
+own checks should treat the spares as the sign-off does: cells of the netlist whose outputs drive nothing.
 
 What the hand-off leaves out
 ----------------------------
@@ -321,6 +336,7 @@ What the hand-off leaves out
 * ASAP7 has no LVS deck. Sign-off traced the GDS's metal to the cells' pins, and no transistor-level LVS was run.
 * The kit's DRC deck ran on sampled windows, 36 of the tile's 81 and 362 of the top's 1,806. Markers in rules
   that stock blocks also break were counted (11,176 and 220,680) and not judged.
-* The hand-off check compares one bit of each bus with the flat netlists, and the typical model only against the
-  range of the other two. The derates' share on the input checks was measured on the same three inputs. No parent
-  was routed to the pins.
+* The hand-off check compares every port of each interface with the flat derated netlists at SS and FF, and the
+  typical model only against the range of the other two. No parent was routed to the pins.
+* Test patterns made for release 1.2 observe REVISION bit 0 and RETRY_LIMIT.\ ``limit`` bit 4, which release
+  1.2.1 changed in metal. Patterns for release 1.2.1 parts must come from its own netlist.

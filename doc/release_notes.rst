@@ -1,6 +1,149 @@
 Release notes
 =============
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is the first metal-only ECO of release 1.2's routed top, at commit a895761. From the safety
+concept, a part whose software never writes RETRY_LIMIT must still get the retry-limit cause: a core reset now
+sets RETRY_LIMIT.\ ``limit`` to 16 instead of 0, and software can still write 0 to turn the cause off. REVISION
+reads 0x121. Nothing else changes. The tile, its views and all sixteen copies are release 1.2's.
+
+The change uses spare cells of release 1.2's base layers and changes metal and vias alone. Bit 0 of REVISION's
+``step`` moved to the tie of the other value beside it, and ``limit`` bit 4 takes the core reset through an
+inverter and a NAND2 of the spare group nearest the register file. No cell was added, removed, moved or resized,
+and no repair added a buffer. The run record "Releases 1.2 and 1.2.1" gives the spares used, the nets changed and
+the timing before and after.
+
+Contents
+~~~~~~~~
+
+* The RTL, bench, model and document changes as patches in ``eco/``, applied by make to a copy of release 1.2's
+  sources, which stay as they are.
+* The spare patch (``flow/eco/spare_patch.py``): it moves each REVISION tie whose value the patched RTL's netlist
+  changes to the tie beside it, finds for each register whose next state still differs a net that corrects it
+  with one spare gate and an inverter, takes the nearest free spares, and checks the patched database against
+  the patched netlist on 262,144 random patterns.
+* The metal-only ECO stage (``flow/eco/metal.tcl``), which rewires the spares, reroutes only the touched nets and
+  fails if any cell changed.
+* The sign-off configuration ``signoff/mac_engine_eco.toml``, with the top's locked limits, a frozen table that
+  keeps release 1.2's base layers, placement, clock tree, ports, pins, pin order and outline, and goals of no cell
+  added, removed, moved or resized.
+* The hand-off views of release 1.2.1, whose abstract has release 1.2's pins.
+
+Figures
+~~~~~~~
+
+From the release run on a895761 (run record "Releases 1.2 and 1.2.1"):
+
+* SIGNOFF PASS for ``mac_engine_eco`` (30 passed), with the frozen check's 0 changes to ports, pins, pin order,
+  outline, base layers, placement and clock tree, and 0 cells added, removed, moved or resized.
+* Equivalence with the patched RTL's netlist on every register and output; the bench, coverage (99.8% of lines,
+  99.7% of branches) and mutants (29 of 30, 20 of 20) on the patched bench; gate-level runs on the ECO's netlist
+  read REVISION 0x121.
+* Six nets rerouted, 42 um more wire on M2 to M5, M6 and M7 unchanged. Setup and hold WNS unchanged in every mode
+  and corner. Two endpoints lost more than 10 ps: ``limit`` bit 4 (-69.3 ps at SS, to +269.5 ps) and the bridge's
+  read data bit 0 (-42.7 ps at SS, to +457.9 ps).
+* Power 219.1 mW, IR drop 1.47% and 1.53%, as release 1.2.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* Release 1.2's limitations stand.
+* Test patterns made for release 1.2 observe REVISION bit 0 and ``limit`` bit 4 and fail on release 1.2.1 parts.
+  The NPU must make its patterns from release 1.2.1's netlist.
+* Software that relied on ``limit`` 0 after a core reset gets a retry-limit fault at the 16th counted retry. It
+  must write RETRY_LIMIT after every core reset, as the interface description says.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new base-layer implementation of both levels, at commit a895761. Release 1.1's retry limit is
+part of the sources. The register file gains REVISION at 0x020, read-only, which reads 0x120 (``major`` 1,
+``minor`` 2, ``step`` 0). Each of its twelve bits comes from a kit tie cell of its own, and a tie of the other
+value stands beside each, so that any bit changes in metal. Both levels carry spare cells in their base layers:
+36 groups in the tile and 70 at the top, each of three inverters, a buffer, two NAND2, two NOR2, an AOI21, an
+OAI21, an AO22 and a scan flop with its own tie. The specification's floorplan notes derive their content, number
+and spacing.
+
+Releases 1.0 and 1.1 answer 0x020 with ``apb_pslverr``. Since a part in core reset answers every address so, the
+interface description gives software a rule with a DEPTH marker that tells the two apart.
+
+Contents
+~~~~~~~~
+
+* REVISION in the RTL (``mac_tie_cell``), the model, the specification and the interface description, with the
+  rule for telling releases apart.
+* The spare cells, made and placed by query after global placement (``flow/common/spares.tcl``), and the spare
+  distance check (``make spare-distance``), which holds each level's units to a bound for each kind of spare.
+* Hand-off timing models that carry the block's own derates in their check arcs, and a hand-off check that times
+  a parent with sign-off's global derates against the flat derated netlists on every port of each interface.
+* GDS files written with the commit's date, so that a rebuild of one commit gives the same bytes.
+* Bench checks of REVISION under both resets, of the release rule with core resets inside it, and of
+  RETRY_LIMIT against its reset value after every core reset; two mutant survivors killed.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - release 1.1
+     - release 1.2
+   * - Tile setup and hold WNS, worst corner
+     - +20.7 ps, +16.0 ps
+     - +21.8 ps, +16.5 ps
+   * - Top setup WNS, func, SS / TT / FF
+     - +53.5 / +177.9 / +230.2 ps
+     - +38.8 / +166.0 / +225.5 ps
+   * - Top hold WNS, func, SS / TT / FF
+     - +31.6 / +18.9 / +11.4 ps
+     - +28.0 / +16.4 / +9.5 ps
+   * - Top setup and hold WNS, shift, worst corner
+     - +150.9 ps, +11.5 ps
+     - +70.1 ps, +10.6 ps
+   * - TNS, every mode and corner
+     - 0
+     - 0
+   * - Spare cells, tile and top
+     - -
+     - 1.05% and 1.60% of cell area
+   * - Power at full load, typical corner
+     - 223.8 mW
+     - 219.1 mW
+   * - IR drop VDD / VSS, top
+     - 1.52% / 1.57%
+     - 1.47% / 1.53%
+   * - Cell area after routing, tile and top's own cells
+     - 4,480.9 and 5,892.3 um2
+     - 4,559.1 and 5,893.1 um2
+   * - Mutants caught, top: all and control
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - Line and branch coverage
+     - 99.8%, 99.3%
+     - 99.8%, 99.7%
+
+The run record "Releases 1.2 and 1.2.1" gives the rest, with the project's own checks.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* Release 1.1's limitations stand, apart from the nominal hand-off models.
+* The top's setup slack at SS moves by tens of ps with small changes to its placement, and release 1.2's is
+  14.7 ps thinner than release 1.1's.
+* The top's spare flops are clocked by ``clk``. A fix in the ``pclk`` bridge can use spare gates only.
+* Repair resized 32 of the top's 70 spare flops.
+
+Building older releases
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each release builds from its own commit with the tools of this machine: ``git checkout 86ab63c`` (release 1.0) or
+``git checkout ce70967`` (release 1.1), then ``make signoff`` and ``make handoff`` in a clean build folder. Release
+1.1 builds release 1.0 first and makes its ECO on it.
+
 Release 1.1
 -----------
 

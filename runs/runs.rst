@@ -310,10 +310,41 @@ from synthesis. "-" means the stage did not produce that figure.
      - 0
      - 0
      - 5,892.3
+   * - `Release 1.2`_
+     - mac_tile
+     - a895761
+     - sign-off PASS, release
+     - +21.8
+     - 0
+     - +16.5
+     - 0
+     - 0
+     - 4,559.1
+   * - `Release 1.2`_
+     - mac_engine
+     - a895761
+     - sign-off PASS, release
+     - +38.8
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 5,893.1
+   * - `Release 1.2`_ (1.2.1)
+     - mac_engine_eco
+     - a895761
+     - metal-only ECO, sign-off PASS, release, hand-off views
+     - +38.8
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 5,893.1
 
 The top's area includes the sixteen tiles and the three SRAMs as macros, except in the sign-off rows, where both
 levels give the cell area after routing and the top's counts its own cells only. The release 1.1 row is the ECO on
-release 1.0's routed top, and its overflow is that of its incremental global route. DRC is the router's own count
+release 1.0's routed top, and its overflow is that of its incremental global route. The release 1.2.1 row is the
+metal-only ECO on release 1.2's routed top. DRC is the router's own count
 of violations at the end of detailed routing; the kit's DRC deck was not run by the flow. The router's log of the
 early runs gives no global-route overflow figure, so that column is empty there. Global routing stops with an error
 on any overflow unless it is told to accept congestion, which the flow never does, so every run that reached
@@ -334,3 +365,4 @@ detailed routing had none.
 .. _Thin margins: 2026-12-23-thin-margins.rst
 .. _Release 1.0: 2026-12-23-release-1.0.rst
 .. _Release 1.1: 2026-12-23-release-1.1-eco.rst
+.. _Release 1.2: 2026-12-24-releases-1.2-and-1.2.1.rst
