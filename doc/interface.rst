@@ -5,8 +5,13 @@ The engine has two operand streams with a replay request, one result stream, a f
 Everything except the APB slave is synchronous to ``clk``. The APB slave is synchronous to ``pclk``, which is
 asynchronous to ``clk``. Widths below are for ``PE_SIDE`` = 6, an array side of 24.
 
-This description is of release 1.2. Releases 1.0 and 1.1 have the same ports, and where they differ the text
+This description is of release 1.3. Releases 1.0 to 1.2.1 have the same ports, and where they differ the text
 and the register map name the release that added a register, field or cause.
+
+Release 1.3 is sold in two speed grades of the same silicon, with ``clk`` at 1.0 GHz or at 1.1 GHz. The grade
+belongs to the part and is set by the NPU's test, not by the block, so REVISION reads the same in both. Every
+latency and cycle count below holds at both grades, and the port budgets of the integration notes are the same
+in picoseconds.
 
 Ports
 -----
@@ -24,7 +29,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 1.0 GHz in functional mode, 100 MHz in scan shift
+     - Core clock, 1.0 GHz or 1.1 GHz by the part's grade in functional mode, 100 MHz in scan shift
    * - ``rst_n``
      - in
      - 1
@@ -212,8 +217,15 @@ the last handshake of the pass two that mismatched, and saturates at 255. A retr
 which a compare injection was made is counted by RETRY_COUNT but not by ``since_clear``, so a periodic self-test
 of the comparator never adds up to a fault. An injection into the retry's own pass two has no effect on the
 count, since that retry was counted before. Two writes zero ``since_clear``: a write of 1 to FAULT bit 0, and
-any write to RETRY_LIMIT that covers byte 0 (``apb_pstrb[0]`` high). A core reset sets ``limit``,
-``since_clear`` and ``retry_limit`` to 0, and no retry is counted while it lasts.
+any write to RETRY_LIMIT that covers byte 0 (``apb_pstrb[0]`` high). A core reset sets ``limit`` to 16 (0
+before release 1.2.1) and ``since_clear`` and ``retry_limit`` to 0, and no retry is counted while it lasts.
+
+The reset value of 16 comes from the safety concept: a part whose software never writes RETRY_LIMIT still has
+the retry-limit cause, and faults at the 16th retry counted since the core reset or since the count was last
+zeroed. Software can still write 0 to turn the cause off. Tests and software that assumed a limit of 0 after a
+core reset must write RETRY_LIMIT again after every core reset, because a reset of the core alone brings 16
+back. A write that a core reset refuses with ``apb_pslverr`` has no effect, so software checks the error or
+reads the limit back.
 
 The count has no time window. A retry stays in ``since_clear`` until one of the two writes zeroes it, however
 long ago it came, so rare transient retries add up to a fault in the end. Software that wants a limit on the rate
@@ -302,17 +314,19 @@ are 32 bits wide. Writes honour ``apb_pstrb`` byte by byte.
    * - 0x01C
      - RETRY_LIMIT
      - RW
-     - 0
+     - 16
      - 1.1
-     - Bits 7:0 ``limit``, the retries that raise ``fault``, 0 for never. Bits 23:16 ``since_clear``,
-       read-only, the retries counted since the count was last zeroed, saturating at 255
+     - Bits 7:0 ``limit``, the retries that raise ``fault``, 0 for never, reset to 16 from release 1.2.1 on
+       and to 0 in releases 1.1 and 1.2. Bits 23:16 ``since_clear``, read-only, the retries counted since the
+       count was last zeroed, saturating at 255
    * - 0x020
      - REVISION
      - RO
-     - 0x120
+     - 0x130
      - 1.2
      - Bits 11:8 ``major``, bits 7:4 ``minor``, bits 3:0 ``step``, the release of the part. ``step`` counts
-       the metal-only changes and is 0 in a release with new base layers
+       the metal-only changes and is 0 in a release with new base layers. Releases 1.2 and 1.2.1 read 0x120 and
+       0x121. Both speed grades of a release read the same value
 
 Any other address, and a write to a read-only register, completes with ``apb_pslverr`` and no effect. Reads of
 fields not listed return 0, and writes to read-only fields of a read-write register are ignored. A release

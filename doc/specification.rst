@@ -14,9 +14,11 @@ file. The NPU carries eight engines.
 What is seen at the ports and registers is specified in the interface document. This document covers how the
 engine works, its schedule, floorplan and clocking.
 
-Release 1.2 is the design as built from the RTL. Both levels are laid out anew for it, with the outlines, pins
-and targets of release 1.0. Its behaviour is that of release 1.1, the retry limit included, plus the REVISION
-register, and both levels carry spare cells in their base layers so that later fixes can be made in metal alone.
+Release 1.2.1 is the design as built from the RTL. Release 1.2 laid both levels out anew, with the outlines,
+pins and targets of release 1.0, and its behaviour is that of release 1.1, the retry limit included, plus the
+REVISION register. Both levels carry spare cells in their base layers so that fixes can be made in metal alone.
+Release 1.2.1 is the first such fix, on release 1.2's routed top: a core reset sets RETRY_LIMIT.\ ``limit`` to
+16 instead of 0, and REVISION reads 0x121.
 
 .. list-table::
    :header-rows: 1
@@ -1355,12 +1357,13 @@ Retry limit
 
 RETRY_LIMIT, added in release 1.1, is held in four registers of the register file: ``limit`` (8 bits),
 ``since_clear`` (8 bits), the ``retry_limit`` cause and a flag that a compare injection was made into the current
-tile. All four are reset by the core reset only. The flag is set by ``compare_injected`` and cleared by the
-verdict of the attempt, whatever it is. The verdict arrives at least two cycles after the injection into the last
-pass-two row, and the next pass two starts long after it, so the flag is read in the verdict cycle of the
-attempt that it belongs to. An injection into a retry sets the flag too, and that retry's verdict, a pass or
-a fault, clears it again before any other retry is counted. The check scheduler passes a fault verdict
-to the register file for this, beside the pass and retry verdicts that the counters take.
+tile. All four are reset by the core reset only, ``limit`` to 16 from release 1.2.1 on and the others to 0. The
+flag is set by ``compare_injected`` and cleared by the verdict of the attempt, whatever it is. The verdict arrives
+at least two cycles after the injection into the last pass-two row, and the next pass two starts long after it, so
+the flag is read in the verdict cycle of the attempt that it belongs to. An injection into a retry sets the flag
+too, and that retry's verdict, a pass or a fault, clears it again before any other retry is counted. The check
+scheduler passes a fault verdict to the register file for this, beside the pass and retry verdicts that the
+counters take.
 
 In each cycle the count is first zeroed if a write of 1 to FAULT bit 0 or a write to RETRY_LIMIT with byte 0
 is made, and a retry without the flag then adds one unless the count after any zeroing is 255. A core reset holds
@@ -1405,6 +1408,24 @@ release 1.2 RTL after synthesis and placement of the top.
   unequal.
 
 The twelve swap runs were scratch runs and are not kept as a target. The routed netlist was not checked.
+
+Release 1.2.1
+-------------
+
+The safety concept asks that a part whose software never writes RETRY_LIMIT still has the retry-limit cause.
+From release 1.2.1 on a core reset therefore sets ``limit`` to 16 instead of 0, so that such a part faults at the
+16th counted retry. Software can still write 0 to turn the cause off, and ``since_clear`` and the cause still
+reset to 0. The interface description's Retry limit section gives what software must do about it.
+
+The change is made in metal on release 1.2's routed top. No cell is added, removed, moved or resized, and only
+spare cells and the wires and vias to them change.
+
+* ``limit`` at 0 and at 16 differ in bit 4 alone. The data input of that bit's flop becomes the OR of its old
+  data net with the core reset, built from a spare NOR2 and a spare inverter near the register file, so the
+  flop loads 1 at every edge while the core reset is asserted. The flop's clock is not gated, and the bit keeps
+  its polarity, so the equivalence checker pairs it with the patched RTL as before.
+* REVISION's bit 0 moves from its TIELO cell to the TIEHI beside it, as the Revision section describes, and
+  REVISION reads 0x121.
 
 Handshake
 ---------

@@ -254,7 +254,7 @@ Outcome = namedtuple("Outcome", "started verdicts beats fault")
 
 # RETRY LIMIT
 LIMIT_MASK = 0xFF
-LIMIT_RESET = 0
+LIMIT_RESET = 16
 SINCE_CLEAR_MAX = 255
 SINCE_CLEAR_SHIFT = 16
 
@@ -273,7 +273,7 @@ DEPTH_MASK = 0xFFFF
 DEPTH_RESET = 64
 
 # RELEASE
-RELEASE = (1, 2, 0)
+RELEASE = (1, 3, 0)
 
 
 def revision_word(release):

@@ -27,8 +27,8 @@ package mac_engine_tb_pkg;
   localparam real SLOW_CLK_PERIOD_NS = 23.0;     // clk below pclk for one APB phase
 
   // RELEASE
-  localparam logic [11:0] EXPECTED_REVISION = 12'h120;  // major, minor, metal step
-  localparam int RETRY_LIMIT_RESET = 0;                 // RETRY_LIMIT.limit after a core reset
+  localparam logic [11:0] EXPECTED_REVISION = 12'h130;  // major, minor, metal step
+  localparam int RETRY_LIMIT_RESET = 16;                // RETRY_LIMIT.limit after a core reset
 
   // REGISTER MAP
   localparam logic [11:0] CONTROL_ADDR = 12'h000;
