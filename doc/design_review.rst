@@ -15,6 +15,11 @@ Releases 1.2 and 1.2.1 were read against their specification change before the R
 R28 to R31 from the reading of the change itself, and R32 to R42 from a reading with the requirements and the
 change alone beside it, which worked each reset and mode against REVISION, RETRY_LIMIT and the spare cells.
 
+Release 1.3's 1.1 GHz grade was read the same way before its constraints and RTL were changed: six cases from the
+reading of the change itself (R43 to R48), and R49 to R60 from a reading with the requirements and the change
+alone beside it, which worked each mode, corner and crossing at 909 ps, the port budgets, the bench and power,
+the hand-off of two grades, REVISION and the spare cells. Their results are those of release 1.3's release run.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 37 9 27 22
@@ -329,3 +334,204 @@ change alone beside it, which worked each reset and mode against REVISION, RETRY
      - minor
      - The integration notes tell the NPU to make its patterns from release 1.2.1's netlist.
      - None; the project makes no test patterns
+   * - R43
+     - The clock-enable feedthroughs keep their 1.0 GHz budget (80 ps each, 440 ps to the root gate), so the
+       tile passes alone at 909 ps and flat timing fails by about 89 ps on every tile row.
+     - serious
+     - The port budgets are derived again for 909 ps and hold at both grades, and the grade's tile configuration
+       enforces them.
+     - The 1.1 GHz grade's tile sign-off and flat timing at 909 ps
+   * - R44
+     - The locked pending list holds one row, ``*``, which would admit an open item of the 1.0 GHz grade as well.
+     - moderate
+     - No item is listed unless it belongs to the 1.1 GHz grade's configurations, and a failing 1.0 GHz item
+       blocks the release at both grades.
+     - The verdicts of all four configurations in the release run
+   * - R45
+     - The grade's top counts the tiles' power of the 1.0 GHz tile run and the 1.0 GHz SRAM figure, about 8% low.
+     - moderate
+     - Each grade's top takes its tiles' power from the same grade's tile run, and the grade's limits count each
+       SRAM at 5.5 mW.
+     - The grade's power and IR drop beside the 1.0 GHz figures in the release run
+   * - R46
+     - The hand-off pin check compares release 1.3 with its own abstract, built in the same run, and so cannot
+       see a moved pin.
+     - serious
+     - The reference is release 1.2's abstract, kept as a committed test input with its generator.
+     - The hand-off check against release 1.2's abstract and its moved-pin bad case
+   * - R47
+     - The next metal step would be checked at 1.0 GHz only.
+     - moderate
+     - The ECO stage has a sign-off configuration and own checks at each grade.
+     - The ECO stage's bad cases at both grades
+   * - R48
+     - A survivor proof at a unit's own ports cannot hold where the unit's equality depends on its neighbours.
+     - moderate
+     - A survivor is killed by a directed test or proved at the engine's ports, or at a unit's ports under
+       assumptions on its neighbours that are proved too.
+     - Each survivor's directed test or proof
+   * - R49
+     - Tile hop at 909 ps in functional mode at SS. With the 1.0 GHz internal times the hop needs
+       220 + 2 + 620 + 60 + 30 = 932 ps, 23 ps more than the period. The tile's constraints write the budgets as
+       T - 250 ps and T - 650 ps, so at T = 909 ps every copy still meets its own ports (``D_out`` + ``D_in`` =
+       918 ps against the 941 ps that the hop needs), and the miss shows only in flat timing of the top, after
+       both levels are built.
+     - serious
+     - Derive the split again for 909 ps and use it at both grades, since one tile serves both. For example
+       ``t_out`` 160 ps (a clock-to-output of about 75 ps and a buffer) and ``t_in`` 600 ps give
+       160 + 2 + 600 + 60 + 30 = 852 ps, with 57 ps of margin. The port delays become T - 190 ps on the lane
+       outputs and T - 630 ps on the lane inputs, and shift mode takes the same internal times at 10 ns. The
+       hold budgets stay as they are.
+     - Tile sign-off at 909 ps with the new port delays, then flat timing of the top with its 16 tiles at
+       909 ps, setup at SS and hold at FF, reporting the worst hop across each channel.
+   * - R50
+     - Clock-enable chain to tile column 3 at 909 ps, SS. The 1.0 GHz split gives
+       220 + 3 x (80 + 2) + 2 + 440 + 60 + 30 = 998 ps, 89 ps over the period, so the root clock gate of every
+       tile in column 3 misses setup on its enable. With F kept at 80 ps, ``t_src`` and ``t_en`` together have
+       571 ps instead of 660 ps.
+     - serious
+     - Split the chain again, for example ``t_src`` 160 ps (the new lane output time), F 60 ps and ``t_en``
+       400 ps, which adds up to 838 ps with 71 ps of margin. The enable inputs then take T - 430 ps and the
+       enable outputs 340 ps. ``west_scan_enable`` shares the tree allowance and takes T - 430 ps, with 100 ps
+       on ``east_scan_enable``. If the feedthrough cannot be held to 60 ps across the 80 um tile, register each
+       forwarded bit inside the tile on the ungated clock. Bit c then reaches its root gate c cycles later,
+       which the beats cover (they reach tile column c no earlier than 6c cycles after column 0), but the hold
+       count and the start of the flush must be checked again for up to three cycles of delay.
+     - Tile sign-off at 909 ps with the new enable port delays (feedthrough delay at SS), and flat timing of
+       the top at 909 ps from the west strip's enable registers to the root gate of each tile (r, 3).
+   * - R51
+     - Tile register-to-register setup at 909 ps, SS. The spare-cell build of release 1.2 closed the tile at
+       +5.8 ps (+4.9 ps without spares) at 1.0 ns, so the same structure lacks about 85 ps at 909 ps, with the
+       single-cycle 32-bit accumulate loop under the 25% SLVT cap as the known risk. The PE has no cycle to
+       give. Slot 0 reaches the tile inputs in T + 25, the earliest cycle in which PE (0, 23) and PE (23, 0)
+       hold their results, so a stage in the multiply or accumulate moves the trains, the verdict (H + 79) and
+       the retry-limit fault (H + 81), which the bench checks exactly.
+     - serious
+     - Budget the loop at SS for 909 ps before layout (product register clock-to-output, first mask, prefix
+       adder, accumulator setup) and state the share of the 25% SLVT cap that the loop takes. If it does not
+       close, the plan must say so before layout, because no change of the loop that keeps every cycle is
+       cheap. A carry-save accumulator with the carry-propagate add moved behind the hold register, into the
+       path to the drain register, keeps the train timing but adds 64 flops a PE (about 2,300 a tile) in the
+       frozen outline, and it changes the state encoding that the equivalence checker pairs.
+     - Tile synthesis at 909 ps with the loop's path report at SS and the SLVT count, then tile sign-off at
+       909 ps, setup at SS and hold at FF.
+   * - R52
+     - Top paths into the SRAMs at 909 ps, SS. The spare-cell build of release 1.2 closed the top at +19.1 ps
+       at 1.0 ns, and a spare pitch of 31 um gave -22.9 ps on a path from the check scheduler to an SRAM, so the
+       same placements leave about -72 ps and -114 ps at 909 ps. The SRAM arcs (218 ps from clock to read data,
+       50 ps of setup) come from a typical view (0.7 V, 25 C) that stands unchanged in the SS session, so these
+       slacks are optimistic by the SRAM's own slowdown. No stage can be added on the compare read or in the
+       comparator, because the verdict (H + 79), the retry-limit fault (H + 81) and ``op_replay`` (H + 82) are
+       port figures that the bench checks.
+     - serious
+     - Apply a stated SS derate to the SRAM's typical arcs in both grades' runs, and keep calling these
+       slacks estimates. Close the arbitration to the SRAM pins by placement in the 30 um logic channel and by
+       sizing, with no added stage. Name in the plan the paths that may take a stage without moving a port
+       figure (the output reads ahead of the output register, if the bench counts no latency there) and those
+       that may not.
+     - Top sign-off at 909 ps, setup at SS with the derated SRAM view, and the bench's ``inject`` and
+       retry-limit runs at the 909 ps bench period for the H + 79, H + 81 and H + 82 figures.
+   * - R53
+     - Top port budgets at 909 ps, SS. With the external budgets fixed in ps, every port loses 91 ps of
+       internal time (the operand inputs keep 429 ps instead of 520 ps). Release 1.2.1's port slacks at SS
+       then give ``res_ready`` 20.7 - 91 = -70.3 ps, the result outputs 34.2 - 91 = -56.8 ps and the operand
+       inputs 44.1 - 91 = -46.9 ps. The handshake outputs (+40.2 ps) and ``fault`` (+52.6 ps) still pass.
+       ``res_ready`` fans out to 268 registers behind its port buffer and a delay cell that keeps its FF hold at
+       +26.8 ps, so the missing 70 ps cannot come from the delay cell.
+     - serious
+     - Plan the ports for the shorter internal time. Place the first skid-buffer entry of each operand bit
+       and the result output register in columns beside their pins on the west and east edges. Cut the load of
+       ``res_ready`` down to a few clock-gate enables of the output register and the buffer pointers, with the
+       hold delay on that short branch alone. None of this changes a cycle at the ports.
+     - ``mac_engine.port_slack.rpt`` and flat timing at 909 ps for every interface, setup at SS and hold at
+       FF.
+   * - R54
+     - Assertion of ``rst_n`` to ``opa_ready``, ``opb_ready`` and ``op_replay`` at 909 ps, functional mode,
+       SS. The specification bounds every path from the reset pins to one period and lets that bound keep the
+       handshake outputs' own 450 ps budget, so the path from the ``rst_n`` pin on the south edge through the
+       synchronizer's clear to the gating at the northwest corner has 909 - 450 = 459 ps instead of 550 ps. It
+       spans most of the 421.2 um die height, and no slack for it is given for release 1.2.1. If it misses, a
+       reset that arrives late in a cycle lets one more beat transfer, against the rule that the readies fall
+       in the cycle the reset arrives.
+     - moderate
+     - Read release 1.2.1's slack of these bounded paths and check that it exceeds 91 ps. If it does not,
+       give the assertion branch to the four gated outputs a buffered route of its own on M6 and M7 and report
+       it apart from the synchronizer clears in the top's constraints.
+     - Top sign-off at 909 ps, SS, with the report of the bounded paths from ``rst_n`` to ``opa_ready``,
+       ``opb_ready``, ``op_replay`` and ``res_valid``.
+   * - R55
+     - Release 1.2.1's bench run unchanged on release 1.3. Its package expects REVISION 0x121, and release
+       1.3 reads 0x130 at both grades, so the REVISION check fails in every configuration. Each configuration
+       also needs its own bench period, which an unchanged bench can take only if the period is already a
+       parameter, and a figure that the bench measures in ns instead of cycles (the 210.0-cycle tile period)
+       would be wrong at 909 ps. The 1.3 base layers are built from the source, so ``limit`` must reset to 16
+       there too, not only in release 1.2.1's metal patch.
+     - moderate
+     - Change the bench's package only. It expects REVISION 0x130 and takes the ``clk`` period as a
+       parameter that each sign-off configuration sets (1000 ps and 909 ps). Check that every measurement of
+       the bench counts ``clk`` or ``pclk`` cycles. Carry release 1.2.1's change of RETRY_LIMIT.\ ``limit``
+       into the source of the 1.3 base layers.
+     - The bench on the RTL and on both levels' netlists at 1000 ps and 909 ps, with the reset values
+       (REVISION 0x130, ``limit`` 16) and the workload run's 210-cycle period at both periods.
+   * - R56
+     - Power and IR at 1.1 GHz. Scaling release 1.2.1's sign-off load of 219.1 mW to 909 ps gives about
+       241 mW (16 tiles at 11.0 x 1.1 mW, the top's cells at 19.5 x 1.1 mW, three SRAMs at 2.9 x 1.1 + 5.5 mW).
+       The top's drop then rises from 1.53% to about 1.68% on VSS, inside its 2.0% share, but the 1.2% that
+       the integration notes leave to the NPU's grid becomes about 1.07%, and the NPU's power for eight engines
+       rises with it. The SRAM figure is ambiguous too. The specification counts 5 mW per SRAM, while sign-off
+       adds 5.0 mW to each SRAM's own Liberty power (7.9 mW in all), so it is unclear whether 5.5 mW replaces
+       the added term (about 8.7 mW each) or the total.
+     - moderate
+     - Define the 5.5 mW as the term added to the Liberty power, as sign-off does today, and write it so in
+       the specification's power budget. Give the NPU both grades' block power, IR drop and remaining share,
+       and state that the 1.1 GHz figures bind.
+     - The power-ratio check and static IR at both grades for the tile and the top, with the same grade's
+       tile power in the top's run, and the integration notes' Power section per grade.
+   * - R57
+     - Hand-off of two grades. The view set has one ``mac_engine.func.sdc``, one ``port_slack.rpt`` and one
+       power-ratio file, and the hand-off check times the parent with one set of hand-off clocks, so one grade
+       either goes out unchecked or overwrites the other's files. Nothing says whether the three Liberty models
+       are the same for both grades. Their check arcs do not depend on the period, but a minimum period on
+       ``clk`` taken from the constraints would carry 1.0 ns into the 1.1 GHz parent.
+     - moderate
+     - Name the functional SDC, the port-slack report and the power file by grade (for example
+       ``mac_engine.func_1g0.sdc`` and ``mac_engine.func_1g1.sdc``), and keep one shift SDC for both, since
+       shift runs at 10 ns at both grades. Write the models once with no period on ``clk`` and say so in the
+       integration notes. Run the hand-off check once per grade on the same abstract, whose 788 pins must still
+       equal release 1.2's.
+     - The hand-off check at both grades (pins against release 1.2's abstract, 738 ports timed at SS and FF)
+       and its bad inputs.
+   * - R58
+     - Which part is a 1.1 GHz part. Sign-off closes 909 ps at SS with OCV, so every die meets 1.1 GHz and the
+       grade that the NPU's test sets is only a label. If the grade is meant as a speed bin instead, the block
+       gives that test no means to find it. There are two modes only, functional and shift at 100 MHz, with no
+       capture at speed, and REVISION reads the same at both grades.
+     - moderate
+     - State in the specification that the 1.1 GHz grade is guaranteed by sign-off at SS and needs no speed
+       screen of the block. If binning is intended, it is a change of the test architecture (a capture mode at
+       909 ps with its own constraints) and needs its own review before layout.
+     - Sign-off at 909 ps in both modes at SS and FF, which carries the guarantee. No run covers a bin.
+   * - R59
+     - A later metal-only fix signed off at both grades. The specification puts about 3 fF and 20 ps on an x1
+       gate at SS for a spare 18 um away, so a spare at the control units' 32 um bound costs about 35 ps a
+       gate, and a fix like release 1.2.1's (a NOR2 and an inverter into a flop's D) adds on the order of 70 ps
+       to the path it enters. Base layers closed to a small slack at 909 ps leave no room for that, and a metal
+       fix can neither resize nor move a cell. A fix that closes at 1.0 GHz and not at 1.1 GHz then makes a
+       step that one grade cannot ship, while REVISION reads the same for both. The ECO's [frozen] table must
+       also name the grade of the base run that it compares with.
+     - moderate
+     - Hold the base layers' setup slack at 909 ps on the register inputs of the control units (register
+       file, stream and check schedulers) to at least 80 ps at SS, as a target in the top's limits, or tighten
+       their spare bound where the slack is smaller. Give the ECO stage one configuration per grade, each with
+       the [frozen] table of the same grade's base run, and release a metal step only when both pass.
+     - Top sign-off at 909 ps with an endpoint slack report on the control units' registers, and the ECO's
+       sign-off at both grades on a trial fix of release 1.2.1's kind.
+   * - R60
+     - Retry-rate window in software. The interface's Retry limit section has software zero ``since_clear``
+       at a fixed period of time. At 1.1 GHz a tile at K = 64 takes 191 ns instead of 210 ns, so a period holds
+       about 10% more tiles and the same transient rate per tile reaches the limit sooner. Software cannot see
+       the grade, since REVISION reads 0x130 at both.
+     - minor
+     - Have the interface document set the window in tiles, read from TILE_COUNT, or tell software to take
+       the grade from the NPU's own record of it.
+     - No block run. The interface document's Retry limit section is reviewed against both grades.
