@@ -7,6 +7,13 @@ SHELL := bash
 
 BUILD ?= build
 
+# GRADES
+# One layout serves both speed grades. The flow closes it at the faster grade's core period, in
+# ps, which the constraints read from CORE_PERIOD; sign-off and the checks that depend on the
+# clock set each grade's period themselves.
+CORE_PERIOD ?= 909
+export CORE_PERIOD
+
 # KIT
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIBS     := $(PLATFORM_DIR)/lib/NLDM
@@ -92,7 +99,7 @@ stage_env = BLOCK=$(1) BLOCK_BUILD=$(BUILD)/$(1) MACRO_LEFS="$($(1)_MACRO_LEFS)"
 define block_rules
 
 $(BUILD)/$(1)/synth.stamp: $($(1)_RTL) $($(1)_MACRO_LIBS) $($(1)_MACRO_LEFS) $(SYNTH_SCRIPT) constraints/$(1).func.sdc tools/tools.mk FORCE
-	$$(call stamp,'$(SLOW_LIBS)' '$($(1)_BLACKBOXES)')
+	$$(call stamp,'$(SLOW_LIBS)' '$($(1)_BLACKBOXES)' 'CORE_PERIOD=$(CORE_PERIOD)')
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.stamp
 	@mkdir -p $(BUILD)/$(1)/synth
@@ -104,7 +111,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.stamp
 $(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth/$(1).v flow/common/settings.tcl flow/common/kit.tcl \
     flow/common/floorplan.tcl flow/common/scan_swap.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
     constraints/$(1).func.sdc $(PNR_HOOKS) FORCE
-	$$(call stamp,'$(SLOW_LIBS)')
+	$$(call stamp,'$(SLOW_LIBS)' 'CORE_PERIOD=$(CORE_PERIOD)')
 
 $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	$(stage_env) $(PNR_RUN) -log $(BUILD)/$(1)/1_floorplan.log flow/common/floorplan.tcl
@@ -112,7 +119,7 @@ $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 $(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/1_floorplan.odb flow/common/settings.tcl flow/common/kit.tcl \
     flow/common/place.tcl flow/common/spares.tcl flow/common/scan_stitch.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl \
     constraints/$(1).func.sdc $(PNR_HOOKS) FORCE
-	$$(call stamp,'$(SLOW_LIBS)')
+	$$(call stamp,'$(SLOW_LIBS)' 'CORE_PERIOD=$(CORE_PERIOD)')
 
 $(BUILD)/$(1)/2_place.odb: $(BUILD)/$(1)/place.stamp
 	$(stage_env) $(PNR_RUN) -log $(BUILD)/$(1)/2_place.log flow/common/place.tcl
@@ -120,7 +127,7 @@ $(BUILD)/$(1)/2_place.odb: $(BUILD)/$(1)/place.stamp
 $(BUILD)/$(1)/timing.stamp: $(BUILD)/$(1)/2_place.odb flow/common/settings.tcl flow/common/kit.tcl \
     flow/common/timing.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc \
     $(PNR_HOOKS) FORCE
-	$$(call stamp,'$(SLOW_LIBS)')
+	$$(call stamp,'$(SLOW_LIBS)' 'CORE_PERIOD=$(CORE_PERIOD)')
 
 $(BUILD)/$(1)/3_timing.rpt: $(BUILD)/$(1)/timing.stamp
 	TIMING_STAGE=place $(stage_env) $(PNR_RUN) -log $(BUILD)/$(1)/3_timing.log flow/common/timing.tcl
@@ -128,7 +135,7 @@ $(BUILD)/$(1)/3_timing.rpt: $(BUILD)/$(1)/timing.stamp
 $(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/2_place.odb flow/common/settings.tcl flow/common/kit.tcl \
     flow/common/cts.tcl flow/common/modes.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
     constraints/$(1).func.sdc constraints/$(1).shift.sdc $(PNR_HOOKS) FORCE
-	$$(call stamp,'$(SLOW_LIBS)' '$(FAST_LIBS)')
+	$$(call stamp,'$(SLOW_LIBS)' '$(FAST_LIBS)' 'CORE_PERIOD=$(CORE_PERIOD)')
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.stamp
 	$(stage_env) $(PNR_RUN) -log $(BUILD)/$(1)/4_cts.log flow/common/cts.tcl
@@ -139,7 +146,7 @@ $(BUILD)/$(1)/4_cts_timing.rpt: $(BUILD)/$(1)/4_cts.odb flow/common/timing.tcl c
 $(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/4_cts.odb flow/common/settings.tcl flow/common/kit.tcl \
     flow/common/route.tcl flow/common/modes.tcl flow/$(1)/setup.tcl \
     constraints/$(1).func.sdc constraints/$(1).shift.sdc $(PNR_HOOKS) FORCE
-	$$(call stamp,'$(SLOW_LIBS)' '$(FAST_LIBS)')
+	$$(call stamp,'$(SLOW_LIBS)' '$(FAST_LIBS)' 'CORE_PERIOD=$(CORE_PERIOD)')
 
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/route.stamp
 	$(stage_env) $(PNR_RUN) -log $(BUILD)/$(1)/5_route.log flow/common/route.tcl

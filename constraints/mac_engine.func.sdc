@@ -1,5 +1,12 @@
+# GRADE
+# The core clock's period in ps, set by the environment: 1000 for the 1.0 GHz grade and 909 for the
+# 1.1 GHz grade. One layout serves both grades; the flow closes it at the faster one, and each
+# sign-off configuration names its grade. Without the setting the constraints stop.
+if {![info exists ::env(CORE_PERIOD)]} { error "CORE_PERIOD is not set: give the grade's core period in ps" }
+set core_period $::env(CORE_PERIOD)
+
 # CLOCKS
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
@@ -64,12 +71,14 @@ set_output_delay {*}$bus -max 4000 $apb_outputs
 set_output_delay {*}$bus -min 0 $apb_outputs
 
 # SCAN CHAINS
-# The chains carry nothing in functional mode; their ports get the result stream's budget.
+# The chains carry nothing in functional mode. Their outputs get the result stream's budget, and
+# the clk chains' inputs leave 100 ps more inside the block, since they run straight into the
+# first tile of each row, whose input budget takes most of a cycle.
 set core_chains {}
 for {set chain 0} {$chain < 20} {incr chain} { lappend core_chains $chain }
 set core_scan_inputs [get_ports [lmap chain $core_chains { format {scan_in[%d]} $chain }]]
 set core_scan_outputs [get_ports [lmap chain $core_chains { format {scan_out[%d]} $chain }]]
-set_input_delay {*}$core -max 500 $core_scan_inputs
+set_input_delay {*}$core -max 400 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max 500 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
@@ -85,7 +94,7 @@ set_output_delay {*}$bus -min 0 [get_ports {scan_out[20]}]
 # registers, with no hold check: the synchronizers take care of the release.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock pclk 0 [get_ports presetn]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # presetn pulls apb_pready low at once, but the APB master that samples apb_pready is held in
@@ -96,7 +105,7 @@ set_false_path -from [get_ports presetn] -to [get_ports apb_pready]
 # clk and pclk are asynchronous. Every crossing ends in a synchronizer or in a word that a
 # synchronized handshake qualifies, so each path is bounded to one core period, which keeps
 # the bits of a word within one sampling clock, and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

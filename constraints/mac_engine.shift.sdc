@@ -1,3 +1,10 @@
+# GRADE
+# The core clock's period in ps, set by the environment: 1000 for the 1.0 GHz grade and 909 for the
+# 1.1 GHz grade. One layout serves both grades; the flow closes it at the faster one, and each
+# sign-off configuration names its grade. Without the setting the constraints stop.
+if {![info exists ::env(CORE_PERIOD)]} { error "CORE_PERIOD is not set: give the grade's core period in ps" }
+set core_period $::env(CORE_PERIOD)
+
 # CLOCKS
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
@@ -65,7 +72,7 @@ set_output_delay {*}$bus -min 0 $bus_outputs
 # CLOCK CROSSINGS
 # The flops' data pins keep their checks in shift, so the crossings of functional mode stand
 # here too: each path is bounded to one core period of functional mode, with no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -1,45 +1,26 @@
-include = "signoff/mac_tile.limits.toml"
+include = ["signoff/mac_tile.limits.toml", "signoff/mac_tile.common.toml"]
 design = "designs/mac_tile.json"
 
-[files]
-synth = "build/mac_tile/synth/mac_tile.v"
-def = "build/mac_tile/final/mac_tile.def"
-gds = "build/mac_tile/final/mac_tile.gds"
-
-# POWER
-# Sign-off power and IR drop take the sustained full-load window of the workload, which the
-# bench prints, not the whole run with its start-up and idle stretches.
-[power]
-from_ns = "load_start_ns"
-to_ns = "load_end_ns"
-
+# MODES
+# Both modes take the core period of the grade.
 [[mode]]
 name = "func"
 sdc = ["constraints/mac_tile.func.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/mac_tile.shift.sdc"]
-
-[[inserted]]
-hold = { west_scan_enable = 0 }
-ports = ["west_scan_in*", "east_scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
-
-[[allow]]
-what = "constant_output"
-names = ["east_clock_enable[3]"]
-reason = "a tile passes on only the enables of the tiles east of it, so the last bit leaves tied low"
+vars = { CORE_PERIOD = "1000" }
 
 # PORT BUDGETS
-# The tile's own budgets, derived from the hop between neighbouring tiles in the specification's
-# section on port budgets. The feedthrough bits count from the clock pin, bit 0 from the mean
-# arrival at the registers it gates.
+# The tile's own budgets at this grade's period, from the internal times that the specification's
+# section Port budgets derives from the hop between neighbouring tiles and the enable chain. The
+# feedthrough bits count from the clock pin, bit 0 from the mean arrival at the registers it gates.
 [[timing.port]]
 name = "west_clock_enable[0]"
 modes = ["func"]
-input_ns = [0.0, 0.53]
+input_ns = [0.0, 0.6]
 against = "mean"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
@@ -47,7 +28,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "west_clock_enable*"
 modes = ["func"]
-input_ns = [0.0, 0.53]
+input_ns = [0.0, 0.6]
 against = "pin"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
@@ -55,7 +36,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "east_clock_enable*"
 modes = ["func"]
-output_ns = [0.01, 0.36]
+output_ns = [0.01, 0.3]
 against = "pin"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
@@ -75,30 +56,44 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
+name = "west_scan_in*"
+modes = ["func"]
+input_ns = [-0.015, 0.395]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
 name = "west_*"
 modes = ["func"]
-input_ns = [-0.015, 0.35]
+input_ns = [-0.035, 0.395]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "north_*"
 modes = ["func"]
-input_ns = [-0.015, 0.35]
+input_ns = [-0.035, 0.395]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "east_scan_out*"
+modes = ["func"]
+output_ns = [-0.02, 0.755]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "east_*"
 modes = ["func"]
-output_ns = [-0.02, 0.75]
+output_ns = [0.0, 0.755]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "south_*"
 modes = ["func"]
-output_ns = [-0.02, 0.75]
+output_ns = [0.0, 0.755]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -111,7 +106,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "west_clock_enable[0]"
 modes = ["shift"]
-input_ns = [0.0, 9.53]
+input_ns = [0.0, 9.6]
 against = "mean"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
@@ -119,7 +114,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "west_clock_enable*"
 modes = ["shift"]
-input_ns = [0.0, 9.53]
+input_ns = [0.0, 9.6]
 against = "pin"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
@@ -127,7 +122,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "east_clock_enable*"
 modes = ["shift"]
-output_ns = [0.01, 0.36]
+output_ns = [0.01, 0.3]
 against = "pin"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
@@ -147,30 +142,44 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
+name = "west_scan_in*"
+modes = ["shift"]
+input_ns = [-0.015, 9.395]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
 name = "west_*"
 modes = ["shift"]
-input_ns = [-0.015, 9.35]
+input_ns = [-0.035, 9.395]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "north_*"
 modes = ["shift"]
-input_ns = [-0.015, 9.35]
+input_ns = [-0.035, 9.395]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "east_scan_out*"
+modes = ["shift"]
+output_ns = [-0.02, 9.755]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "east_*"
 modes = ["shift"]
-output_ns = [-0.02, 9.75]
+output_ns = [0.0, 9.755]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "south_*"
 modes = ["shift"]
-output_ns = [-0.02, 9.75]
+output_ns = [0.0, 9.755]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

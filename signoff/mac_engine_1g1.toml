@@ -1,0 +1,25 @@
+include = ["signoff/mac_engine_1g1.limits.toml", "signoff/mac_engine.common.toml"]
+name = "mac_engine_1g1"
+design = "build/grades/1g1/design.json"
+patience = 4
+
+# MODES
+# Both modes take the core period of the grade.
+[[mode]]
+name = "func"
+sdc = ["constraints/mac_engine.func.sdc"]
+vars = { CORE_PERIOD = "909" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mac_engine.shift.sdc"]
+vars = { CORE_PERIOD = "909" }
+
+# TILES
+# The tiles' power comes from the tile's sign-off run at the same grade.
+[[macro]]
+name = "mac_tile"
+lef = "build/mac_tile/views/mac_tile.lef"
+gds = "build/mac_tile/final/mac_tile.gds"
+report = "build/signoff/mac_tile_1g1/report.json"
+lib = { slow = "build/mac_tile/views/mac_tile_slow.lib", typical = "build/mac_tile/views/mac_tile_typical.lib", fast = "build/mac_tile/views/mac_tile_fast.lib" }
