@@ -54,6 +54,7 @@ module mac_engine
 
   // RESETS
   logic reset_async_n;
+  logic output_reset_n;
   logic core_reset;
   logic bridge_reset_n;
   // The synchronized presetn is a synchronous reset in the bridge and the asynchronous input of the core
@@ -62,29 +63,34 @@ module mac_engine
   logic apb_reset_n;
   /* verilator lint_on SYNCASYNCNET */
 
-  mac_reset_synchronizer u_core_reset_synchronizer (
-    .clk        (clk),
-    .reset_in_n (rst_n),
-    .test_mode  (test_mode),
-    .reset_n    (reset_async_n)
+  mac_reset_synchronizer #(
+    .OUTPUT_COPY (1'b1)
+  ) u_core_reset_synchronizer (
+    .clk            (clk),
+    .reset_in_n     (rst_n),
+    .test_mode      (test_mode),
+    .reset_n        (reset_async_n),
+    .output_reset_n (output_reset_n)
   );
 
   assign core_reset = ~reset_async_n;
 
   mac_reset_synchronizer u_apb_reset_synchronizer (
-    .clk        (pclk),
-    .reset_in_n (presetn),
-    .test_mode  (test_mode),
-    .reset_n    (apb_reset_n)
+    .clk            (pclk),
+    .reset_in_n     (presetn),
+    .test_mode      (test_mode),
+    .reset_n        (apb_reset_n),
+    .output_reset_n ()
   );
 
   // The core end leaves reset only after the pclk side, so even a presetn pulse shorter than a pclk period
   // resets both ends of the handshake.
   mac_reset_synchronizer u_bridge_reset_synchronizer (
-    .clk        (clk),
-    .reset_in_n (apb_reset_n),
-    .test_mode  (test_mode),
-    .reset_n    (bridge_reset_n)
+    .clk            (clk),
+    .reset_in_n     (apb_reset_n),
+    .test_mode      (test_mode),
+    .reset_n        (bridge_reset_n),
+    .output_reset_n ()
   );
 
   // REGISTER FILE
@@ -214,9 +220,9 @@ module mac_engine
   );
 
   // The handshake outputs fall with the asynchronous reset, before the registers behind them are reset.
-  assign opa_ready = a_ready & reset_async_n;
-  assign opb_ready = b_ready & reset_async_n;
-  assign op_replay = replay & reset_async_n;
+  assign opa_ready = a_ready & output_reset_n;
+  assign opb_ready = b_ready & output_reset_n;
+  assign op_replay = replay & output_reset_n;
 
   // OPERAND INPUT
   logic [ARRAY_SIDE*OPERAND_WIDTH-1:0] west_word;
@@ -796,7 +802,7 @@ module mac_engine
   mac_result_output u_result_output (
     .clk             (clk),
     .core_reset      (core_reset),
-    .reset_async_n   (reset_async_n),
+    .reset_async_n   (output_reset_n),
     .half_full       (half_full),
     .half_done       (half_done),
     .output_request  (output_request),

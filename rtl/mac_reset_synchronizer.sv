@@ -1,9 +1,12 @@
 // Reset synchronizer with asynchronous assertion and synchronous release.
-module mac_reset_synchronizer (
+module mac_reset_synchronizer #(
+  parameter bit OUTPUT_COPY = 1'b0
+) (
   input  logic clk,
   input  logic reset_in_n,
   input  logic test_mode,
-  output logic reset_n
+  output logic reset_n,
+  output logic output_reset_n
 );
 
   logic [1:0] stages;
@@ -18,5 +21,24 @@ module mac_reset_synchronizer (
 
   // Test mode hands the reset pin straight to the logic, so scan controls it.
   assign reset_n = test_mode ? reset_in_n : stages[1];
+
+  // OUTPUT COPY
+  // A second last stage, equal to stages[1] at every edge, gates only the block's handshake
+  // outputs. The reset tree behind stages[1] reaches every register and is too slow for an
+  // output's budget.
+  if (OUTPUT_COPY) begin : g_output_copy
+    logic output_stage;
+
+    always_ff @(posedge clk or negedge reset_in_n) begin
+      if (!reset_in_n)
+        output_stage <= 1'b0;
+      else
+        output_stage <= stages[0];
+    end
+
+    assign output_reset_n = test_mode ? reset_in_n : output_stage;
+  end else begin : g_no_output_copy
+    assign output_reset_n = reset_n;
+  end
 
 endmodule

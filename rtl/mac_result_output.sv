@@ -153,6 +153,7 @@ module mac_result_output
   logic       inject_armed;
   logic [7:0] inject_bit;
   logic       injected_before;
+  logic       inject_ready;
   logic       inject;
 
   always_ff @(posedge clk) begin
@@ -169,7 +170,8 @@ module mac_result_output
     end
   end
 
-  assign inject = load && inject_armed && !output_injected && !injected_before;
+  assign inject_ready = inject_armed && !output_injected && !injected_before;
+  assign inject = load && inject_ready;
 
   // OUTPUT REGISTER
   // The buffer holds rows inverted, so the output register keeps them inverted too and
@@ -181,7 +183,9 @@ module mac_result_output
   logic                  entered;
 
   assign next_beat = from_buffer ? entry[read_pointer] : arriving;
-  assign flip = inject ? (256'(1) << inject_bit) : '0;
+  // The flip is formed without load, so that res_ready reaches the output register's enable alone
+  // and not its 256 data inputs. The register only takes it when load is high.
+  assign flip = inject_ready ? (256'(1) << inject_bit) : '0;
 
   always_ff @(posedge clk) begin
     if (load) begin
