@@ -48,6 +48,12 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # clocked at the edge itself. Without this the estimate moves every port by its clock tree.
 set_clock_latency 0 [all_clocks]
 
+# ESTIMATE
+# The flow closes at the faster grade's period. Synthesis aims at 95% of it, since the layout's
+# clock skew and derates take some of the margin that its estimate leaves, and prices the low
+# threshold cells by area alone, since the kit's flavours share footprints.
+set_layout_estimate -figures {aim 0.95 leak_price 0}
+
 # BUILD
 synthesize -stages $out/stages
 write_hints $out/hints
