@@ -16,6 +16,11 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build_dir/final/$block.spef
 read_spef $build_dir/final/$block.spef
 
+# The reference register of the port delays is chosen again on the extracted wires.
+source flow/common/modes.tcl
+set_mode func
+set_case_analysis 0 [get_ports $scan_enable_port]
+
 # REPORTS
 set report $build_dir/final/timing.rpt
 set summary [list "block $block routed, propagated clocks, extracted wires"]

@@ -28,6 +28,10 @@ detailed_route -output_drc $build_dir/5_route_drc.rpt
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build_dir/5_route.spef
 read_spef $build_dir/5_route.spef
+
+# The port delays count from a reference register that stands at the mean clock arrival. It was
+# chosen on wires without parasitics, so the constraints are read again on the extracted ones.
+source flow/common/modes.tcl
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
 if {![info exists hold_margin_extracted]} { set hold_margin_extracted 5 }

@@ -22,13 +22,6 @@ set horizontal_pin_layer M4
 set vertical_pin_layer M5
 set pin_pitch 0.192
 
-# PORT DELAY CELLS
-# res_ready reaches 268 result registers through one buffer tree. Flat timing counts
-# the port budgets from the mean arrival over all registers, the tiles' included, which lies
-# later than the block's own reference, and there the fastest branch missed hold by 3.2 ps at
-# the slow corner. One delay cell behind the port buffer serves the whole fanout.
-set port_delay_cells {res_ready HB1xp67_ASAP7_75t_R}
-
 # REGISTERS BESIDE THEIR LOADS
 # The eight inject_bit registers of the result output drive a 256-way decoder beside the result
 # pins at the east edge, but global placement left them between their source, the register
