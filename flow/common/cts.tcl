@@ -10,11 +10,6 @@ estimate_parasitics -placement
 # CLOCK TREE
 source flow/$block/clock.tcl
 
-# SPARE FLOPS
-# The tree builder needs the spare flops free. Behind the tree they keep the size that the
-# floorplan notes derive, so repair buffers their scan links instead of resizing them.
-set_dont_touch [get_cells -quiet spare_*_flop_*]
-
 # PORT BUDGETS BEHIND THE TREE
 # The port delays count from the mean arrival at the registers, which only the built tree
 # gives, so the constraints are read again.

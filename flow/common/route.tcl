@@ -45,6 +45,9 @@ detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build_dir/5_route_drc.rpt
 
+# LAST HOLD MISSES
+source flow/common/hold_eco.tcl
+
 # FILL
 filler_placement $fill_cells
 global_connect
