@@ -144,7 +144,7 @@ $(BUILD)/$(1)/4_cts_timing.rpt: $(BUILD)/$(1)/4_cts.odb flow/common/timing.tcl c
 	TIMING_STAGE=cts $(stage_env) $(PNR_RUN) -log $(BUILD)/$(1)/4_cts_timing.log flow/common/timing.tcl
 
 $(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/4_cts.odb flow/common/settings.tcl flow/common/kit.tcl \
-    flow/common/route.tcl flow/common/modes.tcl flow/$(1)/setup.tcl \
+    flow/common/route.tcl flow/common/hold_eco.tcl flow/common/modes.tcl flow/$(1)/setup.tcl \
     constraints/$(1).func.sdc constraints/$(1).shift.sdc $(PNR_HOOKS) FORCE
 	$$(call stamp,'$(SLOW_LIBS)' '$(FAST_LIBS)' 'CORE_PERIOD=$(CORE_PERIOD)')
 
@@ -248,7 +248,8 @@ check-cases: $(BUILD)/mac_tile/2_place.odb $(BUILD)/mac_tile/placed.v
 # CLOCK SKEW ACROSS THE TILES
 # The top's arrival at each tile's clock pin plus that tile's own latency to each of its
 # registers, from the final databases of both levels, at the slow corner. The spread across
-# all tiles' registers must stay within the specification's 100 ps.
+# all tiles' registers must stay within the specification's 100 ps. No arrival depends on
+# the core period, so the check runs once, at the flow's grade.
 # TOP_BUILD may name another build of the top, whose final views these checks then read
 # beside the tile's.
 TOP_BUILD ?= $(BUILD)/mac_engine
@@ -275,31 +276,70 @@ clock-skew-bad: $(FINALS)
 
 # FLAT TIMING ACROSS THE LEVELS
 # The top linked with the tiles' netlists, each level's extracted wires, both modes, one
-# session a corner. Both corners run before the verdict.
+# session a corner. The figures follow the core period, so every grade runs with its own
+# period into a folder of its own, and both corners run before each grade's verdict.
 FLAT_TIMING ?= $(BUILD)/mac_engine/flat_timing
 FLAT_LIBS_slow = $(SLOW_LIBS) $(SRAM_LIB)
 FLAT_LIBS_fast = $(FAST_LIBS) $(SRAM_LIB)
 FLAT_INPUTS := $(FINALS) $(TOP_BUILD)/final/mac_engine.spef $(BUILD)/mac_tile/final/mac_tile.spef \
                scripts/flat_timing.tcl constraints/mac_engine.func.sdc constraints/mac_engine.shift.sdc
-flat_corner = mkdir -p $(2) && FLAT_CORNER=$(1) FLAT_LIBS="$(FLAT_LIBS_$(1))" FLAT_DIR=$(2) FLAT_EDIT=$(3) \
-  FLAT_TOP_BUILD=$(TOP_BUILD) FLAT_TILE_BUILD=$(BUILD)/mac_tile \
+
+# Speed grades and their core periods in ps
+GRADE_PERIODS := 1g0=1000 1g1=909
+GRADES := $(foreach grade,$(GRADE_PERIODS),$(firstword $(subst =, ,$(grade))))
+grade_period = $(lastword $(subst =, ,$(filter $(1)=%,$(GRADE_PERIODS))))
+
+# $(1) corner, $(2) folder, $(3) change or empty, $(4) grade.
+flat_corner = mkdir -p $(2) && CORE_PERIOD=$(call grade_period,$(4)) FLAT_CORNER=$(1) FLAT_LIBS="$(FLAT_LIBS_$(1))" \
+  FLAT_DIR=$(2) FLAT_EDIT=$(3) FLAT_TOP_BUILD=$(TOP_BUILD) FLAT_TILE_BUILD=$(BUILD)/mac_tile \
   $(PNR_RUN) -log $(2)/$(1).log scripts/flat_timing.tcl > /dev/null
 
-flat-timing: $(FLAT_INPUTS)
-	status=0; \
-	$(call flat_corner,slow,$(FLAT_TIMING),) || status=1; \
-	$(call flat_corner,fast,$(FLAT_TIMING),) || status=1; \
-	for corner in slow fast; do head -4 $(FLAT_TIMING)/$$corner.rpt || tail -3 $(FLAT_TIMING)/$$corner.log; done; \
-	exit $$status
+# $(1) grade. Prints each corner's summary and the grade's verdict.
+flat_grade = status=0; \
+  $(call flat_corner,slow,$(FLAT_TIMING)/$(1),,$(1)) || status=1; \
+  $(call flat_corner,fast,$(FLAT_TIMING)/$(1),,$(1)) || status=1; \
+  for corner in slow fast; do head -4 $(FLAT_TIMING)/$(1)/$$corner.rpt || tail -3 $(FLAT_TIMING)/$(1)/$$corner.log; done; \
+  if test $$status = 0; then echo "flat-timing $(1): PASS"; else echo "flat-timing $(1): FAIL"; false; fi
 
-# The tiles' parasitics read for all copies but one must fail the check.
+$(addprefix flat-timing-,$(GRADES)): flat-timing-%: $(FLAT_INPUTS)
+	@$(call flat_grade,$*)
+
+flat-timing: $(FLAT_INPUTS)
+	@failed=0; \
+	$(foreach grade,$(GRADES),( $(call flat_grade,$(grade)) ) || failed=1; ) \
+	test $$failed = 0
+
+# The tiles' parasitics read for all copies but one must fail the check. The annotation does
+# not depend on the period, so the flow's grade is enough.
 flat-timing-bad: $(FLAT_INPUTS)
-	if $(call flat_corner,slow,$(FLAT_TIMING)_bad,tests/cases/mac_engine_flat_tile_spef_left_out.tcl); \
+	if $(call flat_corner,slow,$(FLAT_TIMING)_bad,tests/cases/mac_engine_flat_tile_spef_left_out.tcl,1g1); \
 	  then echo "flat timing passed a tile without parasitics"; exit 1; fi
 	grep "FAIL: .* drivers with loads have no parasitics" $(FLAT_TIMING)_bad/slow.log
 	@echo "flat timing: the check failed on a tile without parasitics"
 
-.PHONY: clock-skew clock-skew-bad flat-timing flat-timing-bad
+.PHONY: clock-skew clock-skew-bad flat-timing flat-timing-bad $(addprefix flat-timing-,$(GRADES))
+
+# GRADE DESCRIPTIONS
+# The 1.1 GHz configurations read the design descriptions with the grade's core period, at
+# which sign-off also runs the bench. They are written again only when their content changes.
+GRADE_DIR := $(BUILD)/grades
+grade_ns = $(shell awk 'BEGIN { print $(call grade_period,$(1)) / 1000 }')
+
+# $(1) design description, $(2) grade.
+define grade_design
+$(GRADE_DIR)/$(2)/$(notdir $(1)): $(1) scripts/grade_design.py FORCE
+	@mkdir -p $$(@D)
+	@python3 scripts/grade_design.py $(1) clk $$(call grade_ns,$(2)) $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "grades: $$@ written"; fi
+endef
+
+GRADE_DESIGNS := $(GRADE_DIR)/1g1/design.json $(GRADE_DIR)/1g1/mac_tile.json
+$(eval $(call grade_design,design.json,1g1))
+$(eval $(call grade_design,designs/mac_tile.json,1g1))
+
+grades: $(GRADE_DESIGNS)
+
+.PHONY: grades
 
 # CONTINUOUS INTEGRATION
 # The tile through global placement: design checks (unconstrained endpoints, constraints
@@ -310,4 +350,4 @@ ci-tile: mac_tile-checks mac_tile-floorplan-check mac_tile-equivalence mac_tile-
 .PHONY: check-cases ci-tile
 
 # TESTBENCH AND CONTINUOUS INTEGRATION
-include mk/bench.mk mk/stuck_drain.mk mk/pictures.mk mk/own_checks.mk mk/gating.mk mk/scan_shift.mk mk/signoff.mk mk/handoff.mk mk/eco.mk mk/ci.mk mk/spares.mk
+include mk/bench.mk mk/stuck_drain.mk mk/pictures.mk mk/own_checks.mk mk/gating.mk mk/scan_shift.mk mk/signoff.mk mk/handoff.mk mk/eco.mk mk/ci.mk mk/spares.mk mk/survivors.mk

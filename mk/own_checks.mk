@@ -103,6 +103,9 @@ $(eval $(call database_check_bad,channel-widths,scripts/channel_widths.tcl,mac_e
 # The bench's workload runs on the final netlists of both levels. A first run gives the load and
 # idle windows, and one more run for each window dumps the nets of the top and of every tile.
 # The router takes the power of each window at the typical corner with the final parasitics.
+# The activity follows the clock, so each grade runs the bench at its own core period and the
+# router reads the constraints at that period, with the runs and the verdict in a folder per
+# grade. The copies of the design and of the cell models are shared.
 POWER_DIR     := $(OWN_DIR)/power_ratio
 POWER_TOP     := power_ratio_dump
 POWER_INPUTS   = $(foreach level,$(OWN_LEVELS),$(call own_build,$(level))/final/$(level).v $(call own_build,$(level))/final/$(level).spef)
@@ -110,6 +113,7 @@ POWER_SOURCES := sim/fakeram7_64x256.sv $(TB_DIR)/mac_engine_tb_pkg.sv $(TB_DIR)
 POWER_TIMEOUT := 3600
 POWER_SCOPE   := $(POWER_TOP)/bench/dut
 POWER_KIT_CELLS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+POWER_GRADE   := 1g1
 
 # The netlists and parasitics are copied, and copied again only when they change, so that a
 # rebuild of either level while the runs go cannot mix two layouts.
@@ -131,63 +135,80 @@ $(POWER_DIR)/cells.stamp: $(POWER_KIT_CELLS)
 	  done; done
 	@touch $@
 
-# $(1) log, $(2) plusargs.
+# $(1) grade, $(2) log, $(3) plusargs.
 power_run = timeout $(POWER_TIMEOUT) $(SIM_RUN) --top-module $(POWER_TOP) --timescale 1ns/1ps +nospecify \
   $(POWER_DIR)/cells/*.v $(POWER_DIR)/design/mac_engine.v $(POWER_DIR)/design/mac_tile.v $(POWER_SOURCES) \
-  +test=workload +period_ns=$(BENCH_PERIOD) $(2) > $(1) 2>&1 \
-  || { tail -n 5 $(1); echo "power-ratio: the run of $(1) failed: FAIL"; exit 1; }
+  +test=workload +period_ns=$(call grade_ns,$(1)) $(3) > $(2) 2>&1 \
+  || { tail -n 5 $(2); echo "power-ratio $(1): the run of $(2) failed: FAIL"; exit 1; }
 
-# $(1) window, load or idle. Its start and end in ns from the first run.
-power_window = $$(awk '$$1 == "FIGURE" && $$2 == "$(1)_start_ns" { print $$3 }' $(POWER_DIR)/windows.log) \
-               $$(awk '$$1 == "FIGURE" && $$2 == "$(1)_end_ns" { print $$3 }' $(POWER_DIR)/windows.log)
+# $(1) grade, $(2) window, load or idle. Its start and end in ns from the first run.
+power_window = $$(awk '$$1 == "FIGURE" && $$2 == "$(2)_start_ns" { print $$3 }' $(POWER_DIR)/$(1)/windows.log) \
+               $$(awk '$$1 == "FIGURE" && $$2 == "$(2)_end_ns" { print $$3 }' $(POWER_DIR)/$(1)/windows.log)
 
-$(POWER_DIR)/windows.log: THREADS := $(OWN_THREADS)
-$(POWER_DIR)/windows.log: $(POWER_DIR)/design.stamp $(POWER_DIR)/cells.stamp $(POWER_SOURCES)
-	@$(call power_run,$@.run,)
-	@grep -qx 'BENCH PASS' $@.run || { echo "power-ratio: the workload failed on the netlists: FAIL"; exit 1; }
-	@mv $@.run $@
+# $(1) grade, $(2) window, $(3) folder of the reports, $(4) change or empty, $(5) log.
+power_report = set -- $(call power_window,$(1),$(2)); \
+  test -n "$$2" || { echo "power-ratio $(1): no $(2) window in $(POWER_DIR)/$(1)/windows.log: FAIL"; exit 1; }; \
+  env CORE_PERIOD=$(call grade_period,$(1)) POWER_DESIGN=$(POWER_DIR)/design POWER_VCD=$(POWER_DIR)/$(1)/$(2).vcd \
+    POWER_SCOPE=$(POWER_SCOPE) POWER_REPORT_DIR=$(3) \
+    POWER_FROM_PS=$$(awk "BEGIN { printf \"%.0f\", $$1 * 1000 }") POWER_TO_PS=$$(awk "BEGIN { printf \"%.0f\", $$2 * 1000 }") \
+    SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) CHECK_EDIT=$(4) \
+    timeout $(POWER_TIMEOUT) env $(PNR_RUN) scripts/power_ratio.tcl > $(5) 2>&1 \
+  || { rm -f $(3)/power.json; tail -n 5 $(5); echo "power-ratio $(1): the router's $(2) run failed: FAIL"; exit 1; }
 
-# The idle run waits for the load run, so that the two never share the threads.
-$(POWER_DIR)/idle.vcd: | $(POWER_DIR)/load.vcd
-$(POWER_DIR)/load.vcd $(POWER_DIR)/idle.vcd: THREADS := $(OWN_THREADS)
-$(POWER_DIR)/%.vcd: $(POWER_DIR)/windows.log
-	@set -- $(call power_window,$*); \
-	test $$# = 2 || { echo "power-ratio: no $* window in $<: FAIL"; exit 1; }; \
-	$(call power_run,$(POWER_DIR)/$*.log,+dump_file=$@.part +dump_from_ns=$$1 +dump_to_ns=$$2)
-	@mv $@.part $@
+# $(1) grade, $(2) folder of the idle reports, $(3) more options.
+power_verdict = python3 scripts/power_ratio.py --label 'power-ratio $(1)' --period-ns $(call grade_ns,$(1)) \
+  --windows $(POWER_DIR)/$(1)/windows.log --load-log $(POWER_DIR)/$(1)/load.log --idle-log $(POWER_DIR)/$(1)/idle.log \
+  --load-report $(POWER_DIR)/$(1)/load --idle-report $(2) --tile-design designs/mac_tile.json $(3)
 
-$(POWER_DIR)/load/power.json $(POWER_DIR)/idle/power.json: THREADS := $(OWN_THREADS)
-$(POWER_DIR)/%/power.json: $(POWER_DIR)/%.vcd scripts/power_ratio.tcl
-	@set -- $(call power_window,$*); \
-	env POWER_DESIGN=$(POWER_DIR)/design POWER_VCD=$< POWER_SCOPE=$(POWER_SCOPE) POWER_REPORT_DIR=$(@D) \
-	  POWER_FROM_PS=$$(awk "BEGIN { printf \"%.0f\", $$1 * 1000 }") POWER_TO_PS=$$(awk "BEGIN { printf \"%.0f\", $$2 * 1000 }") \
-	  SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) CHECK_EDIT= \
-	  timeout $(POWER_TIMEOUT) env $(PNR_RUN) scripts/power_ratio.tcl > $(POWER_DIR)/$*.power.log 2>&1 \
-	  || { rm -f $@; tail -n 5 $(POWER_DIR)/$*.power.log; echo "power-ratio: the router's $* run failed: FAIL"; exit 1; }
+# $(1) grade. The idle run waits for the load run, so that the two never share the threads.
+define power_grade
+$(POWER_DIR)/$(1)/windows.log: THREADS := $(OWN_THREADS)
+$(POWER_DIR)/$(1)/windows.log: $(POWER_DIR)/design.stamp $(POWER_DIR)/cells.stamp $(POWER_SOURCES)
+	@mkdir -p $$(@D)
+	@$$(call power_run,$(1),$$@.run,)
+	@grep -qx 'BENCH PASS' $$@.run || { echo "power-ratio $(1): the workload failed on the netlists: FAIL"; exit 1; }
+	@mv $$@.run $$@
 
-power_verdict = python3 scripts/power_ratio.py --windows $(POWER_DIR)/windows.log --load-log $(POWER_DIR)/load.log \
-  --idle-log $(POWER_DIR)/idle.log --load-report $(POWER_DIR)/load --idle-report $(1) \
-  --tile-design designs/mac_tile.json $(2)
+$(POWER_DIR)/$(1)/idle.vcd: | $(POWER_DIR)/$(1)/load.vcd
+$(POWER_DIR)/$(1)/load.vcd $(POWER_DIR)/$(1)/idle.vcd: THREADS := $(OWN_THREADS)
+$(POWER_DIR)/$(1)/load.vcd $(POWER_DIR)/$(1)/idle.vcd: $(POWER_DIR)/$(1)/%.vcd: $(POWER_DIR)/$(1)/windows.log
+	@set -- $$(call power_window,$(1),$$*); \
+	test -n "$$$$2" || { echo "power-ratio $(1): no $$* window in $$<: FAIL"; exit 1; }; \
+	$$(call power_run,$(1),$(POWER_DIR)/$(1)/$$*.log,+dump_file=$$@.part +dump_from_ns=$$$$1 +dump_to_ns=$$$$2)
+	@mv $$@.part $$@
 
-power-ratio: $(POWER_DIR)/load/power.json $(POWER_DIR)/idle/power.json
-	@$(call own_run,power-ratio,$(POWER_DIR)/verdict.log,$(call power_verdict,$(POWER_DIR)/idle))
+$(POWER_DIR)/$(1)/load/power.json $(POWER_DIR)/$(1)/idle/power.json: THREADS := $(OWN_THREADS)
+$(POWER_DIR)/$(1)/load/power.json $(POWER_DIR)/$(1)/idle/power.json: $(POWER_DIR)/$(1)/%/power.json: \
+    $(POWER_DIR)/$(1)/%.vcd scripts/power_ratio.tcl
+	@$$(call power_report,$(1),$$*,$$(@D),,$(POWER_DIR)/$(1)/$$*.power.log)
+
+power-ratio-$(1): $(POWER_DIR)/$(1)/load/power.json $(POWER_DIR)/$(1)/idle/power.json
+	@$$(call own_run,power-ratio $(1),$(POWER_DIR)/$(1)/verdict.log,$$(call power_verdict,$(1),$(POWER_DIR)/$(1)/idle))
+endef
+
+$(foreach grade,$(GRADES),$(eval $(call power_grade,$(grade))))
+
+# Both grades run, whatever the first gave.
+power-ratio:
+	@failed=0; \
+	for grade in $(GRADES); do $(MAKE) --no-print-directory -f $(OWN_MAKEFILE) power-ratio-$$grade || failed=1; done; \
+	test $$failed = 0
 
 # Every tile clock pin toggles in the idle window as under full load, as with clock gates
 # that never close. A second case names the northwest copy, the quietest, as the tile's
-# source of activity.
+# source of activity. Neither depends on the period, so the flow's grade alone runs them. A
+# third judges the flow's grade against the other grade's period, as when a bench runs at
+# the wrong clock.
 POWER_BAD_EDIT := tests/cases/power_ratio_tile_clocks_running.tcl
+POWER_BAD_DIR  := $(POWER_DIR)/$(POWER_GRADE)
+POWER_OTHER_GRADE := 1g0
 
 power-ratio-bad: THREADS := $(OWN_THREADS)
-power-ratio-bad: $(POWER_DIR)/load/power.json $(POWER_DIR)/idle.vcd
-	@set -- $(call power_window,idle); \
-	env POWER_DESIGN=$(POWER_DIR)/design POWER_VCD=$(POWER_DIR)/idle.vcd POWER_SCOPE=$(POWER_SCOPE) \
-	  POWER_REPORT_DIR=$(POWER_DIR)/idle_clocks_running \
-	  POWER_FROM_PS=$$(awk "BEGIN { printf \"%.0f\", $$1 * 1000 }") POWER_TO_PS=$$(awk "BEGIN { printf \"%.0f\", $$2 * 1000 }") \
-	  SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) CHECK_EDIT=$(POWER_BAD_EDIT) \
-	  timeout $(POWER_TIMEOUT) env $(PNR_RUN) scripts/power_ratio.tcl > $(POWER_DIR)/idle_clocks_running.power.log 2>&1 \
-	  || { tail -n 5 $(POWER_DIR)/idle_clocks_running.power.log; echo "power-ratio: the router's run failed: FAIL"; exit 1; }
-	@$(call own_run_bad,power-ratio,$(POWER_DIR)/verdict_bad.log,$(call power_verdict,$(POWER_DIR)/idle_clocks_running),of full load. typical corner. limit under 15%: FAIL)
-	@$(call own_run_bad,power-ratio,$(POWER_DIR)/verdict_quiet_tile.log,$(call power_verdict,$(POWER_DIR)/idle,--tile-instance u_tile_0_0),not from the busiest copy)
+power-ratio-bad: $(POWER_BAD_DIR)/load/power.json $(POWER_BAD_DIR)/idle.vcd
+	@$(call power_report,$(POWER_GRADE),idle,$(POWER_BAD_DIR)/idle_clocks_running,$(POWER_BAD_EDIT),$(POWER_BAD_DIR)/idle_clocks_running.power.log)
+	@$(call own_run_bad,power-ratio $(POWER_GRADE),$(POWER_BAD_DIR)/verdict_bad.log,$(call power_verdict,$(POWER_GRADE),$(POWER_BAD_DIR)/idle_clocks_running),of full load. typical corner. .* limit under 15%: FAIL)
+	@$(call own_run_bad,power-ratio $(POWER_GRADE),$(POWER_BAD_DIR)/verdict_quiet_tile.log,$(call power_verdict,$(POWER_GRADE),$(POWER_BAD_DIR)/idle,--tile-instance u_tile_0_0),not from the busiest copy)
+	@$(call own_run_bad,power-ratio $(POWER_GRADE),$(POWER_BAD_DIR)/verdict_other_period.log,$(call power_verdict,$(POWER_GRADE),$(POWER_BAD_DIR)/idle,--period-ns $(call grade_ns,$(POWER_OTHER_GRADE))),ran the bench at [0-9.]* ns. not at the grade)
 
 # ALL
 # Every check runs, whatever the ones before it gave.
@@ -203,4 +224,4 @@ own-checks-bad:
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -f $(OWN_MAKEFILE) $$check-bad || failed=1; done; \
 	test $$failed = 0
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) $(addprefix power-ratio-,$(GRADES))

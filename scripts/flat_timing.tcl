@@ -83,7 +83,7 @@ if {[llength $unannotated] + $dangling < $unannotated_count} {
 # REPORTS
 set report $out_dir/$corner.rpt
 set summary [list \
-    "mac_engine flat with 16 tiles, $corner corner, propagated clocks, extracted wires of both levels"]
+    "mac_engine flat with 16 tiles, core period $::env(CORE_PERIOD) ps, $corner corner, propagated clocks, extracted wires of both levels"]
 set failures {}
 foreach scene {func shift} {
     set setup_wns [worst_slack -max -scene $scene]
@@ -117,4 +117,4 @@ if {[llength $unannotated] || $partial} {
 
 foreach failure $failures { puts "FAIL: $failure" }
 if {[llength $failures]} { exit 1 }
-puts "flat timing at the $corner corner: PASS"
+puts "flat timing at the $corner corner, core period $::env(CORE_PERIOD) ps: PASS"

@@ -23,9 +23,10 @@ set interfaces {
 
 # SLACK
 # Functional mode at SS and FF, from the extracted wires and the port budgets of the constraints.
+# The slack follows the core period, which the first line gives.
 file mkdir $build_dir/views
 set report $build_dir/views/$block.port_slack.rpt
-set lines {}
+set lines [list [format "core period %.0f ps" [get_property [get_clocks clk] period]]]
 foreach {name direction patterns} $interfaces {
     set ports [get_ports $patterns]
     set side [expr {$direction eq "in" ? "-from" : "-to"}]

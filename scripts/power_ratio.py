@@ -21,7 +21,7 @@ def read_lines(path, faults):
 
 
 def read_run(path, faults):
-    """FIGURE lines of a testbench run, which must have passed."""
+    """FIGURE lines and core period of a testbench run, which must have passed."""
     lines = read_lines(path, faults)
     if lines is None:
         return {}
@@ -32,6 +32,9 @@ def read_run(path, faults):
             faults.append(f"unparsed line in {path}: {line}")
         elif match:
             figures[match.group(1)] = float(match.group(2))
+        clock = re.search(r"\] run \w+, seed \d+, clk ([0-9.]+) ns$", line)
+        if clock and "clk_ns" not in figures:
+            figures["clk_ns"] = float(clock.group(1))
     if "BENCH PASS" not in lines or any(line.startswith("BENCH FAIL") for line in lines):
         faults.append(f"the testbench did not pass in {path}")
     for names in WINDOWS.values():
@@ -120,6 +123,8 @@ def main():
     parser.add_argument("--min-annotated-pct", type=float, default=95.0)
     parser.add_argument("--tile-design", required=True, help="design description of the tile, naming its copy")
     parser.add_argument("--tile-instance", help="that copy, given directly instead")
+    parser.add_argument("--label", default="power-ratio", help="start of every printed line, naming the grade")
+    parser.add_argument("--period-ns", type=float, help="the grade's core period, at which every run must have clocked")
     args = parser.parse_args()
     faults = []
 
@@ -127,11 +132,23 @@ def main():
     # Every run is the same workload on the same netlists, so the dump runs must print the
     # windows of the first run exactly.
     figures = read_run(args.windows, faults)
+    runs = {args.windows: figures}
     for window, log in (("load", args.load_log), ("idle", args.idle_log)):
         other = read_run(log, faults)
+        runs[log] = other
         for name in WINDOWS[window]:
             if name in figures and name in other and figures[name] != other[name]:
                 faults.append(f"{log} gives {name} {other[name]}, the first run {figures[name]}")
+
+    # PERIOD
+    # Every run must have clocked the core at the grade's period, which the bench prints first.
+    if args.period_ns:
+        for log, run in runs.items():
+            clock_ns = run.get("clk_ns")
+            if clock_ns is None:
+                faults.append(f"no core period in {log}")
+            elif abs(clock_ns - args.period_ns) > 0.0005:
+                faults.append(f"{log} ran the bench at {clock_ns:g} ns, not at the grade's {args.period_ns:g} ns")
 
     # REPORTS
     reports = {}
@@ -149,7 +166,7 @@ def main():
             annotated = sum(count for origin, count in activity.items() if origin in ANNOTATED)
             share = 100.0 * annotated / total if total else 0.0
             origins = ", ".join(f"{origin} {count}" for origin, count in sorted(activity.items()))
-            print(f"power-ratio: {window} window, activity of {annotated} of {total} pins set ({share:.2f}%; "
+            print(f"{args.label}: {window} window, activity of {annotated} of {total} pins set ({share:.2f}%; "
                   f"{origins}), {report['parasitics'].get('unannotated', '?')} drivers without parasitics")
             if share < args.min_annotated_pct:
                 faults.append(f"the {window} window gives the activity of {share:.2f}% of the pins, "
@@ -160,7 +177,7 @@ def main():
             if abs(sum(power[group] for group in GROUPS[:-1]) - power["Total"]) > 0.01 * power["Total"]:
                 faults.append(f"the groups of {directory}/power.json do not add up to its total")
             report["cells_w"] = cells
-            print(f"power-ratio: {window} window, standard cells {1000 * cells:.3f} mW "
+            print(f"{args.label}: {window} window, standard cells {1000 * cells:.3f} mW "
                   f"(sequential {1000 * power['Sequential']:.3f}, combinational {1000 * power['Combinational']:.3f}, "
                   f"clock {1000 * power['Clock']:.3f}), macros {1000 * power['Macro']:.3f} mW")
 
@@ -172,24 +189,25 @@ def main():
         busiest = max(tiles, key=lambda tile: tiles[tile][3])
         for tile in sorted(tiles):
             internal, switching, leakage, total = (1000 * value for value in tiles[tile])
-            print(f"power-ratio: load window, {tile} {total:.3f} mW (internal {internal:.3f}, "
+            print(f"{args.label}: load window, {tile} {total:.3f} mW (internal {internal:.3f}, "
                   f"switching {switching:.3f}, leakage {leakage:.3f})")
-        print(f"power-ratio: load window, tile copies {1000 * sum(tile[3] for tile in tiles.values()):.3f} mW "
+        print(f"{args.label}: load window, tile copies {1000 * sum(tile[3] for tile in tiles.values()):.3f} mW "
               f"together, busiest {busiest}, sign-off activity from {instance}")
         if instance != busiest:
             faults.append(f"the tile's sign-off activity comes from {instance}, not from the busiest copy {busiest}")
 
     # VERDICT
     for fault in faults:
-        print(f"power-ratio: FAULT: {fault}")
+        print(f"{args.label}: FAULT: {fault}")
     load = reports["load"].get("cells_w")
     idle = reports["idle"].get("cells_w")
     if faults or not load or idle is None:
-        print(f"power-ratio: not measured, limit under {args.limit_pct:.0f}%: FAIL")
+        print(f"{args.label}: not measured, limit under {args.limit_pct:.0f}%: FAIL")
         return 1
     ratio = 100.0 * idle / load
     verdict = "PASS" if ratio < args.limit_pct else "FAIL"
-    print(f"power-ratio: idle standard-cell power {ratio:.2f}% of full load, typical corner, "
+    period = f"bench period {args.period_ns:g} ns, " if args.period_ns else ""
+    print(f"{args.label}: idle standard-cell power {ratio:.2f}% of full load, typical corner, {period}"
           f"limit under {args.limit_pct:.0f}%: {verdict}")
     return 0 if verdict == "PASS" else 1
 
