@@ -544,6 +544,7 @@ if {$step eq "flat"} {
 # 15 ps ramp, so the limit is -2 ps.
 if {$step eq "verdict"} {
     set label handoff-check
+    if {[info exists ::env(HANDOFF_LABEL)] && $::env(HANDOFF_LABEL) ne ""} { set label $::env(HANDOFF_LABEL) }
     set tolerance_ps 2.0
     set failed 0
 
@@ -575,7 +576,8 @@ if {$step eq "verdict"} {
     }
 
     # PINS AGAINST THE REFERENCE
-    # Names, directions, layers and shapes must equal those of the last release's abstract.
+    # Names, directions, layers, shapes and the order of the pins must equal those of the last
+    # release's abstract.
     set reference [read_results $out_dir/reference.results]
     if {$reference eq ""} {
         puts "$label: the reference run left no results: FAIL"
@@ -605,6 +607,15 @@ $direction, not $reference_direction"
                 lappend differences "pin $name is not in the reference abstract"
             }
         }
+        if {![llength $differences] && [dict keys $pins] ne [dict keys $reference_pins]} {
+            set position 0
+            foreach name [dict keys $pins] reference_name [dict keys $reference_pins] {
+                if {$name ne $reference_name} break
+                incr position
+            }
+            lappend differences "the pins are in another order than in the reference abstract,\
+pin [incr position] is $name, not $reference_name"
+        }
         foreach difference [lrange $differences 0 19] { puts "$label: FAULT: $difference" }
         if {[llength $differences] > 20} {
             puts "$label: FAULT: and [expr {[llength $differences] - 20}] more differences from the reference abstract"
@@ -612,7 +623,7 @@ $direction, not $reference_direction"
         if {[llength $differences]} {
             set failed 1
         } else {
-            puts "$label: [dict size $pins] pins with the names, directions, layers and shapes of\
+            puts "$label: [dict size $pins] pins with the names, directions, layers, shapes and order of\
 [dict get $reference lef]: PASS"
         }
     }

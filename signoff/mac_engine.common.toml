@@ -1,8 +1,3 @@
-[files]
-synth = "build/mac_engine/synth/mac_engine.v"
-def = "build/mac_engine/final/mac_engine.def"
-gds = "build/mac_engine/final/mac_engine.gds"
-
 # POWER
 # Sign-off power and IR drop take the sustained full-load window of the workload, which the
 # bench prints, not the whole run with its start-up and idle stretches.

@@ -2,6 +2,11 @@ include = ["signoff/mac_engine.limits.toml", "signoff/mac_engine.common.toml"]
 design = "design.json"
 patience = 4
 
+[files]
+synth = "build/mac_engine/synth/mac_engine.v"
+def = "build/mac_engine/final/mac_engine.def"
+gds = "build/mac_engine/final/mac_engine.gds"
+
 # MODES
 # Both modes take the core period of the grade.
 [[mode]]

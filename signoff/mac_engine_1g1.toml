@@ -3,6 +3,11 @@ name = "mac_engine_1g1"
 design = "build/grades/1g1/design.json"
 patience = 4
 
+[files]
+synth = "build/mac_engine/synth/mac_engine.v"
+def = "build/mac_engine/final/mac_engine.def"
+gds = "build/mac_engine/final/mac_engine.gds"
+
 # MODES
 # Both modes take the core period of the grade.
 [[mode]]

@@ -1,15 +1,19 @@
-include = "signoff/mac_engine.limits.toml"
+include = ["signoff/mac_engine.limits.toml", "signoff/mac_engine.common.toml"]
 name = "mac_engine_eco"
 design = "build/eco/src/design.json"
 patience = 4
 
+# The ECO's build folder. The bad patches of tests/cases run with -D eco=FOLDER.
+[vars]
+eco = "build/eco"
+
 [files]
-synth = "build/eco/synth/mac_engine.v"
-def = "build/eco/final/mac_engine.def"
-gds = "build/eco/final/mac_engine.gds"
+synth = "$eco/synth/mac_engine.v"
+def = "$eco/final/mac_engine.def"
+gds = "$eco/final/mac_engine.gds"
 
 # FROZEN START
-# Release 1.2's routed top. Release 1.2.1 changes metal and vias alone: its base layers, the
+# The released routed top. A metal step changes metal and vias alone: its base layers, the
 # clock tree, ports, pins, pin order and outline stay as they were.
 [frozen]
 start = "build/mac_engine/final/mac_engine.def"
@@ -33,107 +37,23 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# POWER
-# Sign-off power and IR drop take the sustained full-load window of the workload, which the
-# bench prints, not the whole run with its start-up and idle stretches.
-[power]
-from_ns = "load_start_ns"
-to_ns = "load_end_ns"
-
+# MODES
+# Both modes take the core period of the grade.
 [[mode]]
 name = "func"
 sdc = ["constraints/mac_engine.func.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/mac_engine.shift.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
-[[macro]]
-name = "fakeram7_64x256"
-model = ["sim/fakeram7_64x256.sv"]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
-
+# TILES
+# The tiles' power comes from the tile's sign-off run at the same grade.
 [[macro]]
 name = "mac_tile"
 lef = "build/mac_tile/views/mac_tile.lef"
 gds = "build/mac_tile/final/mac_tile.gds"
+report = "build/signoff/mac_tile/report.json"
 lib = { slow = "build/mac_tile/views/mac_tile_slow.lib", typical = "build/mac_tile/views/mac_tile_typical.lib", fast = "build/mac_tile/views/mac_tile_fast.lib" }
-
-# SCAN PORTS IN FUNCTIONAL MODE
-# The pclk chain is timed like the APB, the clk chains like the result stream.
-[[timing.port]]
-name = "scan_in[20]"
-modes = ["func"]
-input_ns = [0.0, 4.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "scan_out[20]"
-modes = ["func"]
-output_ns = [0.0, 4.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.5]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.5]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
-
-[[allow]]
-what = "unread_input"
-names = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]", "apb_pprot", "apb_pstrb[3]"]
-reason = "the bridge takes a transfer in its setup cycle and answers with apb_pready, so the access phase needs no apb_penable; accesses are whole words and the protection bits are ignored, as the interface states; no register has a writable bit in byte 3"
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_bridge.acknowledge_toggle", "u_apb_bridge.request_toggle"]
-reason = "the APB bridge's toggle handshake, one two-flop synchronizer each way"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset_synchronizer.stages"]
-reason = "the core reset pin, asserted asynchronously and released through its synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["presetn"]
-to = ["u_apb_reset_synchronizer.stages", "u_bridge_reset_synchronizer.stages"]
-reason = "the APB reset pin, released through a synchronizer in pclk and, for the bridge's core end, in clk"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_apb_reset_synchronizer.stages[1]"]
-to = ["u_bridge_reset_synchronizer.stages"]
-reason = "the bridge's core end takes the APB reset from the pclk synchronizer, so a presetn pulse shorter than a pclk cycle resets both ends"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_bridge.access_address", "u_apb_bridge.access_strobe", "u_apb_bridge.access_write", "u_apb_bridge.access_write_data"]
-reason = "the request is held in pclk registers while its toggle crosses, and the core end reads it only once the synchronized toggle differs from its acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_bridge.core_read_data", "u_apb_bridge.core_error"]
-reason = "the answer is held by the core end until its acknowledge toggle has crossed, and the pclk side takes it only then"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-reason = "a reset's assertion reaches the synchronous resets through its synchronizer's asynchronous clear, as intended, so that no port takes a transfer once a reset arrives; the release is synchronous"

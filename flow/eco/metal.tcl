@@ -74,12 +74,18 @@ foreach name [dict keys $touched_nets] {
 }
 
 # ROUTING OF THE PATCH
+# An empty patch leaves every wire as it was. The router is not run then, since detailed
+# routing of an untouched block can still move wires.
 foreach name [dict keys $touched_nets] {
     set net [$db_block findNet $name]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
-detailed_route -output_drc $build_dir/eco_route_drc.rpt
+if {[dict size $touched_nets]} {
+    detailed_route -output_drc $build_dir/eco_route_drc.rpt
+} else {
+    puts "eco: the patch touches no net, no routing"
+}
 
 # BASE LAYERS
 # Every start cell must stand as it stood, with its master, and no cell may be new.
