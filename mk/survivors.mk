@@ -1,0 +1,118 @@
+# MUTANT SURVIVORS
+# Directed tests that kill survivors of the mutant draws, and proofs that others change no
+# output. Every mutant is a patch applied to a copy of the RTL.
+SURVIVORS_DIR     ?= $(BUILD)/survivors
+SURVIVORS_THREADS := 4
+SURVIVORS_TIMEOUT := 300
+SURVIVORS_RTL      = rtl/mac_pkg.sv $(filter-out rtl/mac_pkg.sv,$(sort $(wildcard rtl/*.sv))) sim/fakeram7_64x256.sv
+
+# DIRECTED TESTS
+# Each test names its top, sources, runs with their plusargs and the label of its verdict lines.
+SURVIVOR_TESTS := compare_rearm
+
+survivor_top_compare_rearm     := compare_rearm_tb
+survivor_sources_compare_rearm := tests/survivors/compare_rearm_tb.sv
+survivor_label_compare_rearm   := COMPARE_REARM
+survivor_runs_compare_rearm    := single rearm
+survivor_args_compare_rearm_single :=
+survivor_args_compare_rearm_rearm  := +rearm
+
+# MUTANTS
+# Each mutant names its test, the run that must fail on it and the line that gives the reason.
+# The other runs of the test must still pass on the mutant.
+SURVIVOR_MUTANTS := 3_3_injected_before_held
+
+survivor_test_3_3_injected_before_held   := compare_rearm
+survivor_fails_3_3_injected_before_held  := rearm
+survivor_reason_3_3_injected_before_held := COMPARE_REARM FAIL rearm: the re-armed injection was lost
+
+# $(1) folder, $(2) patch.
+define survivor_copy
+rm -rf $(1); mkdir -p $(1); \
+cp --parents $(SURVIVORS_RTL) $(1)/; \
+patch -p1 --batch --forward --no-backup-if-mismatch --quiet -d $(1) < $(2)
+endef
+
+# $(1) test, $(2) run, $(3) folder of a patched copy or empty, $(4) log, $(5) name of the RTL.
+# A run passes when the simulator exits 0, the last verdict line is PASSED and no line reports
+# a failure.
+define survivor_run
+start=$$(date +%s.%N); status=0; \
+timeout $(SURVIVORS_TIMEOUT) $(SIM_RUN) $(SIM_TOP_OPTION) $(survivor_top_$(1)) --timescale 1ns/1ps \
+  $(addprefix $(3),$(SURVIVORS_RTL)) $(BENCH_CELLS) $(survivor_sources_$(1)) $(survivor_args_$(1)_$(2)) \
+  > $(4) 2>&1 || status=$$?; \
+seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+last=$$(grep '^$(survivor_label_$(1)) ' $(4) | tail -n 1 || true); \
+if test $$status = 0 && test "$$last" = "$(survivor_label_$(1)) PASSED" && ! grep -q '^$(survivor_label_$(1)) FAIL ' $(4); then \
+  printf '%-30s %-16s %-8s %7.2f s  passed\n' $(5) $(1) $(2) $$seconds; \
+else \
+  printf '%-30s %-16s %-8s %7.2f s  FAILED (exit %s)\n' $(5) $(1) $(2) $$seconds $$status; \
+  grep '^$(survivor_label_$(1)) FAIL ' $(4) || tail -n 5 $(4); false; \
+fi
+endef
+
+# $(1) mutant. The failing run must fail for its reason, and every other run must pass.
+define survivor_mutant
+$(call survivor_copy,$(SURVIVORS_DIR)/$(1),tests/cases/survivor_$(1).patch) || failed=1; \
+$(foreach run,$(survivor_runs_$(survivor_test_$(1))),$(if $(filter $(run),$(survivor_fails_$(1))),\
+if ( $(call survivor_run,$(survivor_test_$(1)),$(run),$(SURVIVORS_DIR)/$(1)/,$(SURVIVORS_DIR)/$(1)/$(run).log,$(1)) ); then \
+  echo "survivors: mutant $(1) passed $(run)"; failed=1; \
+elif ! grep -q '^$(survivor_reason_$(1))' $(SURVIVORS_DIR)/$(1)/$(run).log; then \
+  echo "survivors: mutant $(1) failed $(run) for another reason"; failed=1; \
+fi;,\
+( $(call survivor_run,$(survivor_test_$(1)),$(run),$(SURVIVORS_DIR)/$(1)/,$(SURVIVORS_DIR)/$(1)/$(run).log,$(1)) ) || failed=1;))
+endef
+
+survivors: THREADS := $(SURVIVORS_THREADS)
+survivors: $(SURVIVORS_RTL) $(foreach test,$(SURVIVOR_TESTS),$(survivor_sources_$(test))) \
+    $(foreach mutant,$(SURVIVOR_MUTANTS),tests/cases/survivor_$(mutant).patch)
+	@mkdir -p $(SURVIVORS_DIR)/design
+	@failed=0; \
+	$(foreach test,$(SURVIVOR_TESTS),$(foreach run,$(survivor_runs_$(test)),\
+	( $(call survivor_run,$(test),$(run),,$(SURVIVORS_DIR)/design/$(test).$(run).log,design) ) || failed=1;)) \
+	$(foreach mutant,$(SURVIVOR_MUTANTS),$(call survivor_mutant,$(mutant))) \
+	test $$failed = 0 && echo "survivors: every test passed on the design and killed its mutant"
+
+# PROOFS
+# Mutant 12 of seed 2 sets the parity select's default arm, which only output word 3 reaches.
+# The buffer's other signals are first matched against the design with the SRAMs as shared
+# black boxes. The parity select is then proved with the result output's read sequence driving
+# it, from all inputs of the pair. The proof must refute a select that sends word 2 to the
+# default arm.
+PROOFS_DIR   := $(SURVIVORS_DIR)/proofs
+PROOF_FILES  := tests/survivors/parity_path.sv tests/survivors/sram_blackbox.sv tests/survivors/parity_select.blacklist
+PROOF_SBY    := tests/survivors/parity_select.sby
+PROOF_EQUIV  := tests/survivors/parity_buffer.ys
+PROOF_TIMEOUT := 900
+
+# $(1) case, $(2) patch. The design and the patched copy side by side.
+define proof_case
+rm -rf $(PROOFS_DIR)/$(1); mkdir -p $(PROOFS_DIR)/$(1)/design; \
+cp --parents $(SURVIVORS_RTL) $(PROOF_FILES) $(PROOFS_DIR)/$(1)/design/; \
+$(call survivor_copy,$(PROOFS_DIR)/$(1)/mutant,$(2)); \
+cp --parents $(PROOF_FILES) $(PROOFS_DIR)/$(1)/mutant/
+endef
+
+# $(1) case. Prints the verdict line of the proof and its time.
+define proof_run
+start=$$(date +%s); status=0; \
+timeout $(PROOF_TIMEOUT) sby -f -d $(PROOFS_DIR)/$(1)/proof $(PROOF_SBY) > $(PROOFS_DIR)/$(1)/proof.log 2>&1 || status=$$?; \
+echo "$(1): $$(grep -o 'DONE (.*' $(PROOFS_DIR)/$(1)/proof.log || echo "no verdict, exit $$status"), $$(( $$(date +%s) - start )) s"; \
+test $$status = 0 && grep -q 'DONE (PASS, rc=0)' $(PROOFS_DIR)/$(1)/proof.log
+endef
+
+survivors-proofs: $(SURVIVORS_RTL) $(PROOF_FILES) $(PROOF_SBY) $(PROOF_EQUIV) \
+    tests/cases/survivor_2_12_parity_default.patch tests/cases/survivor_bad_parity_word_two.patch
+	@$(call proof_case,2_12_parity_default,tests/cases/survivor_2_12_parity_default.patch)
+	@cd $(PROOFS_DIR)/2_12_parity_default && yosys -q -l equiv.log -s $(CURDIR)/$(PROOF_EQUIV) > /dev/null 2>&1 \
+	  || { tail -n 5 $(PROOFS_DIR)/2_12_parity_default/equiv.log; echo "survivors-proofs: the buffer differs outside the parity select"; exit 1; }
+	@grep 'Of those cells' $(PROOFS_DIR)/2_12_parity_default/equiv.log | sed 's/^ */2_12_parity_default: buffer outside the select: /'
+	@$(call proof_run,2_12_parity_default) || { echo "survivors-proofs: the parity select was not proved"; exit 1; }
+	@$(call proof_case,bad_parity_word_two,tests/cases/survivor_bad_parity_word_two.patch)
+	@if ( $(call proof_run,bad_parity_word_two) ); then echo "survivors-proofs: the proof passed a select that drops word 2"; exit 1; fi; \
+	grep -q 'DONE (FAIL, rc=2)' $(PROOFS_DIR)/bad_parity_word_two/proof.log && \
+	  grep -q 'failed assertion miter\.' $(PROOFS_DIR)/bad_parity_word_two/proof.log \
+	  || { echo "survivors-proofs: the bad case failed for another reason"; exit 1; }
+	@echo "survivors-proofs: mutant 12 of seed 2 proved equal, and the bad case refuted"
+
+.PHONY: survivors survivors-proofs

@@ -1,0 +1,11 @@
+// Empty SRAM macro for the proofs, whose outputs then come from no logic of the design.
+(* blackbox *)
+module fakeram7_64x256 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [5:0]   addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+endmodule
