@@ -17,12 +17,18 @@ set delay_cells {
     HB4xp67_ASAP7_75t_R 42 110
 }
 if {![info exists hold_eco_margin]} { set hold_eco_margin 3 }
+if {![info exists hold_eco_port_margin]} { set hold_eco_port_margin $hold_eco_margin }
 
 set repairs {}
 set seen {}
-foreach path [find_timing_paths -path_delay min -slack_max $hold_eco_margin -group_path_count 1000 -endpoint_path_count 1] {
+set slack_limit [expr {max($hold_eco_margin, $hold_eco_port_margin)}]
+foreach path [find_timing_paths -path_delay min -slack_max $slack_limit -group_path_count 2000 -endpoint_path_count 1] {
     set endpoint [get_property $path endpoint]
     set pin $endpoint
+    set startpoint [get_property $path startpoint]
+    set at_port [expr {[$endpoint is_top_level_port] || [$startpoint is_top_level_port]}]
+    set margin [expr {$at_port ? $hold_eco_port_margin : $hold_eco_margin}]
+    if {[get_property $path slack] >= $margin} continue
     # An output port's delay cell goes in front of its port buffer, since the net between them
     # is kept.
     if {[$endpoint is_top_level_port]} {
@@ -44,7 +50,7 @@ foreach path [find_timing_paths -path_delay min -slack_max $hold_eco_margin -gro
     foreach {cell fast slow} $delay_cells {
         if {$setup - 1.2 * $slow < 10} break
         set chosen $cell
-        if {$hold + $fast >= $hold_eco_margin} break
+        if {$hold + $fast >= $margin} break
     }
     if {$chosen eq ""} {
         puts "hold eco: $name misses by [format %.1f $hold] ps with [format %.1f $setup] ps of setup, left"

@@ -52,6 +52,12 @@ set hold_margin_cts none
 set hold_margin_global_route none
 set hold_margin_extracted 5
 
+# Flat timing counts the port budgets from the mean arrival over every register, the tiles'
+# included, which lies elsewhere than the top's own: there res_data missed hold by 7.3 ps at the
+# fast corner where the top alone met it by 3.5 ps, and res_ready's result registers by 2.4 ps
+# at the slow corner. The last hold ECO holds port paths 15 ps clear.
+set hold_eco_port_margin 15
+
 # PLACEMENT
 set place_density 0.60
 
