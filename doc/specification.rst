@@ -2,7 +2,7 @@ Specification of the MAC engine
 ===============================
 
 The MAC engine is a 24 x 24 output-stationary systolic array of signed INT8 multiply-accumulate PEs for an
-automotive NPU, built in the ASAP7 kit for a 1.0 GHz core clock. Each 24 x 24 INT32 output tile ``C = A x B``
+automotive NPU, built in the ASAP7 kit for a 1.1 GHz core clock and sold at 1.0 GHz and 1.1 GHz. Each 24 x 24 INT32 output tile ``C = A x B``
 is computed twice, in two passes whose operands are swapped and rotated, so that every result is produced by two
 different PEs and drained over two different paths. A comparator checks the second pass against the first. A
 tile that mismatches is computed once more, and a second mismatch raises ``fault`` to the safety manager.
@@ -14,7 +14,10 @@ file. The NPU carries eight engines.
 What is seen at the ports and registers is specified in the interface document. This document covers how the
 engine works, its schedule, floorplan and clocking.
 
-Release 1.2.1 is the design as built from the RTL. Release 1.2 laid both levels out anew, with the outlines,
+Release 1.3 is the design as built from the RTL. It lays both levels out anew for a 909 ps core clock, in
+the same outlines and with the same pins, and is signed off on the same layout at 1.0 GHz and at 1.1 GHz: one
+silicon, sold in two speed grades. Its behaviour is release 1.2.1's, and REVISION reads 0x130 at both grades.
+Release 1.2 laid both levels out anew, with the outlines,
 pins and targets of release 1.0, and its behaviour is that of release 1.1, the retry limit included, plus the
 REVISION register. Both levels carry spare cells in their base layers so that fixes can be made in metal alone.
 Release 1.2.1 is the first such fix, on release 1.2's routed top: a core reset sets RETRY_LIMIT.\ ``limit`` to
@@ -39,6 +42,9 @@ Release 1.2.1 is the first such fix, on release 1.2's routed top: a core reset s
    * - 1.2.1
      - the first metal-only ECO on release 1.2's routed top, with release 1.2's tile
      - the reset value of RETRY_LIMIT.\ ``limit`` and REVISION's step
+   * - 1.3
+     - new base layers of both levels, from the RTL, closed at 909 ps
+     - release 1.2.1's change in the source, a 1.1 GHz grade, REVISION 0x130
 
 Sections that differ between releases say which release they describe.
 
@@ -994,9 +1000,19 @@ clock branch, scan link and shift timing were built, balanced and checked with t
 An unclocked spare would need a new clock wire in metal, unbalanced and untested, and a flop off
 the chains could not be tested after the fix.
 
-The flops stay free for the clock tree builder, so repair may resize them like any other flop.
-In the run below, 32 of the top's 70 spare flops came out as ``SDFHx2`` to ``SDFHx4`` (one in
-LVT), and all 36 of the tile's stayed ``SDFHx1``. A resized spare flop is still a spare flop.
+The group derives the smallest scan flop, ``SDFHx1``, and repair may give a spare flop a larger
+size or another threshold. A spare flop is a link of its scan chain, and the flow times the
+links at the functional clock with the scan enable free, so its QN drives the next link across
+the spacing of the groups (30 um at the top) and repair sizes it for that wire as for any other
+link. Release 1.3 tried keeping the spare flops from repair: a kept flop's scan input and scan
+enable could then not be buffered either, hold at the top missed by 73 ps on a chain's first
+spare flop, and setup repair stopped on a scan enable it could not reach. A larger size is right
+for a fix, too. It has the same function and pins, so a fix wires it exactly as an ``SDFHx1``,
+and it drives the fix's new load and the scan link from one QN net, which is the harder case of
+the list below. Its D input load is at most twice an ``SDFHx1``'s, which the spare gates that
+feed it drive within the distance bounds. At the top, 36 of the 71 spare flops came out as
+``SDFHx2`` to ``SDFHx4`` in release 1.3 (32 in release 1.2), and all 36 of the tile's stayed
+``SDFHx1``.
 
 An ECO that uses a spare flop must still:
 
@@ -1070,6 +1086,10 @@ an output budget and an input budget, and each copy of the tile must meet both o
 All delays below count from the mean clock arrival at the tile's registers, as the
 constraints do.
 
+One tile serves both speed grades, so its internal times are derived at the faster grade's
+period and hold at both. The constraints write each delay as the period less the internal time,
+so the same file gives each grade its own delays.
+
 Quantities
 ~~~~~~~~~~
 
@@ -1081,8 +1101,8 @@ Quantities
      - Value
      - Meaning
    * - T
-     - 1000 ps
-     - Period of ``clk`` in functional mode
+     - 909 ps
+     - Period of ``clk`` in functional mode at the 1.1 GHz grade (1000 ps at the 1.0 GHz grade)
    * - U
      - 30 ps
      - Setup uncertainty of ``clk``
@@ -1117,13 +1137,16 @@ The tile's constraints give an output delay D\ :sub:`out` and an input delay D\ 
 and the tile meets them when t\ :sub:`out` <= T - U - D\ :sub:`out` and
 t\ :sub:`in` <= T - U - D\ :sub:`in`. Putting these into the hop gives
 
-    D\ :sub:`out` + D\ :sub:`in` >= T - U + W + S = 1032 ps.
+    D\ :sub:`out` + D\ :sub:`in` >= T - U + W + S = 941 ps.
 
-We set the sum to 1100 ps, which leaves 68 ps for what the estimates above miss. An output
-comes straight from a register, so its clock-to-output (about 75 ps at the slow corner) and
-a buffer are all that t\ :sub:`out` needs. An input passes the drain select, about eight
-gate levels with fan-outs of 35, before it reaches its register. We therefore give the
-input side most of the hop.
+The internal times then add up to at most 2 (T - U) - 941 = 817 ps. Release 1.2's tile, timed
+at 909 ps, used about 207 ps for its slowest output and 540 ps for its slowest input, 747 ps
+together. We set t\ :sub:`out` to 215 ps and t\ :sub:`in` to 575 ps, 790 ps, which leaves
+27 ps for what the estimates above miss. An output comes straight from a register, so its
+clock-to-output, the register's place in the tile's clock tree and a buffer make up
+t\ :sub:`out`. An input passes the drain select, about eight gate levels with fan-outs of 35,
+before it reaches its register, so the input side takes most of the hop. At the 1.0 GHz grade
+the same internal times leave 209 ps more to the hop.
 
 .. list-table::
    :header-rows: 1
@@ -1134,16 +1157,16 @@ input side most of the hop.
      - Internal time
      - Meaning
    * - Lane outputs (``east_*``, ``south_*``, ``east_scan_out``)
-     - T - 250 ps
-     - 220 ps
+     - T - 245 ps
+     - 215 ps
      - t\ :sub:`out`
    * - Lane inputs (``west_*``, ``north_*``, ``west_scan_in``)
-     - T - 650 ps
-     - 620 ps
+     - T - 605 ps
+     - 575 ps
      - t\ :sub:`in`
 
 In shift mode the same internal times hold at the 10 ns period, so the delays there are the
-shift period less 250 ps and 650 ps.
+shift period less 245 ps and 605 ps.
 
 Clock enable feedthrough
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1161,22 +1184,26 @@ time from ``west_clock_enable[0]`` to the root gate's enable pin, setup included
 gate is clocked ahead of the tile's registers by the tile's own clock tree, and t\ :sub:`en`
 has to cover that too.
 
-We hold t\ :sub:`src` to the tiles' output budget of 220 ps and give t\ :sub:`en` 440 ps.
-That leaves
+With release 1.0's split (t\ :sub:`src` 220 ps, F 80 ps, t\ :sub:`en` 440 ps) the chain adds up
+to 998 ps, 89 ps over the faster grade's period. Release 1.2's tile, timed at 909 ps, showed a
+feedthrough of about 56 ps and 327 ps from ``west_clock_enable[0]`` to the root gate. We hold
+t\ :sub:`src` to 200 ps, give t\ :sub:`en` 370 ps and bound F at 70 ps, so that
 
-    F <= (1000 - 30 - 60 - 2 - 220 - 440) / 3 - 2 = 80.7 ps,
+    200 + 3 (70 + 2) + 2 + 370 + 60 + 30 = 878 ps <= 909 ps,
 
-so the feedthrough is bounded at 80 ps. The constraints express it as port delays. All four
-enable inputs get D\ :sub:`en` = T - 470 ps, which leaves t\ :sub:`en` = 440 ps, and the
-enable outputs get T - U - F - D\ :sub:`en` = 360 ps, so that a path from an enable input
-to an enable output meets setup only within 80 ps. Both ends of that path count from the
+with 31 ps to spare. The constraints express it as port delays. All four enable inputs get
+D\ :sub:`en` = T - U - 370 ps, which leaves t\ :sub:`en` = 370 ps, and the enable outputs get
+T - U - F - D\ :sub:`en` = 300 ps at either period, so that a path from an enable input to an
+enable output meets setup only within 70 ps. The top's own part, t\ :sub:`src` and the wires,
+is timed at the top against the tile's timing model, and flat timing checks the whole chain. Both ends of that path count from the
 clock edge itself, not from the tile's registers, since a port-to-port path would otherwise be
 charged the derates of the reference register's clock path, some tenth of the tree's latency.
 
 The scan enable passes through the tile too, from ``west_scan_enable`` to ``east_scan_enable``.
 It is held in both modes and changes only between shift and capture, at the test clock, so
-we give its feedthrough 300 ps and its tree the 440 ps of the clock enables: the input delay
-is T - 470 ps and the output delay T - U - 300 ps - (T - 470 ps) = 140 ps.
+we give its feedthrough 300 ps and its tree 440 ps: the input delay is T - U - 440 ps and the
+output delay 440 ps - 300 ps = 140 ps. In functional mode the scan enable is held low, so
+neither grade's period binds it.
 
 Hold
 ~~~~
@@ -1199,9 +1226,15 @@ t\ :sub:`in,min` >= h + U\ :sub:`h` - D\ :sub:`in,min`.
      - Minimum delay
      - What the tile must give
    * - Lane outputs
+     - 0 ps
+     - t\ :sub:`out,min` >= 10 ps
+   * - Lane inputs
+     - -35 ps
+     - t\ :sub:`in,min` >= h + 45 ps
+   * - ``east_scan_out``
      - -20 ps
      - t\ :sub:`out,min` >= 30 ps, a clock-to-output and an inverter at the fast corner
-   * - Lane inputs
+   * - ``west_scan_in``
      - -15 ps
      - t\ :sub:`in,min` >= h + 25 ps
    * - Enable inputs, ``west_scan_enable``
@@ -1211,9 +1244,12 @@ t\ :sub:`in,min` >= h + U\ :sub:`h` - D\ :sub:`in,min`.
      - 10 ps
      - F\ :sub:`min` >= 0 ps
 
-The lanes then give 30 + 2 + 25 = 57 ps against the 50 ps that the hop needs. Most of the
-lanes reach their registers through little or no logic, so every picosecond asked of the
-inputs is paid in hold buffers on hundreds of bits. The enable
+Both splits give 57 ps against the 50 ps that the hop needs. Until release 1.2 the lanes used
+the scan links' split. At 909 ps that put a delay cell in place of the port buffer on the
+slowest outputs, which cost them about 60 ps of setup at the slow corner and made them the
+tile's worst paths. The lane inputs pass the port buffer and an enable multiplexer or the drain
+select on their way in, so the 20 ps more asked of them costs few hold buffers. The scan links
+have no logic on either side and keep the even split. The enable
 chain ends at a root gate whose clock comes ahead of the registers, so its hold is met with
 room, and a feedthrough only has to be no faster than a wire.
 
@@ -1254,7 +1290,7 @@ external part of the period, counted from the mean clock arrival of the port's c
      - 5 fF
    * - ``scan_in``, ``scan_out`` bits 19 to 0
      - ``clk``
-     - 500 ps
+     - 400 ps
      - 500 ps
      - 5 fF
    * - ``scan_in``, ``scan_out`` bit 20
@@ -1268,14 +1304,18 @@ external part of the period, counted from the mean clock arrival of the port's c
      - 3.0 ns
      - 5 fF
 
-Minimum delays are 0 ps. Every input is driven by a ``BUFx4_ASAP7_75t_R``. The resets
-``rst_n`` and ``presetn`` are asynchronous in functional mode. Every path from either pin is
-bounded to 1.0 ns, counted from the clock's source, with no hold check. That covers the
+The budgets are the same in picoseconds at both speed grades, so the block keeps 91 ps less
+inside it at 1.1 GHz. The clk scan chains carry nothing in functional mode, and their inputs
+run straight into the first tile of a row, whose input budget takes most of a cycle, so they
+keep 100 ps more inside the block than the result stream. Minimum delays are 0 ps. Every input
+is driven by a ``BUFx4_ASAP7_75t_R``. The resets ``rst_n`` and ``presetn`` are asynchronous in
+functional mode. Every path from either pin is bounded to one core period (1.0 ns or 909 ps by
+grade), counted from the clock's source, with no hold check. That covers the
 clears of the reset synchronizers and the assertion that reaches ``opa_ready``, ``opb_ready``,
 ``op_replay`` and ``res_valid`` through them, which also keeps those outputs' own budget. The
 one exception is ``presetn`` to ``apb_pready``, which is not timed, since the APB master that
 samples ``apb_pready`` is held in reset by the same pin. Every path between ``clk`` and
-``pclk`` is bounded to 1.0 ns as well, with no hold check. In shift mode the resets reach the
+``pclk`` is bounded to one core period as well, with no hold check. In shift mode the resets reach the
 logic directly and take the shift budget.
 
 Levels, clocks and modes
@@ -1303,7 +1343,7 @@ Levels, clocks and modes
      - Clocks
    * - ``clk``
      - ``clk``
-     - 1.0 ns in func, 10 ns in shift
+     - 909 ps (1.1 GHz grade) or 1.0 ns (1.0 GHz grade) in func, 10 ns in shift
      - the array, feeders, SRAMs, schedulers, register file and the core end of the APB bridge
    * - ``pclk``
      - ``pclk``
@@ -1448,7 +1488,7 @@ acknowledged.
 Cycle counts
 ~~~~~~~~~~~~
 
-With ``clk`` at 1.0 ns and ``pclk`` at 10 ns every access, read or write, takes 5 ``pclk`` cycles: the setup
+With ``clk`` at 909 ps or 1.0 ns and ``pclk`` at 10 ns every access, read or write, takes 5 ``pclk`` cycles: the setup
 cycle and four access cycles, so three wait states. Back-to-back transfers need no idle cycle between them.
 
 .. list-table::
@@ -1477,10 +1517,10 @@ cycle and four access cycles, so three wait states. Back-to-back transfers need 
      -
      - The master samples ``apb_pready`` high and the transfer ends
 
-The core end acts at the third ``clk`` edge after P0 (the fourth after a late resolution), between 2 and 4 ns
+The core end acts at the third ``clk`` edge after P0 (the fourth after a late resolution), between 1.8 and 4 ns
 after P0. The acknowledge therefore reaches the first ``pclk`` synchronizer flop more than 5 ns before P1, and
 the count does not depend on the phase between the clocks. A crossing path from the ``pclk`` request registers
-to the core has at least two ``clk`` periods, so the crossing limit of 1.0 ns covers it.
+to the core has at least two ``clk`` periods, so the crossing limit of one core period covers it.
 
 A transfer whose setup phase falls in the first ``pclk`` cycle after ``presetn`` rises takes 6 cycles, because
 the bridge is still held in reset for two edges. It takes the transfer up in its access phase.

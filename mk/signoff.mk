@@ -8,7 +8,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_BUILD := mac_tile-final $(BUILD)/mac_tile/views/mac_tile.lef mac_engine-final grades
 SIGNOFF_CONFIGS := mac_tile mac_tile_1g1 mac_engine mac_engine_1g1
-SIGNOFF_STEPS := eco-signoff own-checks gating-check scan-shift clock-skew flat-timing eco-own-checks
+SIGNOFF_STEPS := eco-signoff eco-cases own-checks gating-check scan-shift clock-skew flat-timing eco-own-checks
 
 signoff:
 	@failed=; \
