@@ -23,20 +23,21 @@ module mac_reset_synchronizer #(
   assign reset_n = test_mode ? reset_in_n : stages[1];
 
   // OUTPUT COPY
-  // A second last stage, equal to stages[1] at every edge, gates only the block's handshake
-  // outputs. The reset tree behind stages[1] reaches every register and is too slow for an
-  // output's budget.
+  // A synchronizer of its own gates only the block's handshake outputs. The reset tree behind
+  // stages[1] reaches every register and is too slow for an output's budget. Both are cleared
+  // by the pin at once, and both release on the same edge unless the release falls in the
+  // window where a synchronizer may take one more cycle.
   if (OUTPUT_COPY) begin : g_output_copy
-    logic output_stage;
+    logic [1:0] output_stages;
 
     always_ff @(posedge clk or negedge reset_in_n) begin
       if (!reset_in_n)
-        output_stage <= 1'b0;
+        output_stages <= 2'b00;
       else
-        output_stage <= stages[0];
+        output_stages <= {output_stages[0], 1'b1};
     end
 
-    assign output_reset_n = test_mode ? reset_in_n : output_stage;
+    assign output_reset_n = test_mode ? reset_in_n : output_stages[1];
   end else begin : g_no_output_copy
     assign output_reset_n = reset_n;
   end

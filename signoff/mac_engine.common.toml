@@ -60,8 +60,8 @@ reason = "the APB bridge's toggle handshake, one two-flop synchronizer each way"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_synchronizer.stages", "u_core_reset_synchronizer.g_output_copy.output_stage"]
-reason = "the core reset pin, asserted asynchronously and released through its synchronizer, whose last stage has a copy that gates only the handshake outputs"
+to = ["u_core_reset_synchronizer.stages", "u_core_reset_synchronizer.g_output_copy.output_stages"]
+reason = "the core reset pin, asserted asynchronously and released through its synchronizer, and through a second one that gates only the handshake outputs"
 
 [[crossing]]
 scheme = "reset"

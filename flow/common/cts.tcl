@@ -24,7 +24,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 20
 if {![info exists hold_margin_cts]} { set hold_margin_cts 10 }
 if {$hold_margin_cts ne "none"} {
-    repair_timing -hold -hold_margin $hold_margin_cts
+    repair_hold $hold_margin_cts
 }
 detailed_placement
 global_connect

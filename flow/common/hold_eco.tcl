@@ -1,5 +1,7 @@
-# HOLD ECO ON THE ROUTED DESIGN
-# Hold repair can leave endpoints that miss (RSZ-0064) although they have setup to spare, such as
+# LAST ECO ON THE ROUTED DESIGN
+# Detailed routing can leave a few setup misses, such as 13 ps on a long wire from the south
+# capture to the check scheduler, which one more setup repair on the extracted wires mends. Hold
+# repair can leave endpoints that miss (RSZ-0064) although they have setup to spare, such as
 # the result registers behind res_ready at the top. Each such endpoint gets a delay cell in front
 # of its data pin, sized to what it misses at the fast corner and what its setup slack allows at
 # the slow one, and only the changed nets are routed again.
@@ -8,6 +10,8 @@ write_spef $build_dir/5_route.spef
 read_spef $build_dir/5_route.spef
 source flow/common/modes.tcl
 set_routing_layers -signal $signal_layers
+global_route -start_incremental
+repair_timing -setup -setup_margin 5
 
 # Delay of each cell at the fast and the slow corner, in ps, as the routed top showed them
 set delay_cells {
@@ -59,7 +63,6 @@ foreach path [find_timing_paths -path_delay min -slack_max $slack_limit -group_p
     lappend repairs $name $chosen $hold $setup
 }
 
-global_route -start_incremental
 set index 0
 foreach {name cell hold setup} $repairs {
     insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -buffer_name hold_eco_$index -net_name hold_eco_net_$index

@@ -29,7 +29,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # CELLS
 # The x1p and xp sizes crowd the pins, and flops with a true output have no scan twin. The
-# kit's delay cells are xp sizes too, but hold repair needs them: each gives the delay of
-# several buffers.
+# kit's delay cells are xp sizes too. Hold repair frees them while it runs, since each gives
+# the delay of several buffers, but nothing else may take them: slew and setup repair once used
+# them as buffers on SRAM read paths, 50 to 106 ps each at the slow corner.
 set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* DFFLQx4_* DHL* DLL*}
-unset_dont_use {HB*_ASAP7_75t_*}
+
+proc repair_hold {margin} {
+    unset_dont_use {HB*_ASAP7_75t_*}
+    repair_timing -hold -hold_margin $margin
+    set_dont_use {HB*_ASAP7_75t_*}
+}
