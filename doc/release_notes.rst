@@ -1,6 +1,17 @@
 Release notes
 =============
 
+Release 1.3 (in progress)
+-------------------------
+
+Release 1.3 is to be new base layers of both levels, closed at a 909 ps core clock and signed off on one layout
+at 1.0 GHz and 1.1 GHz. Release 1.2.1's change is in the sources, and REVISION reads 0x130 at both grades. It is
+not signed off: the run record "Release 1.3, work in progress" gives the runs so far and what holds the top. Its
+RTL changes, each with the timing report that gave the reason, are the injection flip of the result output,
+formed without ``load``, and a reset synchronizer of their own for the handshake outputs. No latency or cycle
+count of the interface changes. Releases 1.2 and 1.2.1 build from commit 82a0bb9 (``make signoff`` and ``make
+handoff``), whose sources still hold the ECO patches in ``eco/``.
+
 Release 1.2.1
 -------------
 
