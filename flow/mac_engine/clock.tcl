@@ -14,10 +14,14 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R 
 
 # SRAM CLOCKS
 # The tree builder puts the SRAMs on the tiles' tree, which clocked them up to 120 ps after the
-# registers that take their read data. Each SRAM is moved to the leaf net, within 60 um of its
-# clock pin, whose registers are clocked closest to 40 ps ahead of the mean arrival at the
-# registers that its read data reaches: the read paths are the long ones, and the paths into the
-# SRAM had over 120 ps to spare. The buffers that drove an SRAM alone are taken out.
+# registers that take their read data. Each SRAM gets a clock buffer of its own beside the
+# driver of a register leaf within 60 um of its clock pin: the leaf whose registers are clocked
+# closest to 40 ps ahead of the mean arrival at the registers that its read data reaches. The
+# read paths are the long ones, and the paths into the SRAM had over 120 ps to spare. The new
+# buffer shares the leaf buffer's input, so the leaf keeps its load: an SRAM hung on the leaf
+# net itself once put its 25 fF clock pin and 37 um of wire behind one BUFx4 with a spare flop,
+# whose clock slew then read 84.6 ps at TT against 60 and whose arrival moved 62 ps from the
+# mean. The buffers that drove an SRAM alone are taken out.
 set_propagated_clock [get_clocks clk]
 estimate_parasitics -placement
 proc mean_arrival {pins} {
@@ -33,7 +37,9 @@ foreach net [get_nets -quiet clknet_leaf_*] {
     dict set leaf_arrivals [get_full_name $net] [list [mean_arrival $sinks] $x $y]
 }
 set block_db [ord::get_db_block]
+set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set srams [lmap inst [$block_db getInsts] { expr {[[$inst getMaster] getName] eq $sram_master ? $inst : [continue]} }]
+set sram_index 0
 foreach inst $srams {
     set pin [$inst findITerm clk]
     set old_net [$pin getNet]
@@ -50,11 +56,21 @@ foreach inst $srams {
         if {$best eq "" || $miss < $best} { set best $miss; set leaf_name $name; set leaf_arrival $arrival }
     }
     if {$best eq ""} { error "no register leaf within 60 um of [$inst getName]" }
-    set leaf [$block_db findNet $leaf_name]
+    set leaf_driver [[[$block_db findNet $leaf_name] getFirstOutput] getInst]
+    set parent_net [[$leaf_driver findITerm A] getNet]
+    set buffer [odb::dbInst_create $block_db $sram_buffer_master clkbuf_sram_$sram_index]
+    lassign [$leaf_driver getLocation] buffer_x buffer_y
+    $buffer setLocation $buffer_x $buffer_y
+    $buffer setPlacementStatus PLACED
+    set sram_net [odb::dbNet_create $block_db clknet_sram_$sram_index]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent_net
+    [$buffer findITerm Y] connect $sram_net
     $pin disconnect
-    $pin connect $leaf
-    puts [format "%s/clk moved from %s to %s, leaf at %.1f ps against %.1f ps aimed for" \
-        [$inst getName] [$old_net getName] $leaf_name $leaf_arrival $target]
+    $pin connect $sram_net
+    puts [format "%s/clk moved from %s to %s, beside %s, whose leaf is at %.1f ps against %.1f ps aimed for" \
+        [$inst getName] [$old_net getName] [$sram_net getName] [$leaf_driver getName] $leaf_arrival $target]
+    incr sram_index
     while {[llength [$old_net getITerms]] == 1} {
         set driver [[lindex [$old_net getITerms] 0] getInst]
         set input_net [[$driver findITerm A] getNet]
@@ -63,4 +79,9 @@ foreach inst $srams {
         odb::dbNet_destroy $old_net
         set old_net $input_net
     }
+}
+estimate_parasitics -placement
+foreach inst $srams {
+    set clock_pin [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "name == clk"]
+    puts [format "%s/clk arrives at %.1f ps" [$inst getName] [get_property $clock_pin arrival_max_rise]]
 }
