@@ -23,6 +23,61 @@ set delay_cells {
 if {![info exists hold_eco_margin]} { set hold_eco_margin 3 }
 if {![info exists hold_eco_port_margin]} { set hold_eco_port_margin $hold_eco_margin }
 
+# PORT PATHS' SETUP
+# A block may hold the setup of its port paths a margin clear (setup_eco_port_margin). On such
+# a path that has less, delay cells come out, one at a time from the start, while every
+# endpoint behind the cell keeps its hold margin without it, as the table's fast delay counts.
+if {![info exists setup_eco_port_margin]} { set setup_eco_port_margin none }
+proc worst_hold_behind {pin} {
+    set worst 1e9
+    foreach endpoint [get_fanout -from $pin -endpoints_only] {
+        foreach path [find_timing_paths -to $endpoint -path_delay min -group_path_count 1] {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+    }
+    return $worst
+}
+set removed 0
+if {$setup_eco_port_margin ne "none"} {
+    set port_hold_margin [expr {max($hold_eco_margin, $hold_eco_port_margin)}]
+    set port_endpoints {}
+    foreach path [find_timing_paths -path_delay max -slack_max $setup_eco_port_margin -group_path_count 2000 -endpoint_path_count 1] {
+        set endpoint [get_property $path endpoint]
+        set startpoint [get_property $path startpoint]
+        if {[$endpoint is_top_level_port] || [$startpoint is_top_level_port]} { lappend port_endpoints $endpoint }
+    }
+    foreach endpoint $port_endpoints {
+        while 1 {
+            set path [lindex [find_timing_paths -to $endpoint -path_delay max -group_path_count 1] 0]
+            set setup [get_property $path slack]
+            if {$setup >= $setup_eco_port_margin} break
+            set found ""
+            foreach point [get_property $path points] {
+                set point_pin [get_property $point pin]
+                if {[get_property $point_pin direction] ne "output" || [$point_pin is_top_level_port]} continue
+                set cell [get_cells -of_objects $point_pin]
+                set master [get_property $cell ref_name]
+                set index [lsearch -exact $delay_cells $master]
+                if {$index < 0 || $index % 3} continue
+                # A port's own buffer, which hold repair may have resized to a delay cell, stays.
+                set cell_inputs [get_pins -of_objects $cell -filter "direction == input"]
+                if {[llength [get_ports -quiet -of_objects [get_nets -of_objects $cell_inputs]]]} continue
+                set fast [lindex $delay_cells [expr {$index + 1}]]
+                set hold [worst_hold_behind $point_pin]
+                if {$hold - $fast < $port_hold_margin} continue
+                set found [list [get_full_name $cell] $master $hold]
+                break
+            }
+            if {$found eq ""} break
+            lassign $found name master hold
+            remove_buffers [list $name]
+            incr removed
+            puts "setup eco: removed $master $name on a port path to [get_full_name $endpoint], setup [format %.1f $setup] ps, hold behind it [format %.1f $hold] ps"
+        }
+    }
+}
+puts "setup eco: $removed delay cells removed"
+
 set repairs {}
 set seen {}
 set slack_limit [expr {max($hold_eco_margin, $hold_eco_port_margin)}]
@@ -52,7 +107,7 @@ foreach path [find_timing_paths -path_delay min -slack_max $slack_limit -group_p
     }
     set chosen ""
     foreach {cell fast slow} $delay_cells {
-        if {$setup - 1.2 * $slow < 10} break
+        if {$setup - 1.2 * $slow < ($at_port && $setup_eco_port_margin ne "none" ? max(10, $setup_eco_port_margin) : 10)} break
         set chosen $cell
         if {$hold + $fast >= $margin} break
     }

@@ -57,6 +57,12 @@ set hold_margin_extracted 5
 # fast corner where the top alone met it by 3.5 ps, and res_ready's result registers by 2.4 ps
 # at the slow corner. The last hold ECO holds port paths 15 ps clear.
 set hold_eco_port_margin 15
+# The same mean at SS lies 10 ps later than the top's own (566.0 against 555.8 ps at the reference
+# pin), so opa_data into a_entry missed setup in flat timing by 6.0 ps where the top alone met it
+# by 4.1 ps, behind four delay cells that hold repair had put in before extraction; the routed
+# top met hold there by 68 ps at FF. The last ECO holds port paths 15 ps clear of setup too,
+# taking out delay cells that hold does not need.
+set setup_eco_port_margin 15
 
 # PLACEMENT
 set place_density 0.60
