@@ -3,13 +3,20 @@ Integration notes for the MAC engine
 
 The engine is handed to the NPU as one hard block, ``mac_engine``, which the NPU places eight times. Each copy is
 the same layout of 411.696 x 421.2 um with the sixteen tiles and three SRAMs inside it. These notes cover release
-1.2.1, whose top is the first metal-only ECO of release 1.2's routed top and whose tile is release 1.2's. ``make
-handoff`` writes the views below from the ECO's final database and copies them into ``build/handoff``, with their SHA-256
-sums and the commit they came from. The ports and registers are specified in the interface document, and the
-floorplan and clocking in the specification.
+1.3, one layout of both levels closed with a 909 ps core clock for sign-off at two speed grades: 1.0 GHz
+(``clk`` at 1000 ps) and 1.1 GHz (909 ps). The grade belongs to the part and is set by the NPU's test, not by the
+block. ``make handoff`` writes the views below from the top's own final database and copies them into
+``build/handoff``, with their SHA-256 sums and the commit they came from. The ports and registers are specified in
+the interface document, and the floorplan and clocking in the specification.
+
+Release 1.3's hand-off has not been run yet. The figures in these notes come from the runs of releases 1.2 and
+1.2.1, and each section names its run.
 
 Views
 -----
+
+One set of views serves both grades. The files whose names carry a grade (``1g0`` for 1.0 GHz, ``1g1`` for 1.1
+GHz) are written once for each grade with that grade's core period, and the others are the same for both.
 
 .. list-table::
    :header-rows: 1
@@ -23,21 +30,31 @@ Views
      - the abstract: outline, signal pins, the VDD and VSS pins on M9, and obstructions on M1 to M9 over the
        whole outline
    * - ``mac_engine_slow.lib``, ``mac_engine_fast.lib``, ``mac_engine_typical.lib``
-     - timing models at SS, FF and TT, each written in a session of its own corner from the extracted wires,
-       with the libraries ``mac_engine_slow``, ``mac_engine_fast`` and ``mac_engine_typical``, the block's
-       own derates in the setup and hold arcs and the clock-to-output arcs nominal
-   * - ``mac_engine.func.sdc``, ``mac_engine.shift.sdc``
-     - the constraints of each mode as the block was signed off, written from the routed block
+     - timing models at SS, FF and TT, written once for each corner, each in a session of its own corner from
+       the extracted wires, with the libraries ``mac_engine_slow``, ``mac_engine_fast`` and
+       ``mac_engine_typical``, the block's own derates in the setup and hold arcs and the clock-to-output arcs
+       nominal
+   * - ``mac_engine.func.1g0.sdc``, ``mac_engine.func.1g1.sdc``
+     - the functional constraints of each grade as the block was signed off, written from the routed block
+   * - ``mac_engine.shift.1g0.sdc``, ``mac_engine.shift.1g1.sdc``
+     - the shift constraints of each grade, which differ only in the one-period bound on the paths between
+       ``clk`` and ``pclk``
    * - ``mac_engine.clock_latency.rpt``
      - the latency from ``clk`` and ``pclk`` to the registers at SS and FF
-   * - ``mac_engine.port_slack.rpt``
-     - the worst setup and hold slack of each interface at SS and FF
+   * - ``mac_engine.port_slack.1g0.rpt``, ``mac_engine.port_slack.1g1.rpt``
+     - the worst setup and hold slack of each interface at SS and FF, at each grade's period
    * - ``mac_engine.v``, ``mac_tile.v``
      - the final netlists; the top instantiates ``mac_tile`` sixteen times
    * - ``mac_engine.spef``, ``mac_tile.spef``
      - the extracted parasitics of each level; every tile instance takes ``mac_tile.spef``
-   * - ``mac_engine_power_ratio.txt``
-     - the measured idle and full-load power of the standard cells and their ratio
+   * - ``mac_engine_power_ratio.1g0.txt``, ``mac_engine_power_ratio.1g1.txt``
+     - the measured idle and full-load power of the standard cells and their ratio at each grade, the verdict
+       lines of ``make power-ratio``, which runs the bench at the grade's period
+
+The abstract, the three models and the latency report do not depend on the period. They are written once, at
+909 ps, the period at which the flow closes the layout. Each grade's constraints are written in a folder of their
+own, and the hand-off stops if the core clock written into them does not have the grade's period. ``make
+handoff`` takes the power ratio from the project's own checks and fails if either grade's verdict is missing.
 
 The timing models are written without a driver on the inputs, since the NPU's own cells drive them. The constraints
 keep the drivers and loads of sign-off (a ``BUFx4`` on every input, 5 fF on every output and 10 fF on ``fault``).
@@ -58,15 +75,15 @@ these notes:
 
 1. Read the three models, each into the corner of its name (``mac_engine_slow``, ``mac_engine_fast`` and
    ``mac_engine_typical``).
-2. Set sign-off's global derates, as ``mac_engine.func.sdc`` holds them: ``set_timing_derate -early 0.95`` and
-   ``set_timing_derate -late 1.05``. Without ``-cell_check`` they derate cell and wire delays, so they scale the
-   engine's clock-to-output arcs and leave its check arcs as written.
+2. Set sign-off's global derates, as the functional constraints of either grade hold them: ``set_timing_derate
+   -early 0.95`` and ``set_timing_derate -late 1.05``. Without ``-cell_check`` they derate cell and wire delays,
+   so they scale the engine's clock-to-output arcs and leave its check arcs as written.
 3. Put no other derate on the engine's cells. A ``-cell_check`` derate on them counts the block's derates twice,
    and a parent without derates gets clock-to-output arcs about 5% short.
 4. Add no margin of its own on the engine's inputs for the block's derates, since the check arcs hold them.
 
-In the hand-off check's run below, the derates add 26.6 to 72.0 ps to the flat setup and hold figures of the
-inputs at SS and 13.4 to 33.9 ps at FF, and the models carry that share. Release 1.1's models were nominal and
+In release 1.2.1's hand-off check below, the derates added 26.6 to 72.0 ps to the flat setup and hold figures of
+the inputs at SS and 13.4 to 33.9 ps at FF, and the models carry that share. Release 1.1's models were nominal and
 left it to the NPU's margin. The check arcs hold the block's 5%, whatever derate the parent sets, so a parent
 that signs off with a larger one needs models written with it.
 
@@ -79,13 +96,17 @@ sets for its own cells.
 Hand-off check
 --------------
 
-``make handoff`` ends with a check that reads the views as a parent does (``make handoff-check``). It places the
+``make handoff`` ends with a check that reads the views as a parent does (``make handoff-check``). It runs at
+both grades, at 1000 ps and at 909 ps, each with that grade's functional constraints and in a folder of its own
+(``build/handoff_check/1g0`` and ``build/handoff_check/1g1``), and fails if either grade fails. It places the
 abstract as a fixed macro in a parent die from the kit's technology LEF and checks the pin sides, layers and
 tracks, the M9 straps, the obstructions and the placement. Every pin of the abstract, VDD and VSS included, must
-then have the name, direction, layers and shapes of the same pin in release 1.2's abstract, which the NPU already
-holds (``make handoff-reference`` writes it).
+then have the name, direction, layers and shapes of the same pin in release 1.2's abstract, in the same order.
+The NPU's floorplan is unchanged from release 1.2, so that abstract, which the NPU already holds, is the
+reference. It is kept under ``tests/handoff`` with the script that rebuilds it from release 1.2's commit
+(``make handoff-reference``, which compares the rebuilt abstract with the kept copy).
 
-Last, the check times the parent with the three models in one multi-corner session and with the hand-off
+Last, the check times the parent with the three models in one multi-corner session and with the grade's hand-off
 constraints' clocks, loads and global derates, as the recipe above sets them. It measures every bit of the
 operand streams (``opa_*``, ``opb_*``), the result stream (``res_*``) and APB (``apb_*``), and ``op_replay`` and
 ``fault``, 738 ports in all: the setup and hold of each input and the late and early clock to output of each
@@ -95,11 +116,11 @@ loads and no clock uncertainty. The margin of an arc is the parent's figure less
 late arrival, and the flat one less the parent's for early arrival, so a negative margin is optimistic. The check
 fails if any margin is below -2 ps, which leaves room for the models' tables, or if an arc is timed on one side
 only. No flat run is made at TT, and each clock-to-output figure of the TT model must lie between those of FF
-and SS. The figures of every arc are written to ``timing.rpt`` in the check's folder. Seven APB inputs
+and SS. The figures of every arc are written to ``timing.rpt`` in each grade's folder. Seven APB inputs
 (``apb_penable``, ``apb_paddr[1:0]``, ``apb_pstrb[3]`` and ``apb_pprot``) reach no timed check on either side.
 
-In the hand-off run of release 1.2.1 on a895761 all 788 pins matched release 1.2's abstract, and the check passed
-with these least margins:
+In the hand-off run of release 1.2.1 on a895761, at 1000 ps alone, all 788 pins matched release 1.2's abstract,
+and the check passed with these least margins:
 
 .. list-table::
    :header-rows: 1
@@ -135,12 +156,16 @@ with these least margins:
      - +0.15 ps, late
 
 No margin was above +3.9 ps. The derates added 26.6 to 72.0 ps to the flat setup and hold figures of the inputs
-at SS and 13.4 to 33.9 ps at FF, which the models now carry.
+at SS and 13.4 to 33.9 ps at FF, which the models now carry. Release 1.3's figures at each grade are in the run
+record of release 1.3.
 
-Each of the check's bad inputs fails it for its own reason (``make handoff-check-bad``, run after the hand-off).
-The three models written without the derates, as release 1.1's were, fail every setup and hold arc at both
-corners, and pass every clock-to-output arc. An FF model whose clock-to-output delays of ``res_data[0]`` are
-scaled by 1.1 fails on its early arrival.
+Each of the check's bad inputs must fail it for its own reason (``make handoff-check-bad``, run after the
+hand-off with the 1.1 GHz grade's constraints). Four change the abstract's pins and must fail the pin checks:
+``res_data[0]`` moved to the north edge, ``res_data[0]`` moved along the east edge onto a free track, the shapes
+of ``res_data[0]`` and ``res_data[1]`` swapped, and the pins listed in another order. Three change the models:
+the three under one library name, an FF model whose clock-to-output delays of ``res_data[0]`` are scaled by 1.1,
+which fails on its early arrival, and the three written without the derates, as release 1.1's were. In release
+1.2.1's run the last failed every setup and hold arc at both corners and passed every clock-to-output arc.
 
 Placement and routing
 ---------------------
@@ -160,9 +185,10 @@ Placement and routing
 Clocks and timing
 -----------------
 
-``clk`` runs at 1.0 GHz in functional mode and ``pclk`` at 100 MHz, asynchronous to it. Both run at 100 MHz in scan
-shift. The clock trees are inside the block, and the timing models include them. The latency report lets the NPU
-balance its clock tree to the engines:
+``clk`` runs at 1.0 GHz or 1.1 GHz in functional mode, by the part's grade, and ``pclk`` at 100 MHz, asynchronous
+to it. Both run at 100 MHz in scan shift. The clock trees are inside the block, and the timing models include them.
+The latency report lets the NPU balance its clock tree to the engines. It does not depend on the period, so one
+report serves both grades. These figures are release 1.2.1's:
 
 .. list-table::
    :header-rows: 1
@@ -178,11 +204,14 @@ balance its clock tree to the engines:
      - 81.8 to 104.6 ps
      - 45.4 to 56.5 ps
 
-All figures in these notes come from the release run of releases 1.2 and 1.2.1, ``make signoff`` and ``make
-handoff`` on a clean checkout of commit a895761, with the views written from release 1.2.1's final database. The port budgets of the
-specification stand in the constraints: 450 ps on the operand streams, 500 ps on the result stream, 550 ps on
-``fault`` and 4.0 ns on APB, each way. Within those budgets the ports keep the following slack in the
-functional mode (``mac_engine.port_slack.rpt``):
+Release 1.3's figures are in the run record of release 1.3.
+
+The figures of releases 1.2 and 1.2.1 in these notes come from their release run, ``make signoff`` and ``make
+handoff`` on a clean checkout of commit a895761, with the views written from release 1.2.1's final database at
+1.0 GHz. The port budgets of the specification stand in the constraints, the same in picoseconds at both grades:
+450 ps on the operand streams, 500 ps on the result stream, 550 ps on ``fault`` and 4.0 ns on APB, each way.
+Within those budgets release 1.2.1's ports kept the following slack in the functional mode at 1000 ps
+(``mac_engine.port_slack.rpt`` of that run):
 
 .. list-table::
    :header-rows: 1
@@ -237,10 +266,12 @@ functional mode (``mac_engine.port_slack.rpt``):
      - +5,264.4 ps
      - +21.7 ps
 
-The thinnest is the hold of the APB inputs at FF, at ``apb_pstrb[0]``, where delay cells cover most of pclk's
+The thinnest was the hold of the APB inputs at FF, at ``apb_pstrb[0]``, where delay cells cover most of pclk's
 200 ps hold uncertainty. The report is timed in the flow's own session with the kit's views as they are, and
 sign-off put the block's worst hold, on that input, at +9.5 ps. Of the core interfaces, ``res_ready``'s setup at
-SS (+20.7 ps) is the thinnest.
+SS (+20.7 ps) was the thinnest. The budgets keep their picoseconds at 909 ps, so at 1.1 GHz the core
+interfaces have 91 ps less inside the block. Release 1.3's figures at each grade are in the run record of release
+1.3.
 
 Reset
 -----
@@ -261,7 +292,8 @@ interface document gives the full rules.
 From release 1.2.1 a core reset sets RETRY_LIMIT.\ ``limit`` to 16, so a part whose software never writes it gets
 the retry-limit cause at the 16th counted retry. Software that wants another limit, or none, writes RETRY_LIMIT
 after every core reset and reads it back. REVISION at 0x020 gives the release (0x120 for release 1.2, 0x121 for
-release 1.2.1), and releases 1.0 and 1.1 answer that address with ``apb_pslverr``. The interface document gives
+release 1.2.1, 0x130 for release 1.3), and releases 1.0 and 1.1 answer that address with ``apb_pslverr``. Both
+grades of release 1.3 read 0x130, so software cannot read the grade from the block. The interface document gives
 the rule, with a DEPTH marker, that tells a missing register from a core reset.
 
 Test
@@ -291,31 +323,37 @@ bypasses the reset synchronizers. The tester holds ``rst_n`` and ``presetn`` hig
      - 52 flops
      - south edge
 
-The chains shift at 100 MHz, the shift mode's period on both clocks. The lengths, spare flops included, come from
-the scan shift simulation of release 1.2's final netlists in the release run on a895761, which passed on all 21
-chains, as it did on release 1.2.1's (``make eco-own-checks``). The four chains of the
-top's own registers are shorter than the array's, since the array's chains run through whole tile rows.
+The chains shift at 100 MHz, the shift mode's period on both clocks and at both grades. The lengths, spare flops
+included, come from the scan shift simulation of release 1.2's final netlists in the release run on a895761,
+which passed on all 21 chains, as it did on release 1.2.1's (``make eco-own-checks``). The four chains of the
+top's own registers are shorter than the array's, since the array's chains run through whole tile rows. Release
+1.3's figures are in the run record of release 1.3.
 
 Power
 -----
 
-On the sustained workload at the typical corner the block's standard cells take 192.1 mW and the three SRAMs 8.8
+The figures below are release 1.2.1's, at 1.0 GHz. The power-ratio check now runs the bench at each grade's
+period, and the hand-off carries its verdict for each grade. Release 1.3's figures at each grade are in the run
+record of release 1.3.
+
+On the sustained workload at the typical corner the block's standard cells took 192.1 mW and the three SRAMs 8.8
 mW, from a simulation of the final netlists of both levels with their parasitics (the power-ratio check of
-release 1.2.1's top and bench). The sixteen tile copies take 172.5 mW of that, from 10.54 mW (``u_tile_0_0``,
+release 1.2.1's top and bench). The sixteen tile copies took 172.5 mW of that, from 10.54 mW (``u_tile_0_0``,
 northwest) to 11.03 mW (``u_tile_3_3``, southeast), rising towards the south and east with the drains that each
-copy forwards. The top's own cells take 19.5 mW. With the array stalled and the streams idle, the standard cells
-take 8.68 mW, 4.52% of full load, against a limit of 15%. The spare flops are clocked, and their clock pins are
+copy forwards. The top's own cells took 19.5 mW. With the array stalled and the streams idle, the standard cells
+took 8.68 mW, 4.52% of full load, against a limit of 15%. The spare flops are clocked, and their clock pins are
 part of the idle figure.
 
-Sign-off's figure for the same load window is 219.1 mW. It counts every tile at the busiest copy's 11.00 mW, and
+Sign-off's figure for the same load window was 219.1 mW. It counts every tile at the busiest copy's 11.00 mW, and
 each SRAM at its Liberty power (about 2.9 mW) plus the 5.0 mW that the top's sign-off limits add to every SRAM
 instance, 23.7 mW for the three. The figures leave out glitches, since the workload runs without delays, and the
 SRAM's power rests on its typical view alone, so both are estimates.
 
-The static IR drop at sign-off's 219.1 mW, so with about 7.9 mW for each SRAM against the specification's 5 mW, is
-1.47% on VDD and 1.53% on VSS at the top level, fed at the M9 straps, against its share of 2.0%. Inside each tile,
-at the busiest copy's current, it is 0.22% on VDD and 0.23% on VSS, against 1.0%. The specification's 3% per rail
-is shared between the levels, so the NPU's grid down to the engine's M9 straps has about 1.2% left on each rail.
+Release 1.2.1's static IR drop at sign-off's 219.1 mW, so with about 7.9 mW for each SRAM against the
+specification's 5 mW, was 1.47% on VDD and 1.53% on VSS at the top level, fed at the M9 straps, against its share
+of 2.0%. Inside each tile, at the busiest copy's current, it was 0.22% on VDD and 0.23% on VSS, against 1.0%. The
+specification's 3% per rail is shared between the levels, so the NPU's grid down to the engine's M9 straps had
+about 1.2% left on each rail. Release 1.3's figures at each grade are in the run record of release 1.3.
 
 Spare cells
 -----------
@@ -324,9 +362,10 @@ Both levels carry spare cells for later metal-only fixes: 36 groups in each tile
 inverters, a buffer, two NAND2, two NOR2, an AOI21, an OAI21, an AO22 and a scan flop, with a tie cell that holds
 their inputs low. They are named ``spare_<group>_<kind>_<n>``, their outputs are open, and the specification's
 floorplan notes give where they stand. The spare flops are clocked and on the scan chains, so the chain lengths
-below include them. Release 1.2.1 used one inverter and one NAND2 of the group beside the register file, and one
-of the twelve ties of the other value that stand beside the REVISION ties (``spare_revision_<bit>``). The NPU's
-own checks should treat the spares as the sign-off does: cells of the netlist whose outputs drive nothing.
+above include them. Release 1.2.1 used one inverter and one NAND2 of the group beside the register file, and one
+of the twelve ties of the other value that stand beside the REVISION ties (``spare_revision_<bit>``). Release 1.3
+has that change in its RTL and new base layers, so none of its spares is used. The NPU's own checks should treat
+the spares as the sign-off does: cells of the netlist whose outputs drive nothing.
 
 What the hand-off leaves out
 ----------------------------
@@ -334,9 +373,9 @@ What the hand-off leaves out
 * The SRAM has typical views only, so the timing models' paths through it and its power are estimates.
 * ASAP7 has no antenna rules. The abstract carries no antenna figures on the pins.
 * ASAP7 has no LVS deck. Sign-off traced the GDS's metal to the cells' pins, and no transistor-level LVS was run.
-* The kit's DRC deck ran on sampled windows, 36 of the tile's 81 and 362 of the top's 1,806. Markers in rules
-  that stock blocks also break were counted (11,176 and 220,680) and not judged.
+* In release 1.2's sign-off the kit's DRC deck ran on sampled windows, 36 of the tile's 81 and 362 of the top's
+  1,806. Markers in rules that stock blocks also break were counted (11,176 and 220,680) and not judged.
 * The hand-off check compares every port of each interface with the flat derated netlists at SS and FF, and the
   typical model only against the range of the other two. No parent was routed to the pins.
-* Test patterns made for release 1.2 observe REVISION bit 0 and RETRY_LIMIT.\ ``limit`` bit 4, which release
-  1.2.1 changed in metal. Patterns for release 1.2.1 parts must come from its own netlist.
+* Release 1.3 has new base layers, so test patterns made for release 1.2 or 1.2.1 do not fit its parts. Its
+  patterns must come from its own netlist.
