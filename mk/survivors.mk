@@ -8,7 +8,7 @@ SURVIVORS_RTL      = rtl/mac_pkg.sv $(filter-out rtl/mac_pkg.sv,$(sort $(wildcar
 
 # DIRECTED TESTS
 # Each test names its top, sources, runs with their plusargs and the label of its verdict lines.
-SURVIVOR_TESTS := compare_rearm
+SURVIVOR_TESTS := compare_rearm output_reset
 
 survivor_top_compare_rearm     := compare_rearm_tb
 survivor_sources_compare_rearm := tests/survivors/compare_rearm_tb.sv
@@ -17,14 +17,26 @@ survivor_runs_compare_rearm    := single rearm
 survivor_args_compare_rearm_single :=
 survivor_args_compare_rearm_rearm  := +rearm
 
+survivor_top_output_reset     := output_reset_tb
+survivor_sources_output_reset := tests/survivors/output_reset_tb.sv
+survivor_label_output_reset   := OUTPUT_RESET
+survivor_runs_output_reset    := func test
+survivor_args_output_reset_func :=
+survivor_args_output_reset_test := +test_mode
+
 # MUTANTS
 # Each mutant names its test, the run that must fail on it and the line that gives the reason.
 # The other runs of the test must still pass on the mutant.
-SURVIVOR_MUTANTS := 3_3_injected_before_held
+SURVIVOR_MUTANTS := 3_3_injected_before_held r13_18_output_reset_in_test_mode
 
 survivor_test_3_3_injected_before_held   := compare_rearm
 survivor_fails_3_3_injected_before_held  := rearm
 survivor_reason_3_3_injected_before_held := COMPARE_REARM FAIL rearm: the re-armed injection was lost
+
+# Mutant 18 of release 1.3's draw, of the output copy in the core reset synchronizer.
+survivor_test_r13_18_output_reset_in_test_mode   := output_reset
+survivor_fails_r13_18_output_reset_in_test_mode  := test
+survivor_reason_r13_18_output_reset_in_test_mode := OUTPUT_RESET FAIL test: opa_ready high with rst_n low
 
 # $(1) folder, $(2) patch.
 define survivor_copy
