@@ -1,10 +1,10 @@
 # The data input of u_comparator.row_parity[0] goes out to two free spare inverters of the
-# nearest group at least 75 um away and back. The function stays, and the path grows by the
+# nearest group at least 60 um away and back. The function stays, and the path grows by the
 # two inverters and about twice that distance of wire. The register has 152 ps of setup at
-# 909 ps on release 1.3's layout, and a detour of 41 um cost it 109 ps, so the detour is made
-# long enough to miss 909 ps and still meet 1000 ps.
+# 909 ps on release 1.3's layout. Detours of 41 and 83 um cost it 109 and 272 ps, so one of 60
+# to 75 um misses 909 ps and still meets 1000 ps.
 set register {u_comparator.row_parity\[0\]$_DFF_P_}
-set detour_um 75
+set detour_um 60
 
 set register_inst [spare_find_inst $register]
 lassign [$register_inst getLocation] x y
