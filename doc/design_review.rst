@@ -341,35 +341,58 @@ the hand-off of two grades, REVISION and the spare cells. Their results are thos
      - The port budgets are derived again for 909 ps and hold at both grades, and the grade's tile configuration
        enforces them.
      - The 1.1 GHz grade's tile sign-off and flat timing at 909 ps
+
+       Result: Release run of eadfc0c: the 1.1 GHz tile signed off, with the feedthrough at +10.3 ps against its
+       70 ps, and flat timing at 909 ps passed (setup +1.8 ps at SS, hold +6.6 ps at FF).
    * - R44
      - The locked pending list holds one row, ``*``, which would admit an open item of the 1.0 GHz grade as well.
      - moderate
      - No item is listed unless it belongs to the 1.1 GHz grade's configurations, and a failing 1.0 GHz item
        blocks the release at both grades.
      - The verdicts of all four configurations in the release run
+
+       Result: Release run of eadfc0c: both tiles SIGNOFF PASS. Both tops fail only the gate-level simulation's
+       apb_reset run, which the run record traces to the sign-off's simulator. Those four items are the only
+       rows of ``signoff/pending``, tool rows at both grades, so neither grade of the top is signed off.
    * - R45
      - The grade's top counts the tiles' power of the 1.0 GHz tile run and the 1.0 GHz SRAM figure, about 8% low.
      - moderate
      - Each grade's top takes its tiles' power from the same grade's tile run, and the grade's limits count each
        SRAM at 5.5 mW.
      - The grade's power and IR drop beside the 1.0 GHz figures in the release run
+
+       Result: Release run of eadfc0c: 241.78 mW and 1.68% IR drop at 909 ps, against 220.13 mW and 1.53% at
+       1000 ps, with the tiles at 12.10 and 11.02 mW from the same grade's tile run.
    * - R46
      - The hand-off pin check compares release 1.3 with its own abstract, built in the same run, and so cannot
        see a moved pin.
      - serious
      - The reference is release 1.2's abstract, kept as a committed test input with its generator.
      - The hand-off check against release 1.2's abstract and its moved-pin bad case
+
+       Result: ``make handoff`` on the release run's build of eadfc0c: at 1000 and 909 ps all 788 pins have the
+       names, directions, layers, shapes and order of release 1.2's abstract. ``handoff-check-bad`` failed on all
+       seven of its bad inputs, the moved pins among them, as it must.
    * - R47
      - The next metal step would be checked at 1.0 GHz only.
      - moderate
      - The ECO stage has a sign-off configuration and own checks at each grade.
      - The ECO stage's bad cases at both grades
+
+       Result: Release run of eadfc0c: the moved clock sink fails the frozen clock tree at both grades. The parity
+       detour, made for release 1.2's slack, met 909 ps on release 1.3 (+42.7 ps). With a detour of 67.1 um (25eff83)
+       it meets 1000 ps by 77.7 ps and misses 909 ps by 13.3 ps at that register, as the case expects (``make eco-
+       cases`` on the release run's build).
    * - R48
      - A survivor proof at a unit's own ports cannot hold where the unit's equality depends on its neighbours.
      - moderate
      - A survivor is killed by a directed test or proved at the engine's ports, or at a unit's ports under
        assumptions on its neighbours that are proved too.
      - Each survivor's directed test or proof
+
+       Result: Seed 3's #3 and release 1.3's #18 are killed by directed tests and seed 2's #12 is proved equal
+       at the result buffer's and output's ports. #8, #20, #101 and seed 3's #4 stay open (survivors notes in
+       ``tests/survivors``).
    * - R49
      - Tile hop at 909 ps in functional mode at SS. With the 1.0 GHz internal times the hop needs
        220 + 2 + 620 + 60 + 30 = 932 ps, 23 ps more than the period. The tile's constraints write the budgets as
@@ -384,6 +407,9 @@ the hand-off of two grades, REVISION and the spare cells. Their results are thos
        hold budgets stay as they are.
      - Tile sign-off at 909 ps with the new port delays, then flat timing of the top with its 16 tiles at
        909 ps, setup at SS and hold at FF, reporting the worst hop across each channel.
+
+       Result: Release run of eadfc0c: tile sign-off at 909 ps with the new budgets (lane inputs +21.1 ps at
+       SS), and flat timing at 909 ps with setup +1.8 ps at SS and hold +6.6 ps at FF over every interface.
    * - R50
      - Clock-enable chain to tile column 3 at 909 ps, SS. The 1.0 GHz split gives
        220 + 3 x (80 + 2) + 2 + 440 + 60 + 30 = 998 ps, 89 ps over the period, so the root clock gate of every
@@ -399,6 +425,9 @@ the hand-off of two grades, REVISION and the spare cells. Their results are thos
        count and the start of the flush must be checked again for up to three cycles of delay.
      - Tile sign-off at 909 ps with the new enable port delays (feedthrough delay at SS), and flat timing of
        the top at 909 ps from the west strip's enable registers to the root gate of each tile (r, 3).
+
+       Result: Release run of eadfc0c: the feedthrough at +10.3 ps in the tile's sign-off at 909 ps, and flat
+       timing at 909 ps without a miss on any root gate's enable.
    * - R51
      - Tile register-to-register setup at 909 ps, SS. The spare-cell build of release 1.2 closed the tile at
        +5.8 ps (+4.9 ps without spares) at 1.0 ns, so the same structure lacks about 85 ps at 909 ps, with the
@@ -415,6 +444,9 @@ the hand-off of two grades, REVISION and the spare cells. Their results are thos
        frozen outline, and it changes the state encoding that the equivalence checker pairs.
      - Tile synthesis at 909 ps with the loop's path report at SS and the SLVT count, then tile sign-off at
        909 ps, setup at SS and hold at FF.
+
+       Result: Release run of eadfc0c: the tile's worst register-to-register path at 909 ps is ``pe.b`` to
+       ``pe.product`` at +22.1 ps at SS, with 9.37% SLVT cells in the tile.
    * - R52
      - Top paths into the SRAMs at 909 ps, SS. The spare-cell build of release 1.2 closed the top at +19.1 ps
        at 1.0 ns, and a spare pitch of 31 um gave -22.9 ps on a path from the check scheduler to an SRAM, so the
@@ -431,6 +463,10 @@ the hand-off of two grades, REVISION and the spare cells. Their results are thos
        that may not.
      - Top sign-off at 909 ps, setup at SS with the derated SRAM view, and the bench's ``inject`` and
        retry-limit runs at the 909 ps bench period for the H + 79, H + 81 and H + 82 figures.
+
+       Result: Release run of eadfc0c: the top's sign-off at 909 ps met setup at SS (+15.3 ps worst, on an
+       operand input), with the SRAM's typical arcs derated by 10% as the constraints set. The bench's
+       ``inject`` and ``retry_limit`` runs passed at 909 ps.
    * - R53
      - Top port budgets at 909 ps, SS. With the external budgets fixed in ps, every port loses 91 ps of
        internal time (the operand inputs keep 429 ps instead of 520 ps). Release 1.2.1's port slacks at SS
@@ -445,6 +481,9 @@ the hand-off of two grades, REVISION and the spare cells. Their results are thos
        hold delay on that short branch alone. None of this changes a cycle at the ports.
      - ``mac_engine.port_slack.rpt`` and flat timing at 909 ps for every interface, setup at SS and hold at
        FF.
+
+       Result: Release run of eadfc0c: the operand inputs at +15.3 ps in the top's sign-off at 909 ps and +1.8
+       ps in flat timing, ``res_ready`` at +3.0 ps in flat timing, and hold +6.6 ps at FF on ``res_data``.
    * - R54
      - Assertion of ``rst_n`` to ``opa_ready``, ``opb_ready`` and ``op_replay`` at 909 ps, functional mode,
        SS. The specification bounds every path from the reset pins to one period and lets that bound keep the
@@ -459,6 +498,10 @@ the hand-off of two grades, REVISION and the spare cells. Their results are thos
        it apart from the synchronizer clears in the top's constraints.
      - Top sign-off at 909 ps, SS, with the report of the bounded paths from ``rst_n`` to ``opa_ready``,
        ``opb_ready``, ``op_replay`` and ``res_valid``.
+
+       Result: Release run of eadfc0c: sign-off's slack check at 909 ps passed every path that the reset pins'
+       bound, and flat timing at 909 ps gave ``rst_n`` to ``res_valid`` +221.7 ps at FF. The slack of the four
+       gated outputs' assertion paths at SS was not read out on its own.
    * - R55
      - Release 1.2.1's bench run unchanged on release 1.3. Its package expects REVISION 0x121, and release
        1.3 reads 0x130 at both grades, so the REVISION check fails in every configuration. Each configuration
@@ -473,6 +516,10 @@ the hand-off of two grades, REVISION and the spare cells. Their results are thos
        into the source of the 1.3 base layers.
      - The bench on the RTL and on both levels' netlists at 1000 ps and 909 ps, with the reset values
        (REVISION 0x130, ``limit`` 16) and the workload run's 210-cycle period at both periods.
+
+       Result: Release run of eadfc0c: the bench passed on the RTL at 1000 and 909 ps (16 of 16 runs each) with
+       REVISION 0x130 and ``limit`` 16, and ``bench_tile_cycles`` read 210 at both. On the netlists it passed
+       but for ``apb_reset``, whose test-mode section the sign-off's simulator gets wrong (run record).
    * - R56
      - Power and IR at 1.1 GHz. Scaling release 1.2.1's sign-off load of 219.1 mW to 909 ps gives about
        241 mW (16 tiles at 11.0 x 1.1 mW, the top's cells at 19.5 x 1.1 mW, three SRAMs at 2.9 x 1.1 + 5.5 mW).
@@ -487,6 +534,9 @@ the hand-off of two grades, REVISION and the spare cells. Their results are thos
        and state that the 1.1 GHz figures bind.
      - The power-ratio check and static IR at both grades for the tile and the top, with the same grade's
        tile power in the top's run, and the integration notes' Power section per grade.
+
+       Result: Release run of eadfc0c: see R45. The idle to full-load ratio of the standard cells is 4.86% at
+       1000 ps and 4.81% at 909 ps (``make power-ratio``).
    * - R57
      - Hand-off of two grades. The view set has one ``mac_engine.func.sdc``, one ``port_slack.rpt`` and one
        power-ratio file, and the hand-off check times the parent with one set of hand-off clocks, so one grade
@@ -501,6 +551,10 @@ the hand-off of two grades, REVISION and the spare cells. Their results are thos
        equal release 1.2's.
      - The hand-off check at both grades (pins against release 1.2's abstract, 738 ports timed at SS and FF)
        and its bad inputs.
+
+       Result: ``make handoff`` on the release run's build of eadfc0c wrote the functional and shift SDC, the port
+       slack and the power ratio of each grade beside one set of models, and the hand-off check passed at 1000 and
+       909 ps, with no arc more than 0.14 ps optimistic.
    * - R58
      - Which part is a 1.1 GHz part. Sign-off closes 909 ps at SS with OCV, so every die meets 1.1 GHz and the
        grade that the NPU's test sets is only a label. If the grade is meant as a speed bin instead, the block
@@ -511,6 +565,8 @@ the hand-off of two grades, REVISION and the spare cells. Their results are thos
        screen of the block. If binning is intended, it is a change of the test architecture (a capture mode at
        909 ps with its own constraints) and needs its own review before layout.
      - Sign-off at 909 ps in both modes at SS and FF, which carries the guarantee. No run covers a bin.
+
+       Result: Sign-off at 909 ps in both modes at SS, TT and FF (release run of eadfc0c). No run covers a bin.
    * - R59
      - A later metal-only fix signed off at both grades. The specification puts about 3 fF and 20 ps on an x1
        gate at SS for a spare 18 um away, so a spare at the control units' 32 um bound costs about 35 ps a
@@ -526,6 +582,10 @@ the hand-off of two grades, REVISION and the spare cells. Their results are thos
        the [frozen] table of the same grade's base run, and release a metal step only when both pass.
      - Top sign-off at 909 ps with an endpoint slack report on the control units' registers, and the ECO's
        sign-off at both grades on a trial fix of release 1.2.1's kind.
+
+       Result: Release run of eadfc0c: the ECO stage's configurations run at both grades. No target on the
+       control units' slack was added to the top's limits, which are locked, and the trial fix of release
+       1.2.1's kind was not run on release 1.3.
    * - R60
      - Retry-rate window in software. The interface's Retry limit section has software zero ``since_clear``
        at a fixed period of time. At 1.1 GHz a tile at K = 64 takes 191 ns instead of 210 ns, so a period holds
@@ -535,3 +595,6 @@ the hand-off of two grades, REVISION and the spare cells. Their results are thos
      - Have the interface document set the window in tiles, read from TILE_COUNT, or tell software to take
        the grade from the NPU's own record of it.
      - No block run. The interface document's Retry limit section is reviewed against both grades.
+
+       Result: The interface description's Retry limit section now tells software to set the interval in tiles
+       or take the grade from the NPU's record. No block run.

@@ -227,6 +227,11 @@ core reset must write RETRY_LIMIT again after every core reset, because a reset 
 back. A write that a core reset refuses with ``apb_pslverr`` has no effect, so software checks the error or
 reads the limit back.
 
+Software that zeroes ``since_clear`` at a fixed interval of time sees more tiles in each interval on a 1.1 GHz
+part: a tile at K = 64 takes 210 cycles, 191 ns at 1.1 GHz against 210 ns at 1.0 GHz, so the same transient rate
+per tile reaches the limit about 10% sooner. Software should set the interval in tiles, from TILE_COUNT, or take
+the grade from the NPU's own record of the part, since REVISION reads the same at both grades.
+
 The count has no time window. A retry stays in ``since_clear`` until one of the two writes zeroes it, however
 long ago it came, so rare transient retries add up to a fault in the end. Software that wants a limit on the rate
 of retries writes RETRY_LIMIT with byte 0 at a fixed period, rewriting the same limit. That zeroes the count

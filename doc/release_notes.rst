@@ -1,16 +1,60 @@
 Release notes
 =============
 
-Release 1.3 (in progress)
--------------------------
+Release 1.3
+-----------
 
-Release 1.3 is to be new base layers of both levels, closed at a 909 ps core clock and signed off on one layout
-at 1.0 GHz and 1.1 GHz. Release 1.2.1's change is in the sources, and REVISION reads 0x130 at both grades. It is
-not signed off: the run record "Release 1.3, work in progress" gives the runs so far and what holds the top. Its
-RTL changes, each with the timing report that gave the reason, are the injection flip of the result output,
-formed without ``load``, and a reset synchronizer of their own for the handshake outputs. No latency or cycle
-count of the interface changes. Releases 1.2 and 1.2.1 build from commit 82a0bb9 (``make signoff`` and ``make
-handoff``), whose sources still hold the ECO patches in ``eco/``.
+Release 1.3 is new base layers of both levels, closed with a 909 ps core clock in the frozen outlines and judged on
+one layout at 1.0 GHz and at 1.1 GHz. One silicon is sold as a 1.0 GHz and a 1.1 GHz part, and the grade is the
+part's, set by the NPU's test. Release 1.2.1's change is in the sources, and REVISION reads 0x130 at both grades.
+Releases 1.0 (86ab63c), 1.1 (ce70967) and 1.2 with 1.2.1 (82a0bb9) still build from their own commits with
+``make signoff`` and ``make handoff``; 82a0bb9's sources hold release 1.2.1's patches in ``eco/``.
+
+Release 1.3 is not signed off. In the release run on eadfc0c (run record "Release 1.3") both tiles gave SIGNOFF
+PASS, and both tops passed every check except one bench run in the gate-level simulation, ``apb_reset``, on both
+netlists. Its test-mode section reads a register inside a core reset, and the sign-off's simulator kept the core
+reset low although the cell that forms it has an input term at 1. The same run passes on the RTL, and on both
+netlists at both grades in the four-state simulator (``make gate-test-mode``). The four items stand in
+``signoff/pending`` as tool rows.
+
+Changes
+~~~~~~~
+
+* Two RTL changes, each from a timing report at 909 ps, with no latency or cycle count of the interface changed.
+  The result output's injection flip takes ``inject_ready`` instead of ``load``, so ``res_ready`` reaches the output
+  register's enables alone (it missed by 47.0 ps through the flip's XOR). The handshake outputs take a reset
+  synchronizer of their own, cleared by ``rst_n`` with the core's (``res_valid`` missed its budget by 76.7 ps
+  through the core reset's buffer tree).
+* The tile's port budgets derived again for 909 ps: output 215 ps, input 575 ps, enable to root gate 370 ps and
+  feedthrough 70 ps, the same at both grades (specification, Port budgets). The top's port budgets stay in ps.
+* Sign-off configurations ``mac_tile_1g1`` and ``mac_engine_1g1`` with the grade's locked limits, the bench at
+  909 ps from generated design descriptions (``make grades``), and the grade's top taking its tiles' power from
+  the grade's tile run.
+* The hand-off writes the functional SDC, port slack and power ratio of each grade, and checks the views at 1000
+  and 909 ps against release 1.2's abstract, kept under ``tests/handoff``.
+* The ECO stage has a configuration for each grade, and its bad cases run at both.
+* Layout: SRAMs on clock buffers of their own beside a register leaf, delay cells for hold repair alone, and a last
+  ECO on the routed design that holds the top's port paths 15 ps clear of setup and hold for flat timing.
+
+Figures
+~~~~~~~
+
+From the release run on eadfc0c, at 1000 and 909 ps:
+
+* Setup at SS: tile +10.3 and +10.3 ps, top +106.3 and +15.3 ps. Hold at FF: tile +16.0 ps, top +8.7 ps.
+* Flat timing with the 16 tiles: setup +92.8 and +1.8 ps, hold +6.6 ps at both.
+* Power at full load: tile 11.02 and 12.10 mW, top 220.13 and 241.78 mW; static IR drop of the top 1.53% and 1.68%.
+* SLVT share 9.37% (tile) and 5.44% (top); hold buffers 5.96% and 7.45% of cell area; tile utilization 74.5%.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The tops are not signed off while the sign-off's gate-level simulation fails ``apb_reset`` (above).
+* The flat timing margin at 909 ps is thin: +1.8 ps on the operand inputs, whose budget flat timing counts from
+  the mean over all registers, about 10 ps later at SS than the top's own.
+* The ECO stage's parity detour case was made for release 1.2's slack; see the run record.
+* Mutant survivors #8, #20 and #101 of seed 2 and #4 of seed 3 stay open without a proof (``tests/survivors``).
+* Release 1.2's limitations stand.
 
 Release 1.2.1
 -------------

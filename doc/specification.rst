@@ -990,6 +990,11 @@ the slow corner. One 60 um away adds about 10 fF, which the group's buffer shoul
    * - farthest, measured
      - 29.5 um for the control units, 39.7 um for the feeders (a train injection repeater in a channel)
 
+The tables give release 1.2's figures. Release 1.3's release run placed 36 and 69 groups, 1.16% and 1.73% of
+the standard-cell area after global placement. Its tile's farthest unit cell was 14.3 um from a free spare, and
+at the top a control unit's cell was 35.3 um from the nearest free spare flop, over its bound, because
+legalization moved one group's flop 13 um from its group (run record "Release 1.3").
+
 Spare flops
 ~~~~~~~~~~~
 
@@ -1010,9 +1015,9 @@ spare flop, and setup repair stopped on a scan enable it could not reach. A larg
 for a fix, too. It has the same function and pins, so a fix wires it exactly as an ``SDFHx1``,
 and it drives the fix's new load and the scan link from one QN net, which is the harder case of
 the list below. Its D input load is at most twice an ``SDFHx1``'s, which the spare gates that
-feed it drive within the distance bounds. At the top, 36 of the 71 spare flops came out as
-``SDFHx2`` to ``SDFHx4`` in release 1.3 (32 in release 1.2), and all 36 of the tile's stayed
-``SDFHx1``.
+feed it drive within the distance bounds. At the top, 34 of the 69 spare flops came out as
+``SDFHx2`` to ``SDFHx4`` in release 1.3's release run (32 of 70 in release 1.2), and all 36 of
+the tile's stayed ``SDFHx1``.
 
 An ECO that uses a spare flop must still:
 

@@ -340,16 +340,46 @@ from synthesis. "-" means the stage did not produce that figure.
      - 0
      - 0
      - 5,893.1
-   * - `Release 1.3, work in progress`_
-     - mac_engine
-     - f7f2f41
-     - routed, 909 ps
-     - +11.0
+   * - `Release 1.3`_
+     - mac_tile
+     - eadfc0c
+     - sign-off PASS, release, 1000 ps
+     - +10.3
      - 0
-     - +7.4
-     - -
-     - -
-     - -
+     - +16.0
+     - 0
+     - 0
+     - 4,537.4
+   * - `Release 1.3`_
+     - mac_tile_1g1
+     - eadfc0c
+     - sign-off PASS, release, 909 ps
+     - +10.3
+     - 0
+     - +16.0
+     - 0
+     - 0
+     - 4,537.4
+   * - `Release 1.3`_
+     - mac_engine
+     - eadfc0c
+     - sign-off OPEN (gatesim tool rows), release, 1000 ps
+     - +106.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 6,247.1
+   * - `Release 1.3`_
+     - mac_engine_1g1
+     - eadfc0c
+     - sign-off OPEN (gatesim tool rows), release, 909 ps
+     - +15.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 6,247.1
 
 The top's area includes the sixteen tiles and the three SRAMs as macros, except in the sign-off rows, where both
 levels give the cell area after routing and the top's counts its own cells only. The release 1.1 row is the ECO on
@@ -376,4 +406,4 @@ detailed routing had none.
 .. _Release 1.0: 2026-12-23-release-1.0.rst
 .. _Release 1.1: 2026-12-23-release-1.1-eco.rst
 .. _Release 1.2: 2026-12-24-releases-1.2-and-1.2.1.rst
-.. _Release 1.3, work in progress: 2026-12-24-release-1.3-work-in-progress.rst
+.. _Release 1.3: 2026-12-24-release-1.3.rst
