@@ -60,6 +60,8 @@ mac_tile_CLOCKS := clk
 mac_tile_SCAN_CONSTANTS := west_scan_enable=0
 mac_tile_SCAN_OUTPUTS := east_scan_out
 mac_tile_MODEL_DERATES := kept
+# Scripts that a block's own place-stage file sources besides the common ones.
+mac_tile_PLACE_SCRIPTS :=
 
 mac_engine_RTL = rtl/mac_pkg.sv $(filter-out rtl/mac_pkg.sv $(mac_tile_RTL),$(wildcard rtl/*.sv)) \
                  $(filter-out rtl/mac_pkg.sv,$(mac_tile_RTL))
@@ -73,6 +75,7 @@ mac_engine_EMPTY_MACROS := fakeram7_64x256
 mac_engine_CLOCKS := clk pclk
 mac_engine_SCAN_CONSTANTS := scan_en=0 test_mode=0
 mac_engine_SCAN_OUTPUTS := scan_out
+mac_engine_PLACE_SCRIPTS := flow/common/spare_flops.tcl
 mac_engine_MODEL_DERATES := kept
 
 BLOCKS := mac_tile mac_engine
@@ -118,7 +121,7 @@ $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 
 $(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/1_floorplan.odb flow/common/settings.tcl flow/common/kit.tcl \
     flow/common/place.tcl flow/common/spares.tcl flow/common/scan_stitch.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl \
-    constraints/$(1).func.sdc $(PNR_HOOKS) FORCE
+    $($(1)_PLACE_SCRIPTS) constraints/$(1).func.sdc $(PNR_HOOKS) FORCE
 	$$(call stamp,'$(SLOW_LIBS)' 'CORE_PERIOD=$(CORE_PERIOD)')
 
 $(BUILD)/$(1)/2_place.odb: $(BUILD)/$(1)/place.stamp

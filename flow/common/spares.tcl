@@ -220,6 +220,32 @@ foreach square [lsort -integer -index 0 [lsort -integer -index 1 [dict keys $squ
 
 set in_squares [llength $group_points]
 
+# Repair adds buffers to the units' nets after the groups stand, and some land in a square that
+# held no unit cell at global placement. Where a block sets spare_neighbour_squares, each square
+# beside one that holds unit cells (sharing a side), whose middle is a free place, takes a group
+# at its middle too.
+set on_neighbours 0
+if {[info exists spare_neighbour_squares] && $spare_neighbour_squares} {
+    set neighbours {}
+    foreach square [lsort -integer -index 0 [lsort -integer -index 1 [dict keys $squares]]] {
+        lassign $square row column
+        foreach {row_step column_step} {-1 0 1 0 0 -1 0 1} {
+            set next [list [expr {$row + $row_step}] [expr {$column + $column_step}]]
+            if {[dict exists $squares $next] || [dict exists $neighbours $next]} continue
+            lassign $next next_row next_column
+            set x [expr {[$core xMin] + $next_column * $step_x + $step_x / 2}]
+            set y [expr {[$core yMin] + $next_row * $step_y + $step_y / 2}]
+            if {$x < [$core xMin] || $x >= [$core xMax] || $y < [$core yMin] || $y >= [$core yMax]} continue
+            if {![free_place $x $y]} continue
+            dict set neighbours $next [list $x $y]
+        }
+    }
+    dict for {square point} $neighbours {
+        lappend group_points $point
+        incr on_neighbours
+    }
+}
+
 # Squares whose cells all stand over macros share their groups: a free place within two grid
 # steps of another group takes none.
 proc near_group {x y} {
@@ -250,8 +276,8 @@ for {set x [expr {[$core xMin] + $step_x}]} {$x < [$core xMax]} {incr x [expr {2
 }
 
 puts "spares: [llength $group_points] groups: $in_squares in grid squares of $pitch_x x $pitch_y um that hold unit\
-    cells ($on_cells moved off a blocked middle onto a unit cell), $on_free_places on free places beside squares\
-    over macros, $covered on free rows far from the others"
+    cells ($on_cells moved off a blocked middle onto a unit cell), $on_neighbours in free squares beside those,\
+    $on_free_places on free places beside squares over macros, $covered on free rows far from the others"
 
 # CLOCK AND SCAN ENABLE
 # Spare flops take the level's main clock before any enable gate: the port's own net, or the

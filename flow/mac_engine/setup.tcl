@@ -83,6 +83,11 @@ set spare_units {u_register_file u_apb_bridge u_stream_scheduler u_check_schedul
 # At 30 um the grid's points fall in the middle of the west and north strips and of both
 # halves of the south strip.
 set spare_pitch {30.0 30.0}
+# Repair's buffers on the control units' nets reach squares beside the units' own: on a layout
+# of release 1.3 without this setting, a stream scheduler buffer in the west strip stood
+# 32.05 um from the nearest spare flop. So the free squares beside the units' squares take
+# groups too.
+set spare_neighbour_squares 1
 set spare_group {inv 3 buf 1 nand2 2 nor2 2 aoi21 1 oai21 1 ao22 1 flop 1}
 set spare_clock_port clk
 # The kit ties of the REVISION register's bits, by instance name
