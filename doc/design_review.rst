@@ -584,8 +584,12 @@ the hand-off of two grades, REVISION and the spare cells. Their results are thos
        sign-off at both grades on a trial fix of release 1.2.1's kind.
 
        Result: Release run of eadfc0c: the ECO stage's configurations run at both grades. No target on the
-       control units' slack was added to the top's limits, which are locked, and the trial fix of release
-       1.2.1's kind was not run on release 1.3.
+       control units' slack was added to the top's limits, which are locked. A trial fix of release 1.2.1's
+       kind (``tests/eco_trial``, on the build of the release run on 05e730a) cost 71.0 ps on the register it
+       corrected, which kept 222.9 ps of setup at 909 ps, and passed the ECO's slack, frozen-layout and
+       equivalence checks at both grades. Its sign-off failed only the gate-level simulation's ``apb_reset``
+       (the tool rows, which name the release's configurations alone) and the record of release 1.2.1's ECO
+       figures at 1000 ps, and was stopped before its end at 909 ps.
    * - R60
      - Retry-rate window in software. The interface's Retry limit section has software zero ``since_clear``
        at a fixed period of time. At 1.1 GHz a tile at K = 64 takes 191 ns instead of 210 ns, so a period holds
