@@ -4,8 +4,8 @@
 # flop 13 um away from its group at the crowded south edge, and the APB bridge's cells there were
 # then 35.3 um from the nearest spare flop, against a bound of 32 um.
 #
-# hold_spare_flops puts every spare flop that stands more than `reach` um (Manhattan) from the
-# middle of its group's other cells on the free sites nearest to that middle, in a row of the right
+# hold_spare_flops puts every spare flop that stands more than `reach` um (Manhattan, lower left
+# corners) from its group's tie on the free sites nearest to that tie, in a row of the right
 # orientation, and fails where no such place lies within `search` um. It runs after the stage's
 # last legalization, so nothing moves the flop again in that stage. It changes only the flops'
 # places; the tree builder and routing see them where they end.
@@ -69,29 +69,20 @@ proc hold_spare_flops {reach {search 20.0}} {
     set farthest 0
     foreach entry [lsort -integer -index 1 $flops] {
         lassign $entry inst group span
-        # Lower left corner that would centre the flop on the group
-        set xs {}
-        set ys {}
-        foreach member [$db_block getInsts] {
-            if {![string match spare_${group}_* [$member getName]] || $member eq $inst} continue
-            set box [$member getBBox]
-            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-        }
-        if {![llength $xs]} { error "spares: group $group has no cells beside its flop" }
-        set width [[$inst getMaster] getWidth]
-        set height [[$inst getMaster] getHeight]
-        set aim_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - $width / 2}]
-        set aim_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - $height / 2}]
+        set tie [$db_block findInst spare_${group}_tie]
+        if {$tie eq "NULL"} { error "spares: group $group has no tie" }
+        lassign [$tie getLocation] tie_x tie_y
         lassign [$inst getLocation] x y
-        set distance [expr {abs($x - $aim_x) + abs($y - $aim_y)}]
+        set distance [expr {abs($x - $tie_x) + abs($y - $tie_y)}]
         if {$distance <= $reach_dbu} {
             set farthest [expr {max($farthest, $distance)}]
             continue
         }
+        set width [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
         set best ""
         dict for {row_y segments} $rows {
-            set dy [expr {abs($row_y - $aim_y)}]
+            set dy [expr {abs($row_y - $tie_y)}]
             if {$dy > $search_dbu || $height != $::spare_flops_row_height} continue
             set spans [lsort -integer -index 0 [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]]
             foreach segment $segments {
@@ -108,20 +99,20 @@ proc hold_spare_flops {reach {search 20.0}} {
                 if {$left < $row_x_max} { lappend gaps [list $left $row_x_max] }
                 foreach gap $gaps {
                     lassign $gap from to
-                    # The site in the gap nearest to the aim, on the segment's site grid.
+                    # The site in the gap nearest to the tie, on the segment's site grid.
                     set first [expr {$row_x_min + (($from - $row_x_min + $site_width - 1) / $site_width) * $site_width}]
                     set last [expr {$row_x_min + (($to - $width - $row_x_min) / $site_width) * $site_width}]
                     if {$last < $first} continue
-                    set place_x [expr {$row_x_min + (($aim_x - $row_x_min) / $site_width) * $site_width}]
+                    set place_x [expr {$row_x_min + (($tie_x - $row_x_min) / $site_width) * $site_width}]
                     set place_x [expr {min(max($place_x, $first), $last)}]
-                    set cost [expr {abs($place_x - $aim_x) + $dy}]
+                    set cost [expr {abs($place_x - $tie_x) + $dy}]
                     if {$cost > $search_dbu} continue
                     if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $place_x $row_y $orient] }
                 }
             }
         }
         if {$best eq ""} {
-            error "spares: no free place for [$inst getName] within $search um of its group's centre"
+            error "spares: no free place for [$inst getName] within $search um of its group's tie"
         }
         lassign $best cost place_x place_y orient
         $inst setOrient $orient
@@ -129,12 +120,12 @@ proc hold_spare_flops {reach {search 20.0}} {
         $inst setPlacementStatus PLACED
         set box [$inst getBBox]
         spare_flops_take taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        puts [format "spares: %s moved from (%.2f %.2f), %.2f um from its group's centre, to (%.2f %.2f), %.2f um from it" \
+        puts [format "spares: %s moved from (%.2f %.2f), %.2f um from its group's tie, to (%.2f %.2f), %.2f um from it" \
             [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($distance) / $dbu}] \
             [expr {double($place_x) / $dbu}] [expr {double($place_y) / $dbu}] [expr {double($cost) / $dbu}]]
         set farthest [expr {max($farthest, $cost)}]
         incr moved
     }
-    puts [format "spares: %d of %d spare flops moved back beside their groups; the farthest now %.2f um from its group's centre" \
+    puts [format "spares: %d of %d spare flops moved back beside their groups; the farthest now %.2f um from its tie" \
         $moved [llength $flops] [expr {double($farthest) / $dbu}]]
 }
