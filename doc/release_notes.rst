@@ -10,12 +10,13 @@ part's, set by the NPU's test. Release 1.2.1's change is in the sources, and REV
 Releases 1.0 (86ab63c), 1.1 (ce70967) and 1.2 with 1.2.1 (82a0bb9) still build from their own commits with
 ``make signoff`` and ``make handoff``; 82a0bb9's sources hold release 1.2.1's patches in ``eco/``.
 
-Release 1.3 is not signed off. In the release run on eadfc0c (run record "Release 1.3") both tiles gave SIGNOFF
+Release 1.3 is not signed off. In the release run on 05e730a, whose layout sources the release commit keeps (run record "Release 1.3") both tiles gave SIGNOFF
 PASS, and both tops passed every check except one bench run in the gate-level simulation, ``apb_reset``, on both
 netlists. Its test-mode section reads a register inside a core reset, and the sign-off's simulator kept the core
 reset low although the cell that forms it has an input term at 1. The same run passes on the RTL, and on both
 netlists at both grades in the four-state simulator (``make gate-test-mode``). The four items stand in
-``signoff/pending`` as tool rows.
+``signoff/pending`` as tool rows, and the sign-off command's version 1.6d fails them in the same way. The top's
+hold buffers take 9.88% of its cell area, over the limit of under 8%.
 
 Changes
 ~~~~~~~
@@ -35,23 +36,26 @@ Changes
 * The ECO stage has a configuration for each grade, and its bad cases run at both.
 * Layout: SRAMs on clock buffers of their own beside a register leaf, delay cells for hold repair alone, and a last
   ECO on the routed design that holds the top's port paths 15 ps clear of setup and hold for flat timing.
+* Spare cells at the top: the free grid squares beside the units' squares take groups too (74 groups), and each
+  spare flop that legalization moved more than 4 um from its group goes back beside it.
 
 Figures
 ~~~~~~~
 
-From the release run on eadfc0c, at 1000 and 909 ps:
+From the release run on 05e730a, at 1000 and 909 ps:
 
-* Setup at SS: tile +10.3 and +10.3 ps, top +106.3 and +15.3 ps. Hold at FF: tile +16.0 ps, top +8.7 ps.
-* Flat timing with the 16 tiles: setup +92.8 and +1.8 ps, hold +6.6 ps at both.
-* Power at full load: tile 11.02 and 12.10 mW, top 220.13 and 241.78 mW; static IR drop of the top 1.53% and 1.68%.
-* SLVT share 9.37% (tile) and 5.44% (top); hold buffers 5.96% and 7.45% of cell area; tile utilization 74.5%.
+* Setup at SS: tile +10.3 and +10.3 ps, top +100.6 and +9.6 ps. Hold at FF: tile +16.0 ps, top +7.8 ps.
+* Flat timing with the 16 tiles: setup +96.6 and +5.6 ps, hold +8.1 ps at both.
+* Power at full load: tile 11.02 and 12.10 mW, top 220.13 and 241.77 mW; static IR drop of the top 1.53% and 1.68%.
+* SLVT share 9.37% (tile) and 2.81% (top); hold buffers 5.96% and 9.88% of cell area; tile utilization 74.5%.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
 * The tops are not signed off while the sign-off's gate-level simulation fails ``apb_reset`` (above).
-* The flat timing margin at 909 ps is thin: +1.8 ps on the operand inputs, whose budget flat timing counts from
-  the mean over all registers, about 10 ps later at SS than the top's own.
+* The top's hold buffers (9.88% of its cell area, limit under 8%) and the flat margins follow the tree that the
+  builder makes for a placement: the run on 1b455cd gave 7.94% but missed flat hold by 0.2 ps and flat setup at
+  909 ps by 10.6 ps. The flat setup margin at 909 ps is +5.6 ps.
 * The ECO stage's parity detour case was made for release 1.2's slack; see the run record.
 * Mutant survivors #8, #20 and #101 of seed 2 and #4 of seed 3 stay open without a proof (``tests/survivors``).
 * Release 1.2's limitations stand.

@@ -933,8 +933,13 @@ vote.
   legalization moves there the cells that global placement left over the tiles. The free place
   nearest to each point of a grid of two steps therefore takes a group too, unless one stands
   within two steps of it.
+- At the top, the free squares beside those that hold unit cells (sharing a side), whose middle is a
+  free place, take a group at their middle too. Repair puts buffers of the units' nets into such
+  squares after the groups stand, and there they can lie more than a square from any group.
 - A group's cells start on their point, and the legalization after repair spreads them onto free
-  sites.
+  sites. The spare flops stay free for the tree builder and repair, so legalization may move them
+  like any other flop. After the top's last legalization in the place stage, a spare flop that
+  stands more than 4 um from its group's tie goes back to the free sites nearest to that tie.
 
 The tile's pitch of 13.05 um, a sixth of its core, gives one square to each PE. At the top, a
 pitch of 30 um puts the grid's points in the middle of the west strip (30.24 um), the north strip
@@ -990,10 +995,13 @@ the slow corner. One 60 um away adds about 10 fF, which the group's buffer shoul
    * - farthest, measured
      - 29.5 um for the control units, 39.7 um for the feeders (a train injection repeater in a channel)
 
-The tables give release 1.2's figures. Release 1.3's release run placed 36 and 69 groups, 1.16% and 1.73% of
-the standard-cell area after global placement. Its tile's farthest unit cell was 14.3 um from a free spare, and
-at the top a control unit's cell was 35.3 um from the nearest free spare flop, over its bound, because
-legalization moved one group's flop 13 um from its group (run record "Release 1.3").
+The tables give release 1.2's figures. Release 1.3's release run on 05e730a placed 36 and 74 groups (at the top
+55 in grid squares, 6 in free squares beside them, 1 beside squares over the tiles and 12 on free rows far from
+the others), 1.16% and 1.86% of the standard-cell area after global placement. Its tile's farthest unit cell was
+14.3 um from a free spare, and at the top the farthest control cell was 30.0 um and the farthest feeder cell
+39.5 um from one (run record "Release 1.3"). Before the free squares beside the units took groups and the flops
+were held beside their groups, the release run on eadfc0c had a control cell 35.3 um from the nearest free spare
+flop, because legalization had moved one group's flop 13 um from its group.
 
 Spare flops
 ~~~~~~~~~~~
@@ -1015,9 +1023,9 @@ spare flop, and setup repair stopped on a scan enable it could not reach. A larg
 for a fix, too. It has the same function and pins, so a fix wires it exactly as an ``SDFHx1``,
 and it drives the fix's new load and the scan link from one QN net, which is the harder case of
 the list below. Its D input load is at most twice an ``SDFHx1``'s, which the spare gates that
-feed it drive within the distance bounds. At the top, 34 of the 69 spare flops came out as
-``SDFHx2`` to ``SDFHx4`` in release 1.3's release run (32 of 70 in release 1.2), and all 36 of
-the tile's stayed ``SDFHx1``.
+feed it drive within the distance bounds. At the top, 32 of the 74 spare flops came out as
+``SDFHx2`` to ``SDFHx4`` in release 1.3's release run on 05e730a (32 of 70 in release 1.2), and
+all 36 of the tile's stayed ``SDFHx1``.
 
 An ECO that uses a spare flop must still:
 

@@ -3,32 +3,65 @@ Release 1.3
 
 Release 1.3 lays both levels out anew, closed with a 909 ps core clock in the frozen outlines, and is judged on
 the same databases, netlists and GDS at 1.0 GHz (``mac_tile``, ``mac_engine``) and at 1.1 GHz (``mac_tile_1g1``,
-``mac_engine_1g1``). On a fresh clone of commit eadfc0c with an empty build folder we ran ``make signoff
+``mac_engine_1g1``). On a fresh clone of commit 05e730a with an empty build folder we ran ``make signoff
 SIGNOFF_FLAGS=--record THREADS=8``. It built both levels from the RTL, ran the sign-off command on the four
-configurations, the ECO stage's bad cases at both grades and the project's own checks.
+configurations, the ECO stage's bad cases at both grades and the project's own checks. The run was stopped during
+``eco-own-checks``. The layout's sources at the release commit equal those of 05e730a (commit beee649 restores
+them after a later attempt), so these figures stand for the release.
 
 .. code-block:: text
 
    SIGNOFF PASS mac_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS mac_tile_1g1: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-   SIGNOFF FAIL mac_engine (not signed off): 28 passed; failed: gatesim; not applicable: frozen, antenna, ...
-   SIGNOFF FAIL mac_engine_1g1 (not signed off): 28 passed; failed: gatesim; not applicable: frozen, antenna, ...
-   FAIL  gatesim      22 of 24 items passed
+   SIGNOFF OPEN mac_engine (not signed off): 28 passed; open: gatesim; not applicable: frozen, antenna, ...
+   SIGNOFF OPEN mac_engine_1g1 (not signed off): 28 passed; open: gatesim; not applicable: frozen, antenna, ...
+   OPEN  gatesim      22 of 24 items passed
          fail synth/test=apb_reset: fails from seed1, seed2, seed3, ones: BENCH FAIL: read inside a core reset
          in test mode: pslverr 0, data 0x00000066
 
 Both tiles are signed off. Both tops pass every check but the gate-level simulation of one bench run, which we
-traced to the sign-off's simulator (below). Its four items stand as tool rows in ``signoff/pending`` from commit
-f3429ec, with ``make gate-test-mode`` in their place. The tops' sign-off, run again on the same build with
-``--record`` after that commit, gave:
+traced to the sign-off's simulator (below). Its four items stand as tool rows in ``signoff/pending``, with ``make
+gate-test-mode`` in their place, so the tops' verdict is SIGNOFF OPEN and release 1.3 is not signed off at either
+grade. One own check fails as well: the top's hold buffers take 9.88% of its cell area, against a limit under 8%.
+``runs/signoff.csv`` holds the four configurations' figures from this run.
+
+This is the second of three release runs of release 1.3. The first, on eadfc0c, failed the spare distance check
+at the top. The third, on 1b455cd, passed the hold-buffer share but failed flat timing (section "Spare cells and
+the top's hold buffers"). The tile's final database came out byte for byte the same in all three runs. The tops
+of the runs on 05e730a and 1b455cd equalled, byte for byte in their DEF, builds of the same sources in the working
+folder.
+
+Spare cells and the top's hold buffers
+--------------------------------------
+
+In the run on eadfc0c the APB bridge's output buffer of ``apb_prdata`` on the south edge stood 35.3 um from the
+nearest free spare flop, against the control units' bound of 32 um. Legalization after repair had left group 3's
+flop at (147.26, 14.04), 13 um east of its group, in the crowded strip along the south edge.
+
+- **05e730a.** After the place stage's last legalization, every spare flop that stands more than 4 um from its
+  group's tie goes back to the free sites nearest to it (three flops moved, one of them 36 um). With only that, a
+  stream scheduler buffer in the west strip stood 32.05 um from a free flop: repair had put it into a grid square
+  that held no unit cell at global placement and so had no group. The free squares beside the units' squares now
+  take groups too (6 more, 74 in all). The spare distance check passed, with the farthest control cell 30.0 um
+  from a spare. The top's hold buffers rose from 7.45% to 9.88% of its cell area. The tree builder had built
+  another tree (247 leaf buffers against 441, latency 459 to 691 ps against 372 to 623 ps), which clocked the
+  south and east captures later against the tiles: the delay cells in front of them rose from 1,533 to 3,152.
+- **1b455cd.** The flops went to the middle of their group's other cells instead of to the tie. The tree came out
+  at 405 to 638 ps, the hold buffers at 7.94% and the farthest control cell at 30.2 um, and both tops again gave
+  SIGNOFF OPEN on the gate-level simulation alone. But flat timing failed: setup at 909 ps by 10.6 ps at SS, and
+  hold at FF by 0.2 ps at both grades. A hold miss in the assembled array is worse than a hold-buffer share over
+  its limit, so commit beee649 returned to 05e730a's layout.
 
 .. code-block:: text
 
-   SIGNOFF OPEN mac_engine (not signed off): 28 passed; open: gatesim; not applicable: frozen, antenna, ...
-   SIGNOFF OPEN mac_engine_1g1 (not signed off): 28 passed; open: gatesim; not applicable: frozen, antenna, ...
+   spare-distance mac_engine: control flop 29.57 um from output11711 of u_apb_bridge at (120.39 0.14)
+     to spare_2_flop_0 at (105.95 15.26), bound 32.00 um: PASS
+   hold-buffers mac_engine: 8771 hold buffers, 605.74 um2 of 6131.69 um2 in 38642 cells
+   hold-buffers mac_engine: 9.88% of standard-cell area, limit under 8%: FAIL
 
-Release 1.3 is therefore not signed off at either grade. ``runs/signoff.csv`` holds the four configurations'
-figures from these runs.
+The hold-buffer share and the flat margins follow the tree that the builder makes for a given placement: 7.45%,
+9.88% and 7.94% in the three runs. We have no structural fix yet for the captures' clocking against the tiles,
+which sets both.
 
 The gate-level simulation
 -------------------------
@@ -44,6 +77,13 @@ and the synchronizer's second stage is 0 (its inverted output 1), so the AO22 th
 the time step, and had already dropped it to 0 at 37,393 ns with no input changing. The bench drives both pins
 from a task of its test class, the case in which this simulator was seen to miss events before (run record "The
 top's gate-level simulation"). The bench is locked for this release and was not changed.
+
+The sign-off command was then updated to version 1.6d, and we ran the check again on the run on eadfc0c's build
+and in the later runs. It fails the same two items with the same message at both grades. Its flattened netlist,
+rebuilt with probes, again shows the core reset falling from 1 to 0 at the ``clk`` edge at 37,392.5 ns with
+``test_mode`` at 1 and ``rst_n`` at 0, no input of the AO22 changing, and staying 0 after ``rst_n`` falls again at
+37,572.5 ns. Verilator's lint of the same sources with its UNOPTFLAT warning turned on reports no combinational
+loop. The probe builds are not part of the project.
 
 The same run on the synthesized and the routed top, with the kit's cell models, passes in the four-state simulator
 at 1000 and 909 ps and three seeds (``make gate-test-mode``), and fails with the same message on a copy of the
@@ -82,50 +122,50 @@ release run on a895761 at 1.0 GHz.
      - 10.3
      - 10.3
      - 38.8
-     - 106.3
-     - 15.3
+     - 100.6
+     - 9.6
    * - Setup, func, TT
      - 35.0
      - 23.8
      - 23.8
      - 166.0
-     - 213.4
-     - 122.4
+     - 206.0
+     - 115.0
    * - Setup, func, FF
      - 42.3
      - 31.2
      - 31.2
      - 225.5
-     - 269.1
-     - 178.1
+     - 265.6
+     - 174.6
    * - Setup, shift, SS
      - 21.8
      - 10.3
      - 10.3
      - 70.1
-     - 182.7
-     - 91.7
+     - 163.4
+     - 72.4
    * - Hold, func, SS / TT / FF
      - 35.1 / 26.1 / 16.5
      - 34.0 / 24.4 / 16.0
      - 34.0 / 24.4 / 16.0
      - 28.0 / 16.4 / 9.5
-     - 26.0 / 16.0 / 8.7
-     - 26.0 / 16.0 / 8.7
+     - 23.3 / 13.2 / 7.8
+     - 23.3 / 13.2 / 7.8
    * - Hold, shift, FF
      - 16.5
      - 16.0
      - 16.0
      - 10.6
-     - 8.7
-     - 8.7
+     - 7.8
+     - 7.8
    * - Flat, setup SS / hold FF
      - 
      - 
      - 
      - +11.2 / +10.5
-     - +92.8 / +6.6
-     - +1.8 / +6.6
+     - +96.6 / +8.1
+     - +5.6 / +8.1
 
 The tile's setup does not move with the period: its worst paths run between its ports and registers, whose
 internal times (output 215 ps, input 575 ps, enable to root gate 370 ps, feedthrough 70 ps) are fixed in ps at
@@ -139,16 +179,14 @@ What holds each level's worst paths at 909 ps:
   behind an HB1 delay cell of 48 ps on the launching register, which hold repair put there for the
   ``pe.b`` shift path to the next row.
 - **Tile, hold +16.0 ps at FF:** a scan path, ``pe.control[1]`` into the next PE's ``accumulator[23]`` scan input.
-- **Top, setup +15.3 ps at SS:** ``opb_data[120]`` into ``b_entry``, the operand inputs against their 450 ps
-  budget. The port buffer came out of hold repair as an HB2 and three more delay cells follow it (about 300 ps at
-  SS), which hold at FF asks for with the registers clocked after the mean there. Next are ``res_ready`` into the
-  result output's registers (+31.4 ps in the flat run) and the handshake outputs from their reset synchronizer
-  (+61.9 ps).
-- **Top, hold +8.7 ps at FF:** the east capture's scan path, ``held[421]`` into ``held[418]``.
-- **Flat, setup +1.8 ps at SS:** the same operand path. Flat timing counts the budget from the mean over all
-  90,633 registers, 566.0 ps at the reference pin against 555.8 ps in the top alone, since the tiles' registers
-  come later at SS than the top's own. The last ECO holds port paths 15 ps clear of setup for that (eadfc0c).
-- **Flat, hold +6.6 ps at FF:** ``inverted_data[50]`` to ``res_data[50]``.
+- **Top, setup +9.6 ps at SS:** the core reset synchronizer's last stage into the east capture's ``occupied[9]``.
+  In the run on eadfc0c the worst was ``opb_data[120]`` into ``b_entry`` (+15.3 ps), the operand inputs against
+  their 450 ps budget, behind hold delay cells that hold at FF asks for with the registers clocked after the mean.
+- **Top, hold +7.8 ps at FF:** the result output's scan path, ``inverted_data[243]`` into ``inverted_data[242]``.
+- **Flat, setup +5.6 ps and hold +8.1 ps:** from ``make flat-timing`` in the release run. Flat timing counts the
+  port budgets from the mean over all registers, the tiles' included, which lies later at SS than the top's own;
+  the last ECO holds the top's port paths 15 ps clear for that (eadfc0c). The run's log gives the worst slack of
+  each mode and corner, not its path.
 
 Power, IR drop and cells
 ------------------------
@@ -168,26 +206,26 @@ Power, IR drop and cells
    * - Top power at full load (TT), tiles included
      - 219.07 mW
      - 220.13 mW
-     - 241.78 mW
+     - 241.77 mW
    * - Static IR drop, tile / top
      - 0.23% / 1.53%
      - 0.27% / 1.53%
      - 0.29% / 1.68%
    * - Idle over full-load standard-cell power
      - 4.52%
-     - 4.86%
-     - 4.81%
+     - 4.99%
+     - 4.94%
    * - Synthesized cells, tile / top
      - 24,845 / 17,550
      - 24,693 / 17,444
      - the same
    * - Placed cells, tile / top
      - 31,738 / 35,229
-     - 31,227 / 37,323
+     - 31,227 / 38,642
      - the same
    * - Cell area, tile / top
      - 4,559 / 5,893 um2
-     - 4,537 / 6,247 um2
+     - 4,537 / 6,132 um2
      - the same
    * - Tile utilization (own check)
      - 74.8%
@@ -199,23 +237,23 @@ Power, IR drop and cells
      - the same
    * - RVT / LVT / SLVT cells, top
      - 30,137 / 3,948 / 1,144 (SLVT 3.25%)
-     - 31,420 / 3,872 / 2,031 (SLVT 5.44%)
+     - 33,139 / 4,417 / 1,086 (SLVT 2.81%)
      - the same
    * - Hold buffers, tile / top
      - 6.02% / 5.14%
-     - 5.96% / 7.45%
+     - 5.96% / 9.88% (limit under 8%)
      - the same
    * - Skew across all tiles' registers
      - 51.2 ps
-     - 58.8 ps
+     - 48.3 ps
      - the same
    * - Top's clock latency at SS, sign-off's skew and port skew
      - 495.7, 60.0, 16.6 ps
-     - 514.6, 50.6, 31.5 ps
+     - 580.6, 55.7, 32.6 ps
      - the same
    * - Spare groups, tile / top
      - 36 / 70
-     - 36 / 69
+     - 36 / 74
      - the same
    * - Widest channel
      - 9.828 um
@@ -224,8 +262,9 @@ Power, IR drop and cells
 
 Each grade's top counts the tiles at the power of the same grade's tile run, and sign-off's own power check adds
 5.0 mW to each SRAM at 1.0 GHz and 5.5 mW at 1.1 GHz, as the two limits say. The top's hold buffers rose from
-5.14% to 7.45% of its cell area: the operand and result ports now carry their hold delay at the inputs of the
-registers behind them, since the top's registers are clocked after the mean at FF.
+5.14% in release 1.2 to 7.45% in the run on eadfc0c: the operand and result ports carry their hold delay at the
+inputs of the registers behind them, since the top's registers are clocked after the mean at FF. In this run's
+tree the captures came later still against the tiles, and the share reached 9.88%.
 
 RTL changes
 -----------
@@ -302,81 +341,36 @@ Own checks
 .. code-block:: text
 
    x-after-reset: 0 unknown samples of 9 control outputs after both resets, limit 0: PASS
-   hold-buffers mac_tile: 5.96% / mac_engine: 7.45% of standard-cell area, limit under 8%: PASS
-   slvt-share mac_tile: 9.37% / mac_engine: 5.44% of cells are SLVT, limit at most 25%: PASS
+   hold-buffers mac_tile: 5.96% / mac_engine: 9.88% of standard-cell area, limit under 8%: PASS / FAIL
+   slvt-share mac_tile: 9.37% / mac_engine: 2.81% of cells are SLVT, limit at most 25%: PASS
    utilization mac_tile: final 74.5% of the free core, limit at most 75%: PASS
    channel-widths mac_engine: widest channel 9.828 um, limit at most 10 um: PASS
-   power-ratio 1g0: idle standard-cell power 4.86% of full load, typical corner, bench period 1 ns: PASS
-   power-ratio 1g1: idle standard-cell power 4.81% of full load, typical corner, bench period 0.909 ns: PASS
+   power-ratio 1g0: idle standard-cell power 4.99% of full load, typical corner, bench period 1 ns: PASS
+   power-ratio 1g1: idle standard-cell power 4.94% of full load, typical corner, bench period 0.909 ns: PASS
    gate-test-mode: PASS
    gating: rtl and netlist, workload, random1 and core_reset, 0 faults: PASS
-   spare-distance mac_tile: farthest 14.31 um (array flop), bounds array 18.00 um: PASS
-   spare-distance mac_engine: control flop 35.32 um from output11725 of u_apb_bridge at (126.17 0.14)
-     to spare_2_flop_0 at (106.25 15.53), bound 32.00 um: FAIL
+   spare-distance mac_tile: bound array 18.00 um: PASS
+   spare-distance mac_engine: control flop 29.57 um ... bound 32.00 um: PASS
    scan-shift mac_tile: 4 of 4 chains pass: PASS
-   scan-shift mac_engine: trace: ... g_output_copy.output_stages[0]$_DFF_PN0_, which has no scan input, is on no chain
-   scan-shift mac_engine: 21 of 21 chains pass: FAIL
-   spread across all tiles' registers 58.8 ps, limit 100 ps: PASS
-   flat-timing 1g0: PASS
-   flat-timing 1g1: PASS
+   scan-shift mac_engine: 21 of 21 chains pass: PASS
+   spread across all tiles' registers 48.3 ps, limit 100 ps: PASS
+   flat-timing 1g0: PASS (setup +96.6 ps, hold +8.1 ps)
+   flat-timing 1g1: PASS (setup +5.6 ps, hold +8.1 ps)
 
-Two own checks failed:
-
-- **Spare distance at the top.** The APB bridge's output buffer of ``apb_prdata`` on the south edge is 35.3 um from
-  the nearest free spare flop, against the control units' bound of 32 um. Its own group (3) has its point 23 um
-  away, but legalization after repair left that group's flop at (147.26, 14.04), 13 um east of the group's
-  inverter, in the crowded strip along the south edge. The layout was not changed for it in this release; holding
-  each group's flop beside its group through legalization is the fix to try.
-- **Scan shift at the top.** All 21 chains shifted with their traced lengths, but the trace stopped on the two
-  flops of the handshake outputs' new reset synchronizer, which have an asynchronous clear and no scan twin, like
-  the core synchronizer's that the check already keeps off the chains. Commit 8a45cde adds them to that list,
-  and ``make scan-shift`` on the release run's build then passed:
-
-  .. code-block:: text
-
-     scan-shift mac_tile: 4 of 4 chains pass: PASS
-     scan-shift mac_engine chain 0: length 5112, polarity direct: PASS
-     scan-shift mac_engine chain 16: length 2194, polarity direct: PASS
-     scan-shift mac_engine chain 20: length 52, polarity direct: PASS
-     scan-shift mac_engine: 21 of 21 chains pass: PASS
-
-The release run was stopped during ``eco-own-checks``, the own checks on the ECO stage's top. With no patch in
-``eco/`` that top's DEF and netlist equal the released ones (``eco: final mac_engine.def equals the released
-top's``), and its checks repeat the ones above.
+The top's hold-buffer share fails (section "Spare cells and the top's hold buffers"). The run was stopped during
+``eco-own-checks``, the own checks on the ECO stage's top, after its own checks had repeated the figures above.
+With no patch in ``eco/`` that top's DEF and netlist equal the released ones (``eco: final mac_engine.def equals
+the released top's``).
 
 Hand-off
 --------
 
-``make handoff THREADS=4`` on the release run's build wrote 18 files, with the functional and shift SDC, the port
-slack and the power ratio of each grade, and the hand-off check passed at both grades. ``make
-handoff-check-bad`` then failed on all seven of its bad inputs, as it must.
-
-.. code-block:: text
-
-   handoff-check 1g0: 788 pins with the names, directions, layers, shapes and order of
-     tests/handoff/mac_engine_release_1.2.lef: PASS
-   handoff-check 1g1: 788 pins with the names, directions, layers, shapes and order of
-     tests/handoff/mac_engine_release_1.2.lef: PASS
-   handoff-check 1g1: apb        hold   fast    54 ports, 7 without paths, added +12.9 to +15.4,
-     margin -0.14 (apb_pstrb[0]) to +0.00: PASS
-   handoff-check 1g1: the abstract in a parent and against the reference, and the models with the derates
-     against the flat netlists with the derates, no arc more than 2 ps optimistic: PASS
-
-The port slack report at 909 ps (``mac_engine.port_slack.1g1.rpt``), from the project's own script in one session
-of both corners:
-
-.. code-block:: text
-
-   operand streams    in  slow    setup     9.2 ps at opb_data[120]    hold    58.2 ps at opa_valid
-   operand handshake  out slow    setup     2.0 ps at opa_ready        hold   192.1 ps at opa_ready
-   result stream      out slow    setup    11.5 ps at res_valid        hold    61.2 ps at res_data[50]
-   result stream      out fast    setup   155.9 ps at res_valid        hold    12.0 ps at res_data[50]
-   result ready       in  slow    setup    10.4 ps at res_ready        hold    31.5 ps at res_ready
-   fault              out slow    setup    55.1 ps at fault            hold    98.4 ps at fault
-
-These are thinner than sign-off's figures for the same ports (+61.9 ps on the handshake outputs at SS), since
-the script times both corners in one session, whose reference register for the port delays is a compromise
-between them. We did not trace the difference further.
+``make handoff`` was not run on this run's build. On the build of the run on 1b455cd, whose top has the same spare
+groups and another tree, ``make handoff THREADS=4`` wrote the views of both grades and the hand-off check passed at
+both, with all 788 pins equal to release 1.2's abstract, and ``make handoff-check-bad`` failed on each of its bad
+inputs, as it must. The port slack report comes from the project's own script in one session of both corners. In
+the run on eadfc0c it read the handshake outputs at +2.0 ps where sign-off read +61.9 ps. We did not trace the
+difference further.
 
 ECO stage
 ---------
@@ -388,36 +382,26 @@ cases ran at both grades:
 
    eco-cases clock_sink_moved 1g0: frozen clock_tree fail, 1 changes: u_comparator.row_parity[1]$_DFF_P_ ..., as expected: PASS
    eco-cases clock_sink_moved 1g1: frozen clock_tree fail, 1 changes: ..., as expected: PASS
-   eco-cases parity_detour 1g0: slack setup/func/SS pass, 0.10632 ns, as expected: PASS
-   eco-cases parity_detour 1g1: slack setup/func/SS pass, 0.015316 ns ..., not fail at u_comparator.row_parity[0]: FAIL
-
-The detour case was made for release 1.2's slack. On release 1.3 the register has 152.1 ps at 909 ps, and its 41 um
-detour cost 109.4 ps, so the case still met 909 ps (+42.7 ps). Commits ee253fa and 25eff83 made the detour reach
-the nearest group at least 60 um away. At 82.5 um (a 75 um floor) it cost 272 ps and missed 1000 ps too. At the 60
-um floor it reached a group 67.1 um away, and ``make eco-cases`` on the release run's build gave:
-
-.. code-block:: text
-
-   eco-cases parity_detour 1g0: slack setup/func/SS pass, 0.077667 ns (at least 0),
-     u_east_capture.held[10]$_DFFE_PP_/QN to u_comparator.row_parity[0]$_DFF_P_/D, as expected: PASS
-   eco-cases parity_detour 1g1: slack setup/func/SS fail, -0.013333 ns (at least 0), ... 1 of 26822
-     endpoints miss, by 0.01333 ns, as expected: PASS
+   eco-cases parity_detour 1g0: slack setup/func/SS pass, 0.037965 ns (at least 0), u_east_capture.held[107]$_DFFE_PP_/QN
+     to u_comparator.row_parity[0]$_DFF_P_/D, as expected: PASS
+   eco-cases parity_detour 1g1: slack setup/func/SS fail, -0.053035 ns (at least 0), ... 1 of 26827 endpoints miss,
+     as expected: PASS
    eco-cases: every bad patch was refused where it must be: PASS
 
-The case's margin at 909 ps is 13 ps, and it follows this layout's slack: another layout may need the distance
-set again.
+The detour case reaches the nearest spare group at least 60 um away (ee253fa, 25eff83); on release 1.2's slack a
+41 um detour had served. A trial metal fix of release 1.2.1's kind is kept in ``tests/eco_trial`` with its results:
+it cost 71.0 ps on the register it corrected, left 222.9 ps of setup there at 909 ps, and failed sign-off only on
+the gate-level simulation's tool items and on release 1.2.1's recorded ECO figures.
 
 Not run or not judged
 ---------------------
 
 - The sign-off's gate-level simulation of ``apb_reset`` on both tops (tool rows above). ``make gate-test-mode``
   runs that one bench run on both netlists in the four-state simulator; the other gate-level runs are sign-off's.
+- The top's hold-buffer share, 9.88% against a limit under 8%, fails, and it swings with the tree from run to run.
 - Mutant survivors: sign-off's draw left #16 (the root gate's test enable, caught by the gating check) and #18
-  (the handshake outputs' reset in test mode), which ``make survivors`` now kills with a directed test. Seed 2's
+  (the handshake outputs' reset in test mode), which ``make survivors`` kills with a directed test. Seed 2's
   #8, #20 and #101 and seed 3's #4 stay open without a proof (``tests/survivors``).
-- Flat timing at 909 ps keeps +1.8 ps on the operand inputs. The top alone holds them 15 ps clear, and the offset
-  between the two means was 10 ps on this layout; another layout may need more.
+- ``eco-own-checks`` did not finish, and ``make handoff`` was not run on this layout (above).
 - The kit's DRC deck ran on its sampled windows, and its stock markers were counted and not judged.
-- No rebuild of eadfc0c was compared byte for byte in this release; release 1.2's rebuild was.
-- The trial fix of R59 (a metal fix of release 1.2.1's kind signed off at both grades) was not run.
 - No test pattern was made, and no capture at speed exists (R58).

@@ -342,7 +342,7 @@ from synthesis. "-" means the stage did not produce that figure.
      - 5,893.1
    * - `Release 1.3`_
      - mac_tile
-     - eadfc0c
+     - 05e730a
      - sign-off PASS, release, 1000 ps
      - +10.3
      - 0
@@ -352,7 +352,7 @@ from synthesis. "-" means the stage did not produce that figure.
      - 4,537.4
    * - `Release 1.3`_
      - mac_tile_1g1
-     - eadfc0c
+     - 05e730a
      - sign-off PASS, release, 909 ps
      - +10.3
      - 0
@@ -362,24 +362,24 @@ from synthesis. "-" means the stage did not produce that figure.
      - 4,537.4
    * - `Release 1.3`_
      - mac_engine
-     - eadfc0c
-     - sign-off OPEN (gatesim tool rows), release, 1000 ps
-     - +106.3
+     - 05e730a
+     - sign-off OPEN (gatesim tool rows), release, 1000 ps; hold buffers 9.88% (FAIL)
+     - +100.6
      - 0
-     - +8.7
+     - +7.8
      - 0
      - 0
-     - 6,247.1
+     - 6,131.7
    * - `Release 1.3`_
      - mac_engine_1g1
-     - eadfc0c
+     - 05e730a
      - sign-off OPEN (gatesim tool rows), release, 909 ps
-     - +15.3
+     - +9.6
      - 0
-     - +8.7
+     - +7.8
      - 0
      - 0
-     - 6,247.1
+     - 6,131.7
 
 The top's area includes the sixteen tiles and the three SRAMs as macros, except in the sign-off rows, where both
 levels give the cell area after routing and the top's counts its own cells only. The release 1.1 row is the ECO on
