@@ -4,7 +4,7 @@ source flow/common/settings.tcl
 # DESIGN
 read_db $build_dir/2_place.odb
 source flow/common/modes.tcl
-set_routing_layers -signal $signal_layers
+set_routing_layers {*}$routing_layers
 estimate_parasitics -placement
 
 # CLOCK TREE
@@ -27,6 +27,14 @@ if {$hold_margin_cts ne "none"} {
     repair_hold $hold_margin_cts
 }
 detailed_placement
+
+# SPARE FLOPS
+# A block that sets spare_flop_reach has each spare flop that the legalization above put more
+# than that many um from its group's tie moved back beside it, as the place stage does.
+if {[info exists spare_flop_reach]} {
+    source flow/common/spare_flops.tcl
+    hold_spare_flops $spare_flop_reach
+}
 global_connect
 
 # RESULTS

@@ -9,7 +9,7 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build_dir/5_route.spef
 read_spef $build_dir/5_route.spef
 source flow/common/modes.tcl
-set_routing_layers -signal $signal_layers
+set_routing_layers {*}$routing_layers
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
 
@@ -78,16 +78,35 @@ if {$setup_eco_port_margin ne "none"} {
 }
 puts "setup eco: $removed delay cells removed"
 
+# OUTPUT PORTS WITHOUT THE COMMON-PATH CREDIT
+# An output port's hold counts from the reference register of the port delays, and the credit
+# for the clock path that the launching register shares with it depends on which register lies
+# nearest the mean arrival. On one layout that credit was 27.1 ps with the reference that the
+# route stage chose, 10.5 ps with the final stage's and 6.8 ps in flat timing, where res_data
+# then missed hold by 3.1 ps behind 23.6 ps at the route stage. A block that sets
+# hold_eco_output_margin has its output ports' hold held that far clear without the credit.
+set output_paths {}
+if {[info exists hold_eco_output_margin]} {
+    set output_paths [find_timing_paths -to [all_outputs] -path_delay min -group_path_count 2000 -endpoint_path_count 1]
+}
+set general_paths [find_timing_paths -path_delay min -slack_max [expr {max($hold_eco_margin, $hold_eco_port_margin)}] \
+    -group_path_count 2000 -endpoint_path_count 1]
+
 set repairs {}
 set seen {}
-set slack_limit [expr {max($hold_eco_margin, $hold_eco_port_margin)}]
-foreach path [find_timing_paths -path_delay min -slack_max $slack_limit -group_path_count 2000 -endpoint_path_count 1] {
+foreach path [concat $output_paths $general_paths] {
     set endpoint [get_property $path endpoint]
     set pin $endpoint
     set startpoint [get_property $path startpoint]
     set at_port [expr {[$endpoint is_top_level_port] || [$startpoint is_top_level_port]}]
     set margin [expr {$at_port ? $hold_eco_port_margin : $hold_eco_margin}]
-    if {[get_property $path slack] >= $margin} continue
+    set hold [get_property $path slack]
+    if {[info exists hold_eco_output_margin] && [$endpoint is_top_level_port]} {
+        if {$path ni $output_paths} continue
+        set margin $hold_eco_output_margin
+        set hold [expr {$hold - abs([sta::time_sta_ui [$path crpr]])}]
+    }
+    if {$hold >= $margin} continue
     # An output port's delay cell goes in front of its port buffer, since the net between them
     # is kept.
     if {[$endpoint is_top_level_port]} {
@@ -100,7 +119,6 @@ foreach path [find_timing_paths -path_delay min -slack_max $slack_limit -group_p
     set name [get_full_name $pin]
     if {$name in $seen} continue
     lappend seen $name
-    set hold [get_property $path slack]
     set setup 1e9
     foreach setup_path [find_timing_paths -to $endpoint -path_delay max -group_path_count 1] {
         set setup [expr {min($setup, [get_property $setup_path slack])}]

@@ -5,7 +5,7 @@ source flow/common/settings.tcl
 read_db $build_dir/4_cts.odb
 set clock_tree_built 1
 source flow/common/modes.tcl
-set_routing_layers -signal $signal_layers
+set_routing_layers {*}$routing_layers
 
 # GLOBAL ROUTE AND REPAIR
 global_route -congestion_report_file $build_dir/5_congestion.rpt
@@ -16,6 +16,10 @@ if {$hold_margin_global_route ne "none"} {
     repair_hold $hold_margin_global_route
 }
 detailed_placement
+if {[info exists spare_flop_reach]} {
+    source flow/common/spare_flops.tcl
+    hold_spare_flops $spare_flop_reach
+}
 global_route
 
 # DETAILED ROUTE

@@ -11,7 +11,7 @@ set reports {place 3_timing.rpt cts 4_cts_timing.rpt}
 read_db $build_dir/[dict get $databases $stage]
 if {$stage eq "cts"} { set clock_tree_built 1 }
 read_sdc constraints/$block.func.sdc
-set_routing_layers -signal $signal_layers
+set_routing_layers {*}$routing_layers
 estimate_parasitics -placement
 
 # REPORTS

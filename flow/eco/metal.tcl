@@ -5,7 +5,7 @@
 source flow/common/settings.tcl
 
 read_db $::env(ECO_START)
-set_routing_layers -signal $signal_layers
+set_routing_layers {*}$routing_layers
 set db_block [ord::get_db_block]
 
 # START STATE

@@ -1,7 +1,13 @@
 # CLOCK WIRES
-# The trunks cross the die on M6 and M7, whose resistance is well under the platform's
-# clock estimate.
-set_wire_rc -clock -layer M7
+# The trunks, the clock nets that reach no register or macro clock pin, are routed on M6 and M7
+# (clock_trunk_layers in the setup), and the estimates price them on the layers they are routed
+# on. The leaf nets are routed mostly on M2 to M4 (at global route M3 5.4 mm, M4 4.0 mm, M2
+# 2.6 mm, M5 to M7 1.5 mm of 13.4 mm), so the leaves are estimated with M3 and M4. With the
+# trunks free to take any layer and the leaves estimated on M7, the tree that the builder
+# balanced to 10 ps at the registers spread over 72 ps at global route (5% to 95%): two trunks
+# towards the captures and the result output ran on M2 to M4 and came out 20 ps slower each,
+# and hold repair then put 8,644 delay cells into the routed top (9.88% of its cell area).
+set_wire_rc -clock -layers {M3 M4}
 
 # TREES
 # The tile views give the latency of each tile's own tree (max_clock_tree_path), and the tree

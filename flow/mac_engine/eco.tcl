@@ -35,7 +35,7 @@ detailed_placement
 # After the stage's last legalization, each spare flop that it put more than 4 um from its
 # group goes back beside the group.
 source flow/common/spare_flops.tcl
-hold_spare_flops 4.0
+hold_spare_flops $spare_flop_reach
 
 # Checked after the last legalization of the stage; the pairs are fixed for the later ones.
 check_revision_partners

@@ -36,6 +36,9 @@ set grid_pin_layer M9
 
 # ROUTING
 set signal_layers M2-M7
+# The clock trunks (clock nets that reach no register or macro clock pin) from the tree on; see
+# the clock stage. Placement routes with the signal range alone.
+set clock_trunk_layers M6-M7
 set top_routing_layer M7
 
 # TAPS AND FILL
@@ -57,6 +60,11 @@ set hold_margin_extracted 5
 # fast corner where the top alone met it by 3.5 ps, and res_ready's result registers by 2.4 ps
 # at the slow corner. The last hold ECO holds port paths 15 ps clear.
 set hold_eco_port_margin 15
+# Output ports are held 5 ps clear of hold without the common-path credit with the reference
+# register, which moves with the register that lies nearest the mean (hold_eco.tcl). With the
+# credit of the route stage's reference, res_data met hold there by 23.6 ps and missed it in
+# flat timing by 3.1 ps.
+set hold_eco_output_margin 5
 # The same mean at SS lies 10 ps later than the top's own (566.0 against 555.8 ps at the reference
 # pin), so opa_data into a_entry missed setup in flat timing by 6.0 ps where the top alone met it
 # by 4.1 ps, behind four delay cells that hold repair had put in before extraction; the routed
@@ -88,6 +96,11 @@ set spare_pitch {30.0 30.0}
 # 32.05 um from the nearest spare flop. So the free squares beside the units' squares take
 # groups too.
 set spare_neighbour_squares 1
+# Each stage's legalization may move a spare flop from its group; a flop more than this many um
+# from its group's tie goes back beside it after the place stage, the tree and the repair before
+# detailed routing. The tree's legalization once moved group 3's flop 10.7 um, and an APB output
+# buffer at the south edge was then 34.2 um from the nearest spare flop.
+set spare_flop_reach 4.0
 set spare_group {inv 3 buf 1 nand2 2 nor2 2 aoi21 1 oai21 1 ao22 1 flop 1}
 set spare_clock_port clk
 # The kit ties of the REVISION register's bits, by instance name
