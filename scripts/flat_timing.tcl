@@ -40,6 +40,13 @@ read_spef $top_spef
 foreach tile $spef_tiles {
     read_spef -path $tile $tile_spef
 }
+# The port delays count from the register nearest the mean clock arrival, which the constraints
+# pick when they are read. Read before the parasitics only, they picked a tile register whose
+# arrival on the extracted wires lay 16.5 ps after the mean at the fast corner, and every output
+# port lost that much hold. They are read again on the extracted wires, as the routed top's
+# stages do.
+read_sdc -mode func constraints/mac_engine.func.sdc
+read_sdc -mode shift constraints/mac_engine.shift.sdc
 
 # ANNOTATION
 # Every driver with a load must carry the extracted parasitics. Outputs that drive nothing,
