@@ -72,10 +72,12 @@ $(HANDOFF_WORK)/views/mac_engine.func.%.sdc $(HANDOFF_WORK)/views/mac_engine.shi
 $(HANDOFF_WORK)/views/mac_engine.port_slack.%.rpt: $(HANDOFF_WORK)/final.stamp scripts/port_slack.tcl \
     flow/common/modes.tcl constraints/mac_engine.func.sdc
 	@mkdir -p $(@D)
-	$(call handoff_env,$(HANDOFF_WORK)/$*,$*) \
-	  $(PNR_RUN) -log $(HANDOFF_WORK)/logs/port_slack.$*.log scripts/port_slack.tcl > /dev/null \
-	  || { tail -5 $(HANDOFF_WORK)/logs/port_slack.$*.log; exit 1; }
-	cp $(HANDOFF_WORK)/$*/views/mac_engine.port_slack.rpt $@
+	for corner in slow fast; do \
+	  PORT_SLACK_CORNER=$$corner $(call handoff_env,$(HANDOFF_WORK)/$*,$*) \
+	    $(PNR_RUN) -log $(HANDOFF_WORK)/logs/port_slack.$*.$$corner.log scripts/port_slack.tcl > /dev/null \
+	    || { tail -5 $(HANDOFF_WORK)/logs/port_slack.$*.$$corner.log; exit 1; }; \
+	done
+	cat $(HANDOFF_WORK)/$*/views/mac_engine.port_slack.slow.rpt $(HANDOFF_WORK)/$*/views/mac_engine.port_slack.fast.rpt > $@
 
 HANDOFF_WRITTEN := $(HANDOFF_WORK)/views/mac_engine.lef $(HANDOFF_MODELS_WRITTEN) \
   $(foreach grade,$(GRADES),$(foreach mode,func shift,$(HANDOFF_WORK)/views/mac_engine.$(mode).$(grade).sdc)) \
@@ -118,10 +120,16 @@ handoff-reference:
 .PHONY: handoff handoff-views handoff-reference
 
 # PORT SLACK
-# The worst setup and hold slack of each interface at SS and FF, for the integration notes.
+# The worst setup and hold slack of each interface at SS and FF, one session a corner, for the
+# integration notes.
 $(BUILD)/mac_engine/views/mac_engine.port_slack.rpt: $(BUILD)/mac_engine/final/mac_engine.odb \
-    $(BUILD)/mac_engine/final/mac_engine.spef scripts/port_slack.tcl flow/common/modes.tcl constraints/mac_engine.func.sdc
-	$(call stage_env,mac_engine) $(PNR_RUN) -log $(BUILD)/mac_engine/port_slack.log scripts/port_slack.tcl
+    $(BUILD)/mac_engine/final/mac_engine.spef scripts/port_slack.tcl constraints/mac_engine.func.sdc
+	for corner in slow fast; do \
+	  PORT_SLACK_CORNER=$$corner $(call stage_env,mac_engine) \
+	    $(PNR_RUN) -log $(BUILD)/mac_engine/port_slack.$$corner.log scripts/port_slack.tcl > /dev/null \
+	    || { tail -5 $(BUILD)/mac_engine/port_slack.$$corner.log; exit 1; }; \
+	done
+	cat $(BUILD)/mac_engine/views/mac_engine.port_slack.slow.rpt $(BUILD)/mac_engine/views/mac_engine.port_slack.fast.rpt > $@
 
 port-slack: $(BUILD)/mac_engine/views/mac_engine.port_slack.rpt
 
