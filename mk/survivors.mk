@@ -1,6 +1,6 @@
 # MUTANT SURVIVORS
-# Directed tests that kill survivors of the mutant draws, and proofs that others change no
-# output. Every mutant is a patch applied to a copy of the RTL.
+# Directed tests that kill survivors of the mutant draws, proofs that others change no output,
+# and runs of the open ones. Every mutant is a patch applied to a copy of the RTL.
 SURVIVORS_DIR     ?= $(BUILD)/survivors
 SURVIVORS_THREADS := 4
 SURVIVORS_TIMEOUT := 300
@@ -8,7 +8,7 @@ SURVIVORS_RTL      = rtl/mac_pkg.sv $(filter-out rtl/mac_pkg.sv,$(sort $(wildcar
 
 # DIRECTED TESTS
 # Each test names its top, sources, runs with their plusargs and the label of its verdict lines.
-SURVIVOR_TESTS := compare_rearm output_reset
+SURVIVOR_TESTS := compare_rearm output_reset core_reset
 
 survivor_top_compare_rearm     := compare_rearm_tb
 survivor_sources_compare_rearm := tests/survivors/compare_rearm_tb.sv
@@ -24,19 +24,54 @@ survivor_runs_output_reset    := func test
 survivor_args_output_reset_func :=
 survivor_args_output_reset_test := +test_mode
 
+survivor_top_core_reset     := core_reset_tb
+survivor_sources_core_reset := tests/survivors/core_reset_tb.sv
+survivor_label_core_reset   := CORE_RESET
+survivor_runs_core_reset    := cuts deep single
+survivor_args_core_reset_cuts   := +run=cuts +depth=24 +cut_delay=4
+survivor_args_core_reset_deep   := +run=deep +depth=64 +cut_delay=12
+survivor_args_core_reset_single := +run=single +depth=1 +cut_delay=0
+
 # MUTANTS
-# Each mutant names its test, the run that must fail on it and the line that gives the reason.
-# The other runs of the test must still pass on the mutant.
-SURVIVOR_MUTANTS := 3_3_injected_before_held r13_18_output_reset_in_test_mode
+# Each mutant names its test, the runs that must fail on it and the line that gives the reason.
+# The other runs of the test must still pass on the mutant. A patch outside tests/cases is named.
+survivor_patch = $(or $(survivor_patch_$(1)),tests/cases/survivor_$(1).patch)
+SURVIVOR_MUTANTS := 3_3_injected_before_held r13_18_output_reset_in_test_mode bad_short_flush
 
 survivor_test_3_3_injected_before_held   := compare_rearm
 survivor_fails_3_3_injected_before_held  := rearm
 survivor_reason_3_3_injected_before_held := COMPARE_REARM FAIL rearm: the re-armed injection was lost
 
+# A bad case of the core reset test rather than a mutant of a draw. A flush of 61 cycles lets the
+# southbound flush train reach the captures after they start to listen.
+survivor_test_bad_short_flush   := core_reset
+survivor_fails_bad_short_flush  := cuts deep single
+survivor_reason_bad_short_flush := CORE_RESET FAIL [a-z]*: RETRY_COUNT reads 1
+
 # Mutant 18 of release 1.3's draw, of the output copy in the core reset synchronizer.
 survivor_test_r13_18_output_reset_in_test_mode   := output_reset
 survivor_fails_r13_18_output_reset_in_test_mode  := test
 survivor_reason_r13_18_output_reset_in_test_mode := OUTPUT_RESET FAIL test: opa_ready high with rst_n low
+
+# OPEN MUTANTS
+# Mutants that no test kills. Each names the test that drives what it changes and a line that
+# the test's runs must print on its copy at least once, to show what they saw of the mutant.
+# Every run must still pass on the copy, so a test that starts to kill one fails here until the
+# mutant moves to the list above.
+SURVIVOR_OPEN := 2_101_flush_south_never 2_8_north_valid_stage_unreset 3_4_south_occupied_stuck \
+  2_20_hold_bit_toggles
+
+survivor_test_2_101_flush_south_never  := core_reset
+survivor_shows_2_101_flush_south_never := CORE_RESET flush over in cycle [0-9]*: [1-9][0-9]* of 24
+
+survivor_test_2_8_north_valid_stage_unreset  := core_reset
+survivor_shows_2_8_north_valid_stage_unreset := CORE_RESET north valid line: set after the first reset edge in [1-9]
+
+survivor_test_3_4_south_occupied_stuck  := core_reset
+survivor_shows_3_4_south_occupied_stuck := CORE_RESET south capture: [1-9][0-9]* slots in lane 0, 0 of them
+
+survivor_test_2_20_hold_bit_toggles  := core_reset
+survivor_shows_2_20_hold_bit_toggles := CORE_RESET PE (13, 19): [1-9][0-9]* takes, 0 after an odd number of edges, [1-9]
 
 # $(1) folder, $(2) patch.
 define survivor_copy
@@ -63,9 +98,9 @@ else \
 fi
 endef
 
-# $(1) mutant. The failing run must fail for its reason, and every other run must pass.
+# $(1) mutant. The runs it names must fail for its reason, and every other run must pass.
 define survivor_mutant
-$(call survivor_copy,$(SURVIVORS_DIR)/$(1),tests/cases/survivor_$(1).patch) || failed=1; \
+$(call survivor_copy,$(SURVIVORS_DIR)/$(1),$(call survivor_patch,$(1))) || failed=1; \
 $(foreach run,$(survivor_runs_$(survivor_test_$(1))),$(if $(filter $(run),$(survivor_fails_$(1))),\
 if ( $(call survivor_run,$(survivor_test_$(1)),$(run),$(SURVIVORS_DIR)/$(1)/,$(SURVIVORS_DIR)/$(1)/$(run).log,$(1)) ); then \
   echo "survivors: mutant $(1) passed $(run)"; failed=1; \
@@ -75,15 +110,31 @@ fi;,\
 ( $(call survivor_run,$(survivor_test_$(1)),$(run),$(SURVIVORS_DIR)/$(1)/,$(SURVIVORS_DIR)/$(1)/$(run).log,$(1)) ) || failed=1;))
 endef
 
+# $(1) open mutant. Every run must pass, and one of them must print the mutant's line.
+define survivor_open
+$(call survivor_copy,$(SURVIVORS_DIR)/$(1),$(call survivor_patch,$(1))) || failed=1; \
+$(foreach run,$(survivor_runs_$(survivor_test_$(1))),\
+( $(call survivor_run,$(survivor_test_$(1)),$(run),$(SURVIVORS_DIR)/$(1)/,$(SURVIVORS_DIR)/$(1)/$(run).log,$(1)) ) \
+  || { echo "survivors: open mutant $(1) failed $(run)"; failed=1; };) \
+if cat $(foreach run,$(survivor_runs_$(survivor_test_$(1))),$(SURVIVORS_DIR)/$(1)/$(run).log) \
+    | grep -q '^$(survivor_shows_$(1))'; then \
+  grep -H '^$(survivor_shows_$(1))' $(foreach run,$(survivor_runs_$(survivor_test_$(1))),$(SURVIVORS_DIR)/$(1)/$(run).log) \
+    | sed 's|^$(SURVIVORS_DIR)/\(.*\)\.log:$(survivor_label_$(survivor_test_$(1))) |\1: |'; \
+else \
+  echo "survivors: open mutant $(1) did not show in any run"; failed=1; \
+fi;
+endef
+
 survivors: THREADS := $(SURVIVORS_THREADS)
 survivors: $(SURVIVORS_RTL) $(foreach test,$(SURVIVOR_TESTS),$(survivor_sources_$(test))) \
-    $(foreach mutant,$(SURVIVOR_MUTANTS),tests/cases/survivor_$(mutant).patch)
+    $(foreach mutant,$(SURVIVOR_MUTANTS) $(SURVIVOR_OPEN),$(call survivor_patch,$(mutant)))
 	@mkdir -p $(SURVIVORS_DIR)/design
 	@failed=0; \
 	$(foreach test,$(SURVIVOR_TESTS),$(foreach run,$(survivor_runs_$(test)),\
 	( $(call survivor_run,$(test),$(run),,$(SURVIVORS_DIR)/design/$(test).$(run).log,design) ) || failed=1;)) \
 	$(foreach mutant,$(SURVIVOR_MUTANTS),$(call survivor_mutant,$(mutant))) \
-	test $$failed = 0 && echo "survivors: every test passed on the design and killed its mutant"
+	$(foreach mutant,$(SURVIVOR_OPEN),$(call survivor_open,$(mutant))) \
+	test $$failed = 0 && echo "survivors: every test passed on the design and killed its mutant, and the open mutants showed and passed"
 
 # PROOFS
 # Mutant 12 of seed 2 sets the parity select's default arm, which only output word 3 reaches.
