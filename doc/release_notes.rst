@@ -10,13 +10,14 @@ part's, set by the NPU's test. Release 1.2.1's change is in the sources, and REV
 Releases 1.0 (86ab63c), 1.1 (ce70967) and 1.2 with 1.2.1 (82a0bb9) still build from their own commits with
 ``make signoff`` and ``make handoff``; 82a0bb9's sources hold release 1.2.1's patches in ``eco/``.
 
-Release 1.3 is not signed off. In the release run on 05e730a, whose layout sources the release commit keeps (run record "Release 1.3") both tiles gave SIGNOFF
+Release 1.3 is not signed off. In the release run on ce7de9b (run record "Release 1.3") both tiles gave SIGNOFF
 PASS, and both tops passed every check except one bench run in the gate-level simulation, ``apb_reset``, on both
 netlists. Its test-mode section reads a register inside a core reset, and the sign-off's simulator kept the core
-reset low although the cell that forms it has an input term at 1. The same run passes on the RTL, and on both
-netlists at both grades in the four-state simulator (``make gate-test-mode``). The four items stand in
-``signoff/pending`` as tool rows, and the sign-off command's version 1.6d fails them in the same way. The top's
-hold buffers take 9.88% of its cell area, over the limit of under 8%.
+reset low although the cell that forms it has an input term at 1; the C++ that its compiler writes computes that
+term only at initialization. The same run passes on the RTL, and on both netlists at both grades in the
+four-state simulator (``make gate-test-mode``). The four items stand in ``signoff/pending`` as tool rows, and the
+sign-off command's version 1.6d fails them in the same way. The hand-off check fails on one arc, the slow model's
+setup arc of ``res_ready``, 3.07 ps optimistic against a tolerance of 2 ps.
 
 Changes
 ~~~~~~~
@@ -37,27 +38,37 @@ Changes
 * Layout: SRAMs on clock buffers of their own beside a register leaf, delay cells for hold repair alone, and a last
   ECO on the routed design that holds the top's port paths 15 ps clear of setup and hold for flat timing.
 * Spare cells at the top: the free grid squares beside the units' squares take groups too (74 groups), and each
-  spare flop that legalization moved more than 4 um from its group goes back beside it.
+  spare flop that legalization moved more than 4 um from its group goes back beside it, after the place stage,
+  the tree and the repair before detailed routing.
+* The top's clock trunks are routed on M6 and M7 and its leaves estimated on M3 and M4, so the tree that the
+  builder balances stays balanced at global route. Hold buffers fell from 9.88% to 7.43% of the top's cell area,
+  the clock latency at SS from 580.6 to 495.6 ps and the port skew from 32.6 to 13.5 ps.
+* The last ECO holds the top's output ports 5 ps clear of hold without the common-path credit against the port
+  delays' reference register.
+* Flat timing reads the constraints again after the parasitics, and the port slack report times one corner a
+  session.
 
 Figures
 ~~~~~~~
 
-From the release run on 05e730a, at 1000 and 909 ps:
+From the release run on ce7de9b, at 1000 and 909 ps:
 
-* Setup at SS: tile +10.3 and +10.3 ps, top +100.6 and +9.6 ps. Hold at FF: tile +16.0 ps, top +7.8 ps.
-* Flat timing with the 16 tiles: setup +96.6 and +5.6 ps, hold +8.1 ps at both.
-* Power at full load: tile 11.02 and 12.10 mW, top 220.13 and 241.77 mW; static IR drop of the top 1.53% and 1.68%.
-* SLVT share 9.37% (tile) and 2.81% (top); hold buffers 5.96% and 9.88% of cell area; tile utilization 74.5%.
+* Setup at SS: tile +10.3 and +10.3 ps, top +109.0 and +18.0 ps. Hold at FF: tile +16.0 ps, top +7.1 ps.
+* Flat timing with the 16 tiles: setup +101.2 and +10.2 ps, hold +3.7 ps at both.
+* Power at full load: tile 11.02 and 12.10 mW, top 219.57 and 241.17 mW; static IR drop of the top 1.53% and 1.68%.
+* SLVT share 9.37% (tile) and 4.03% (top); hold buffers 5.96% and 7.43% of cell area; tile utilization 74.5%.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
 * The tops are not signed off while the sign-off's gate-level simulation fails ``apb_reset`` (above).
-* The top's hold buffers (9.88% of its cell area, limit under 8%) and the flat margins follow the tree that the
-  builder makes for a placement: the run on 1b455cd gave 7.94% but missed flat hold by 0.2 ps and flat setup at
-  909 ps by 10.6 ps. The flat setup margin at 909 ps is +5.6 ps.
+* The hand-off check fails on the slow model's setup arc of ``res_ready`` (3.07 ps optimistic, tolerance 2 ps);
+  a parent should allow 3.1 ps more on that arc at SS. The cause is not traced.
+* The top's hold buffers take 7.43% of its cell area against a limit under 8%, most of them on the operand
+  inputs, and flat hold is +3.7 ps.
 * The ECO stage's parity detour case was made for release 1.2's slack; see the run record.
-* Mutant survivors #8, #20 and #101 of seed 2 and #4 of seed 3 stay open without a proof (``tests/survivors``).
+* Mutant survivors #8, #20 and #101 of seed 2 and #4 of seed 3 stay open without a proof. A directed test shows
+  each at work inside the design with no port changed (``tests/survivors``).
 * Release 1.2's limitations stand.
 
 Release 1.2.1

@@ -995,11 +995,12 @@ the slow corner. One 60 um away adds about 10 fF, which the group's buffer shoul
    * - farthest, measured
      - 29.5 um for the control units, 39.7 um for the feeders (a train injection repeater in a channel)
 
-The tables give release 1.2's figures. Release 1.3's release run on 05e730a placed 36 and 74 groups (at the top
+The tables give release 1.2's figures. Release 1.3's release run on ce7de9b placed 36 and 74 groups (at the top
 55 in grid squares, 6 in free squares beside them, 1 beside squares over the tiles and 12 on free rows far from
 the others), 1.16% and 1.86% of the standard-cell area after global placement. Its tile's farthest unit cell was
-14.3 um from a free spare, and at the top the farthest control cell was 30.0 um and the farthest feeder cell
-39.5 um from one (run record "Release 1.3"). Before the free squares beside the units took groups and the flops
+14.3 um from a free spare, and at the top the farthest control cell was 30.8 um and the farthest feeder cell
+39.5 um from one (run record "Release 1.3"). The spare flops are held beside their groups after the place stage,
+the clock tree and the repair before detailed routing, since the tree's legalization once moved one 10.7 um. Before the free squares beside the units took groups and the flops
 were held beside their groups, the release run on eadfc0c had a control cell 35.3 um from the nearest free spare
 flop, because legalization had moved one group's flop 13 um from its group.
 
@@ -1023,8 +1024,8 @@ spare flop, and setup repair stopped on a scan enable it could not reach. A larg
 for a fix, too. It has the same function and pins, so a fix wires it exactly as an ``SDFHx1``,
 and it drives the fix's new load and the scan link from one QN net, which is the harder case of
 the list below. Its D input load is at most twice an ``SDFHx1``'s, which the spare gates that
-feed it drive within the distance bounds. At the top, 32 of the 74 spare flops came out as
-``SDFHx2`` to ``SDFHx4`` in release 1.3's release run on 05e730a (32 of 70 in release 1.2), and
+feed it drive within the distance bounds. At the top, 40 of the 74 spare flops came out as
+``SDFHx2`` to ``SDFHx4`` in release 1.3's release run on ce7de9b (32 of 70 in release 1.2), and
 all 36 of the tile's stayed ``SDFHx1``.
 
 An ECO that uses a spare flop must still:

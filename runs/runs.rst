@@ -342,7 +342,7 @@ from synthesis. "-" means the stage did not produce that figure.
      - 5,893.1
    * - `Release 1.3`_
      - mac_tile
-     - 05e730a
+     - ce7de9b
      - sign-off PASS, release, 1000 ps
      - +10.3
      - 0
@@ -352,7 +352,7 @@ from synthesis. "-" means the stage did not produce that figure.
      - 4,537.4
    * - `Release 1.3`_
      - mac_tile_1g1
-     - 05e730a
+     - ce7de9b
      - sign-off PASS, release, 909 ps
      - +10.3
      - 0
@@ -362,24 +362,24 @@ from synthesis. "-" means the stage did not produce that figure.
      - 4,537.4
    * - `Release 1.3`_
      - mac_engine
-     - 05e730a
-     - sign-off OPEN (gatesim tool rows), release, 1000 ps; hold buffers 9.88% (FAIL)
-     - +100.6
+     - ce7de9b
+     - sign-off OPEN (gatesim tool rows), release, 1000 ps
+     - +109.0
      - 0
-     - +7.8
+     - +7.1
      - 0
      - 0
-     - 6,131.7
+     - 6,158.8
    * - `Release 1.3`_
      - mac_engine_1g1
-     - 05e730a
+     - ce7de9b
      - sign-off OPEN (gatesim tool rows), release, 909 ps
-     - +9.6
+     - +18.0
      - 0
-     - +7.8
+     - +7.1
      - 0
      - 0
-     - 6,131.7
+     - 6,158.8
 
 The top's area includes the sixteen tiles and the three SRAMs as macros, except in the sign-off rows, where both
 levels give the cell area after routing and the top's counts its own cells only. The release 1.1 row is the ECO on
