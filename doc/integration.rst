@@ -377,5 +377,8 @@ What the hand-off leaves out
   1,806. Markers in rules that stock blocks also break were counted (11,176 and 220,680) and not judged.
 * The hand-off check compares every port of each interface with the flat derated netlists at SS and FF, and the
   typical model only against the range of the other two. No parent was routed to the pins.
+* In release 1.3 the SS model's setup arc of ``res_ready`` is 3.07 ps optimistic against the flat derated
+  netlists, and the hand-off check fails on it at both grades. A parent should time ``res_ready`` with 3.1 ps more
+  setup at SS. Every other arc lies within 0.4 ps (run record "Release 1.3", section "Hand-off").
 * Release 1.3 has new base layers, so test patterns made for release 1.2 or 1.2.1 do not fit its parts. Its
   patterns must come from its own netlist.

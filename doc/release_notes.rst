@@ -63,7 +63,8 @@ Known limitations
 
 * The tops are not signed off while the sign-off's gate-level simulation fails ``apb_reset`` (above).
 * The hand-off check fails on the slow model's setup arc of ``res_ready`` (3.07 ps optimistic, tolerance 2 ps);
-  a parent should allow 3.1 ps more on that arc at SS. The cause is not traced.
+  a parent should allow 3.1 ps more on that arc at SS. In the model's own session the timer gives the flat
+  figure, so the gap lies in the router's model writer; which part of the path it misses is not traced.
 * The top's hold buffers take 7.43% of its cell area against a limit under 8%, most of them on the operand
   inputs, and flat hold is +3.7 ps.
 * The ECO stage's parity detour case was made for release 1.2's slack; see the run record.

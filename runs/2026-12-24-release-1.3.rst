@@ -446,9 +446,12 @@ against the flat netlists with the derates, where the check allows 2 ps. Every o
    handoff-check 1g1: res        setup  slow     ... optimistic by 3.07 ps at res_ready: FAIL
 
 On the build of the run on 1b455cd the same arc had a margin of -0.03 ps. Its worst path now runs through two
-hold buffers into ``u_result_output.buffered[0]``, behind the new tree's trunks on M6 and M7. We checked that the
-model writer applies the net-delay derates (the arc moves by 3.8 ps without them) and did not trace the cause
-further. A parent that times ``res_ready`` against this model should allow 3.1 ps more at SS.
+hold buffers into ``u_result_output.buffered[0]``, behind the new tree's trunks on M6 and M7. In a session like the
+model's (the slow corner, the functional constraints without drivers, the final parasitics) with 15 ps ramps on
+the inputs, the timer gives that path a setup requirement of -168.13 ps, the flat figure, while the model that
+the router's model writer wrote in that session gives -171.20 ps at those ramps. The writer applies the
+net-delay derates (the arc moves by 3.8 ps without them); we did not find which part of the path it misses. A
+parent that times ``res_ready`` against this model should allow 3.1 ps more at SS.
 
 The port slack report now times one corner a session with the constraints read on the extracted wires (cac7fb2).
 At 909 ps it reads the operand inputs at +14.3 ps at SS (sign-off +18.0 ps, ``opa_data[65]``), the result stream's
