@@ -144,6 +144,30 @@ module mac_engine_tb;
     forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
   end
 
+  // RESETS AND TEST MODE
+  // The tasks of the bench class set these, and a process of this module copies each to its pin. Verilator
+  // 5.046 does not evaluate the design's logic again when a class task writes a pin, so a gate between
+  // test_mode, rst_n and an asynchronous clear kept its value of time 0. It turns an always block that only
+  // copies a variable into a continuous assignment, with the same fault, so each copy waits in a loop.
+  logic rst_n_drive = 1'b1;
+  logic presetn_drive = 1'b1;
+  logic test_mode_drive = 1'b0;
+
+  initial forever begin
+    @(rst_n_drive);
+    rst_n = rst_n_drive;
+  end
+
+  initial forever begin
+    @(presetn_drive);
+    presetn = presetn_drive;
+  end
+
+  initial forever begin
+    @(test_mode_drive);
+    test_mode = test_mode_drive;
+  end
+
   // TILES
   logic [OPERAND_BITS-1:0] tile_a [MAX_TILES][MAX_DEPTH];
   logic [OPERAND_BITS-1:0] tile_b [MAX_TILES][MAX_DEPTH];
@@ -887,7 +911,7 @@ module mac_engine_tb;
     static task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] data,
                                        input logic [3:0] strb, output logic [31:0] read_data, output logic error,
                                        output bit aborted, input bit first = 1'b0);
-      while (apb_request || (!first && depth_write_pending && presetn && !in_core_reset)) @(posedge pclk);
+      while (apb_request || (!first && depth_write_pending && presetn_drive && !in_core_reset)) @(posedge pclk);
       apb_request_write = write;
       apb_request_addr = addr;
       apb_request_data = data;
@@ -934,9 +958,9 @@ module mac_engine_tb;
 
     // RESETS
     static task automatic assert_core_reset(input real length_ns);
-      rst_n = 1'b0;
+      rst_n_drive = 1'b0;
       #(length_ns);
-      rst_n = 1'b1;
+      rst_n_drive = 1'b1;
     endtask
 
     static task automatic start_engine(input int tile);
@@ -960,13 +984,13 @@ module mac_engine_tb;
 
       // Both resets fall after time 0, so that their asynchronous clears see an edge from any start state
       #0.1;
-      rst_n = 1'b0;
-      presetn = 1'b0;
+      rst_n_drive = 1'b0;
+      presetn_drive = 1'b0;
       #(2.0 * PCLK_PERIOD_NS + 0.001 * real'(random_range(0, 9999)));
       reset_applied = 1'b1;
       #(3.0 * PCLK_PERIOD_NS);
-      rst_n = 1'b1;
-      presetn = 1'b1;
+      rst_n_drive = 1'b1;
+      presetn_drive = 1'b1;
       note($sformatf("resets released, pclk phase %0.3f ns", phase_ns));
     endtask
 
@@ -1481,7 +1505,7 @@ module mac_engine_tb;
         note("second core reset during the flush");
         assert_core_reset(length_ns);
       end else if (kind == 6) begin
-        rst_n = 1'b0;
+        rst_n_drive = 1'b0;
         wait_cycles(20);
         apb_transfer(1'b1, DEPTH_ADDR, 32'h77, 4'hF, data, error, aborted);
         if (error !== 1'b1) fail("APB write while rst_n is asserted completed without pslverr");
@@ -1498,7 +1522,7 @@ module mac_engine_tb;
           fail($sformatf("release probe while rst_n is asserted: %s, CONTROL pslverr %b", verdict.name(),
                          control_error));
         wait_cycles(20);
-        rst_n = 1'b1;
+        rst_n_drive = 1'b1;
       end else begin
         assert_core_reset(length_ns);
       end
@@ -1630,9 +1654,9 @@ module mac_engine_tb;
           wait (apb_phase == APB_SETUP);
           repeat (reset_cycle) @(posedge pclk);
           #(0.001 * real'(random_range(300, 9700)));
-          presetn = 1'b0;
+          presetn_drive = 1'b0;
           #(PCLK_PERIOD_NS * APB_RESET_CYCLES);
-          presetn = 1'b1;
+          presetn_drive = 1'b1;
         end
       join
       if (!aborted && write && error !== 1'b1)
@@ -1680,9 +1704,9 @@ module mac_engine_tb;
       wait_cycles(random_range(300, 900));
       #(0.001 * real'(random_range(50, 9950)));
       note($sformatf("APB reset alone at tile %0d", current_tile()));
-      presetn = 1'b0;
+      presetn_drive = 1'b0;
       #(PCLK_PERIOD_NS * APB_RESET_CYCLES);
-      presetn = 1'b1;
+      presetn_drive = 1'b1;
       apb_expect(DEPTH_ADDR, 32'(depth), "DEPTH after an APB reset alone");
       apb_expect(CONTROL_ADDR, 32'h1, "CONTROL after an APB reset alone");
 
@@ -1876,13 +1900,13 @@ module mac_engine_tb;
           repeat (reset_cycle) @(posedge pclk);
           #(0.001 * real'(random_range(300, 9700)));
           if (core) begin
-            rst_n = 1'b0;
+            rst_n_drive = 1'b0;
             #(clk_period_ns * CORE_RESET_CYCLES);
-            rst_n = 1'b1;
+            rst_n_drive = 1'b1;
           end else begin
-            presetn = 1'b0;
+            presetn_drive = 1'b0;
             #(PCLK_PERIOD_NS * APB_RESET_CYCLES);
-            presetn = 1'b1;
+            presetn_drive = 1'b1;
           end
         end
       join
@@ -1949,13 +1973,13 @@ module mac_engine_tb;
       // An access that lies wholly inside a core reset
       for (int write = 0; write < 2; write++) begin
         apb_write(DEPTH_ADDR, 32'h0033);
-        rst_n = 1'b0;
+        rst_n_drive = 1'b0;
         wait_cycles(CORE_RESET_CYCLES);
         apb_transfer(write[0], DEPTH_ADDR, 32'h0044, 4'hF, data, error, aborted);
         if (error !== 1'b1 || (!write && data !== 32'h0))
           fail($sformatf("%s inside a core reset: pslverr %b, data 0x%08h", write ? "write" : "read", error, data));
         #(0.37 * clk_period_ns);
-        rst_n = 1'b1;
+        rst_n_drive = 1'b1;
         apb_expect(DEPTH_ADDR, RESET_DEPTH, "DEPTH after an access inside a core reset");
         apb_expect(RETRY_LIMIT_ADDR, retry_limit_word(RETRY_LIMIT_RESET, 0),
                    "RETRY_LIMIT after an access inside a core reset");
@@ -1972,37 +1996,37 @@ module mac_engine_tb;
       logic error;
       bit aborted;
       note("test mode");
-      rst_n = 1'b0;
-      presetn = 1'b0;
+      rst_n_drive = 1'b0;
+      presetn_drive = 1'b0;
       #(PCLK_PERIOD_NS * APB_RESET_CYCLES);
-      test_mode = 1'b1;
+      test_mode_drive = 1'b1;
       #(0.001 * real'(random_range(300, 9700)));
-      rst_n = 1'b1;
-      presetn = 1'b1;
+      rst_n_drive = 1'b1;
+      presetn_drive = 1'b1;
       apb_expect(DEPTH_ADDR, RESET_DEPTH, "DEPTH after both resets in test mode");
       apb_expect(REVISION_ADDR, 32'(EXPECTED_REVISION), "REVISION in test mode");
       apb_write(DEPTH_ADDR, 32'h0066);
 
       // rst_n alone: an access inside it is refused, and the next one finds the reset values
-      rst_n = 1'b0;
+      rst_n_drive = 1'b0;
       wait_cycles(CORE_RESET_CYCLES);
       apb_transfer(1'b0, DEPTH_ADDR, '0, 4'h0, data, error, aborted);
       if (error !== 1'b1 || data !== 32'h0)
         fail($sformatf("read inside a core reset in test mode: pslverr %b, data 0x%08h", error, data));
       #(0.37 * clk_period_ns);
-      rst_n = 1'b1;
+      rst_n_drive = 1'b1;
       apb_expect(DEPTH_ADDR, RESET_DEPTH, "DEPTH after a core reset in test mode");
       apb_expect(RETRY_LIMIT_ADDR, retry_limit_word(RETRY_LIMIT_RESET, 0), "RETRY_LIMIT after a core reset in test mode");
 
       // presetn alone leaves the registers alone
       apb_write(DEPTH_ADDR, 32'h0077);
       #(0.001 * real'(random_range(300, 9700)));
-      presetn = 1'b0;
+      presetn_drive = 1'b0;
       #(PCLK_PERIOD_NS * APB_RESET_CYCLES);
-      presetn = 1'b1;
+      presetn_drive = 1'b1;
       apb_expect(DEPTH_ADDR, 32'h0077, "DEPTH after an APB reset in test mode");
 
-      test_mode = 1'b0;
+      test_mode_drive = 1'b0;
       apb_expect(DEPTH_ADDR, 32'h0077, "DEPTH after test mode");
       apb_expect(REVISION_ADDR, 32'(EXPECTED_REVISION), "REVISION after test mode");
     endtask
@@ -2019,7 +2043,7 @@ module mac_engine_tb;
       int delivered_before;
       forever begin
         repeat (random_range(1, 20)) @(posedge pclk);
-        if (background_reads && presetn && rst_n) begin
+        if (background_reads && presetn_drive && rst_n_drive) begin
           addr = addresses[random_range(0, 6)];
           resets_before = core_resets;
           delivered_before = tiles_delivered;
@@ -2067,17 +2091,17 @@ module mac_engine_tb;
         #(0.001 * real'(random_range(50, 950)) * clk_period_ns);
         background_reads = 1'b0;
         note($sformatf("both resets at tile %0d", current_tile()));
-        rst_n = 1'b0;
-        presetn = 1'b0;
+        rst_n_drive = 1'b0;
+        presetn_drive = 1'b0;
         if (round % 2 == 0) begin
           #(PCLK_PERIOD_NS * APB_RESET_CYCLES);
-          rst_n = 1'b1;
-          presetn = 1'b1;
+          rst_n_drive = 1'b1;
+          presetn_drive = 1'b1;
         end else begin
           #(clk_period_ns * CORE_RESET_CYCLES);
-          rst_n = 1'b1;
+          rst_n_drive = 1'b1;
           #(PCLK_PERIOD_NS * APB_RESET_CYCLES - clk_period_ns * CORE_RESET_CYCLES);
-          presetn = 1'b1;
+          presetn_drive = 1'b1;
         end
         restart_after_reset(1'b0);
       end
@@ -2510,9 +2534,9 @@ module mac_engine_tb;
       wait_delivered(tile_limit - 1, 1000);
       if (apb_requests != requests) fail("bench: an APB access came between the rewrite and the APB reset");
       #(0.001 * real'(random_range(50, 9950)));
-      presetn = 1'b0;
+      presetn_drive = 1'b0;
       #(PCLK_PERIOD_NS * APB_RESET_CYCLES);
-      presetn = 1'b1;
+      presetn_drive = 1'b1;
       apb_expect(RETRY_LIMIT_ADDR, retry_limit_word(2, 1), "RETRY_LIMIT after an APB reset alone");
       real_retry(1'b1);
       wait_delivered(tile_limit - 1, 1000);
@@ -2547,10 +2571,10 @@ module mac_engine_tb;
       note($sformatf("core reset at offset %0d from the count cycle, %0d cycles", offset, length));
       if (offset >= 2 && fault_rise_cycle != handshake + RETRY_LIMIT_FAULT_CYCLES)
         fail($sformatf("no retry-limit fault %0d cycles after the mismatched pass two", RETRY_LIMIT_FAULT_CYCLES));
-      rst_n = 1'b0;
+      rst_n_drive = 1'b0;
       wait_cycles(length);
       #(0.37 * clk_period_ns);
-      rst_n = 1'b1;
+      rst_n_drive = 1'b1;
       fault_allowed = 1'b0;
       clear_corruption();
       restart_after_reset(1'b1);
@@ -2577,10 +2601,10 @@ module mac_engine_tb;
       wait_pass_two(seen, 1000);
       wait_edge(last_pass_two_end + RETRY_COUNT_CYCLES - 8);
       note("core reset between a compare injection and its verdict");
-      rst_n = 1'b0;
+      rst_n_drive = 1'b0;
       wait_cycles(CORE_RESET_CYCLES);
       #(0.37 * clk_period_ns);
-      rst_n = 1'b1;
+      rst_n_drive = 1'b1;
 
       plan_corruption(tile, 2, 0);
       fault_allowed = 1'b1;
