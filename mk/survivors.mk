@@ -8,7 +8,7 @@ SURVIVORS_RTL      = rtl/mac_pkg.sv $(filter-out rtl/mac_pkg.sv,$(sort $(wildcar
 
 # DIRECTED TESTS
 # Each test names its top, sources, runs with their plusargs and the label of its verdict lines.
-SURVIVOR_TESTS := compare_rearm output_reset core_reset
+SURVIVOR_TESTS := compare_rearm output_reset core_reset south_occupied
 
 survivor_top_compare_rearm     := compare_rearm_tb
 survivor_sources_compare_rearm := tests/survivors/compare_rearm_tb.sv
@@ -32,11 +32,19 @@ survivor_args_core_reset_cuts   := +run=cuts +depth=24 +cut_delay=4
 survivor_args_core_reset_deep   := +run=deep +depth=64 +cut_delay=12
 survivor_args_core_reset_single := +run=single +depth=1 +cut_delay=0
 
+survivor_top_south_occupied     := south_occupied_tb
+survivor_sources_south_occupied := tests/survivors/south_occupied_tb.sv
+survivor_label_south_occupied   := SOUTH_OCCUPIED
+survivor_runs_south_occupied    := once twice
+survivor_args_south_occupied_once  := +injections=1
+survivor_args_south_occupied_twice := +injections=2
+
 # MUTANTS
 # Each mutant names its test, the runs that must fail on it and the line that gives the reason.
 # The other runs of the test must still pass on the mutant. A patch outside tests/cases is named.
 survivor_patch = $(or $(survivor_patch_$(1)),tests/cases/survivor_$(1).patch)
-SURVIVOR_MUTANTS := 3_3_injected_before_held r13_18_output_reset_in_test_mode bad_short_flush
+SURVIVOR_MUTANTS := 3_3_injected_before_held r13_18_output_reset_in_test_mode bad_short_flush \
+  3_4_south_occupied_stuck bad_south_error_dropped
 
 survivor_test_3_3_injected_before_held   := compare_rearm
 survivor_fails_3_3_injected_before_held  := rearm
@@ -53,22 +61,28 @@ survivor_test_r13_18_output_reset_in_test_mode   := output_reset
 survivor_fails_r13_18_output_reset_in_test_mode  := test
 survivor_reason_r13_18_output_reset_in_test_mode := OUTPUT_RESET FAIL test: opa_ready high with rst_n low
 
+survivor_test_3_4_south_occupied_stuck   := south_occupied
+survivor_fails_3_4_south_occupied_stuck  := once twice
+survivor_reason_3_4_south_occupied_stuck := SOUTH_OCCUPIED FAIL [a-z]*: RETRY_COUNT reads 0
+
+# A bad case of the south occupied test. The check scheduler drops the south capture's error, so
+# the capture still flags the row but the verdict never hears of it.
+survivor_test_bad_south_error_dropped   := south_occupied
+survivor_fails_bad_south_error_dropped  := once twice
+survivor_reason_bad_south_error_dropped := SOUTH_OCCUPIED FAIL [a-z]*: RETRY_COUNT reads 0
+
 # OPEN MUTANTS
 # Mutants that no test kills. Each names the test that drives what it changes and a line that
 # the test's runs must print on its copy at least once, to show what they saw of the mutant.
 # Every run must still pass on the copy, so a test that starts to kill one fails here until the
 # mutant moves to the list above.
-SURVIVOR_OPEN := 2_101_flush_south_never 2_8_north_valid_stage_unreset 3_4_south_occupied_stuck \
-  2_20_hold_bit_toggles
+SURVIVOR_OPEN := 2_101_flush_south_never 2_8_north_valid_stage_unreset 2_20_hold_bit_toggles
 
 survivor_test_2_101_flush_south_never  := core_reset
 survivor_shows_2_101_flush_south_never := CORE_RESET flush over in cycle [0-9]*: [1-9][0-9]* of 24
 
 survivor_test_2_8_north_valid_stage_unreset  := core_reset
 survivor_shows_2_8_north_valid_stage_unreset := CORE_RESET north valid line: set after the first reset edge in [1-9]
-
-survivor_test_3_4_south_occupied_stuck  := core_reset
-survivor_shows_3_4_south_occupied_stuck := CORE_RESET south capture: [1-9][0-9]* slots in lane 0, 0 of them
 
 survivor_test_2_20_hold_bit_toggles  := core_reset
 survivor_shows_2_20_hold_bit_toggles := CORE_RESET PE (13, 19): [1-9][0-9]* takes, 0 after an odd number of edges, [1-9]
