@@ -168,7 +168,8 @@ $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def $($(1)_MACRO_GDS) flo
 	  --allow-empty $($(1)_EMPTY_MACROS) --date $(GDS_DATE) > $(BUILD)/$(1)/final/merge.log 2>&1 || { cat $(BUILD)/$(1)/final/merge.log; exit 1; }
 
 $(BUILD)/$(1)/views/$(1).lef $(foreach corner,slow fast typical,$(BUILD)/$(1)/views/$(1)_$(corner).lib) &: \
-    $(BUILD)/$(1)/final/$(1).odb flow/common/write_abstract.tcl constraints/$(1).func.sdc
+    $(BUILD)/$(1)/final/$(1).odb flow/common/write_abstract.tcl flow/common/model_output_arcs.tcl \
+    constraints/$(1).func.sdc
 	VIEW_CORNER=slow MODEL_DERATES=$($(1)_MODEL_DERATES) $(stage_env) $(PNR_RUN) -log $(BUILD)/$(1)/views_slow.log \
 	  flow/common/write_abstract.tcl
 	VIEW_CORNER=fast MODEL_DERATES=$($(1)_MODEL_DERATES) $(stage_env) $(PNR_RUN) -log $(BUILD)/$(1)/views_fast.log \

@@ -31,7 +31,17 @@ switch -- $::env(MODEL_DERATES) {
     kept {}
     default { error "MODEL_DERATES is none or kept, not '$::env(MODEL_DERATES)'" }
 }
-write_timing_model -cell_name $block -library_name ${block}_$view_corner $view_dir/${block}_$view_corner.lib
+set model_file $view_dir/${block}_$view_corner.lib
+write_timing_model -cell_name $block -library_name ${block}_$view_corner $model_file
+
+# The writer's own tables, without the paths through a cell's output-to-output arcs, are a bad
+# input of the hand-off check.
+set output_arcs [expr {[info exists ::env(MODEL_OUTPUT_ARCS)] ? $::env(MODEL_OUTPUT_ARCS) : "timed"}]
+switch -- $output_arcs {
+    timed { source flow/common/model_output_arcs.tcl }
+    written {}
+    default { error "MODEL_OUTPUT_ARCS is timed or written, not '$output_arcs'" }
+}
 
 # A view that was not written stops the flow here, not at the parent.
 foreach view [list ${block}_$view_corner.lib {*}[expr {$view_corner eq "slow" ? "$block.lef" : ""}]] {
