@@ -65,11 +65,11 @@ set hold_eco_port_margin 15
 # credit of the route stage's reference, res_data met hold there by 23.6 ps and missed it in
 # flat timing by 3.1 ps.
 set hold_eco_output_margin 5
-# The same mean at SS lies 10 ps later than the top's own (566.0 against 555.8 ps at the reference
-# pin), so opa_data into a_entry missed setup in flat timing by 6.0 ps where the top alone met it
-# by 4.1 ps, behind four delay cells that hold repair had put in before extraction; the routed
-# top met hold there by 68 ps at FF. The last ECO holds port paths 15 ps clear of setup too,
-# taking out delay cells that hold does not need.
+# Flat timing reads the constraints again on the extracted wires and counts the port delays from
+# the register nearest the mean over every register. At SS that mean lies after the top's own
+# registers (by 3.2 ps in the release run of ce7de9b), so an input path loses that much setup in
+# flat timing against the top alone, more where hold repair has put delay cells on it. The last
+# ECO holds port paths 15 ps clear of setup too, taking out delay cells that hold does not need.
 set setup_eco_port_margin 15
 
 # PLACEMENT
