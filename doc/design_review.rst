@@ -19,6 +19,8 @@ Release 1.3's 1.1 GHz grade was read the same way before its constraints and RTL
 reading of the change itself (R43 to R48), and R49 to R60 from a reading with the requirements and the change
 alone beside it, which worked each mode, corner and crossing at 909 ps, the port budgets, the bench and power,
 the hand-off of two grades, REVISION and the spare cells. Their results are those of release 1.3's release run.
+R61 to R63 are faults that release runs of release 1.3 found in the sign-off's simulator, the bench and the
+router's model writer, each traced in the run record "Release 1.3".
 
 .. list-table::
    :header-rows: 1
@@ -354,6 +356,7 @@ the hand-off of two grades, REVISION and the spare cells. Their results are thos
        Result: Release run of eadfc0c: both tiles SIGNOFF PASS. Both tops fail only the gate-level simulation's
        apb_reset run, which the run record traces to the sign-off's simulator. Those four items are the only
        rows of ``signoff/pending``, tool rows at both grades, so neither grade of the top is signed off.
+       Release run of 8f495e5: all four configurations SIGNOFF PASS with no row pending (R61, R62).
    * - R45
      - The grade's top counts the tiles' power of the 1.0 GHz tile run and the 1.0 GHz SRAM figure, about 8% low.
      - moderate
@@ -392,7 +395,8 @@ the hand-off of two grades, REVISION and the spare cells. Their results are thos
 
        Result: Seed 3's #3 and release 1.3's #18 are killed by directed tests and seed 2's #12 is proved equal
        at the result buffer's and output's ports. #8, #20, #101 and seed 3's #4 stay open (survivors notes in
-       ``tests/survivors``).
+       ``tests/survivors``). From 7485ed0 the south occupied test kills seed 3's #4 with a drain slot's tag
+       cleared from the bench, and #8, #20 and #101 stay open.
    * - R49
      - Tile hop at 909 ps in functional mode at SS. With the 1.0 GHz internal times the hop needs
        220 + 2 + 620 + 60 + 30 = 932 ps, 23 ps more than the period. The tile's constraints write the budgets as
@@ -589,7 +593,8 @@ the hand-off of two grades, REVISION and the spare cells. Their results are thos
        corrected, which kept 222.9 ps of setup at 909 ps, and passed the ECO's slack, frozen-layout and
        equivalence checks at both grades. Its sign-off failed only the gate-level simulation's ``apb_reset``
        (the tool rows, which name the release's configurations alone) and the record of release 1.2.1's ECO
-       figures at 1000 ps, and was stopped before its end at 909 ps.
+       figures at 1000 ps, and was stopped before its end at 909 ps. With the bench of 8f06935 the ECO stage's
+       gate-level simulation passes 24 of 24 items at both grades (R62).
    * - R60
      - Retry-rate window in software. The interface's Retry limit section has software zero ``since_clear``
        at a fixed period of time. At 1.1 GHz a tile at K = 64 takes 191 ns instead of 210 ns, so a period holds
@@ -602,3 +607,44 @@ the hand-off of two grades, REVISION and the spare cells. Their results are thos
 
        Result: The interface description's Retry limit section now tells software to set the interval in tiles
        or take the grade from the NPU's record. No block run.
+   * - R61
+     - The sign-off's gate-level simulation runs the bench in a two-state simulator whose optimizer splits out
+       and shares a gate term whose inputs are all pins written from a task of a class. It assigns that term
+       only at time 0, so the core reset's AO22 (``test_mode & ~rst_n``) stayed low in ``apb_reset``'s
+       test-mode section on both netlists of the top, and a read inside the core reset was answered.
+     - serious
+     - No design change. The bench stops writing those pins from the class (R62). The same simulator had
+       missed ``pclk`` toggled from the class in release 1.0 for the same reason.
+     - A case cut from the routed top's netlist, built with the sign-off's own options: a class task's drive
+       misses at both steps with ``test_mode`` at 1 and ``rst_n`` at 0, and the four-state simulator gives the
+       right value in every style.
+
+       Result: Run record "Release 1.3", section "The bench's reset drive". The case is quoted there and not
+       kept.
+   * - R62
+     - The bench drove ``rst_n``, ``presetn`` and ``test_mode`` from tasks of its class, and these reach
+       asynchronous clears and the core reset's AO22 with no clock edge between, which is R61's trigger.
+     - moderate
+     - The class's tasks set variables, and loops in ``initial`` processes of the bench module copy them to the
+       pins in the same time step (8f06935). Every check, stimulus, constant and cycle count stays as in
+       release 1.2.1's bench.
+     - The sign-off's gate-level simulation of ``apb_reset`` on both netlists of the top at both grades, and
+       the bench, coverage and mutants in the release run.
+
+       Result: Release run of 8f495e5: the sign-off's gate-level simulation passed 24 of 24 items on
+       ``mac_engine`` and ``mac_engine_1g1``, and on the ECO stage's configurations on ce7de9b's build. The bench,
+       coverage (99.8% of lines, 99.7% of branches), mutants (28 of 30, control 20 of 20) and power window gave
+       the figures of the run on ce7de9b.
+   * - R63
+     - The router's timing-model writer leaves out every path through an arc from one output of a cell to
+       another (CON to SN of ``FAx1`` and ``HAxp5``). On ce7de9b's top the SS setup arc of ``res_ready``,
+       falling, was 3.07 ps optimistic against flat timing, past the hand-off check's 2 ps.
+     - moderate
+     - After the writer, the model's session times each point of the setup and hold tables of every input
+       with such a path through those arcs, and takes the larger figure (22b7992). An output port with such a
+       path stops the views.
+     - The hand-off check at both grades, and its bad case of the models as written.
+
+       Result: Release run of 8f495e5: the hand-off check passed at both grades, ``res_ready`` setup at SS
+       +0.00 ps and every arc from -0.34 to +0.95 ps, and the models as written failed it at -3.07 ps. The
+       tile's views are unchanged byte for byte (run record "Release 1.3").

@@ -87,6 +87,14 @@ the inputs at SS and 13.4 to 33.9 ps at FF, and the models carry that share. Rel
 left it to the NPU's margin. The check arcs hold the block's 5%, whatever derate the parent sets, so a parent
 that signs off with a larger one needs models written with it.
 
+The router's model writer leaves out every path that runs from one output of a cell to another output of the
+same cell, the CON to SN arc of the kit's full and half adders. After the writer, the same session times each
+point of the setup and hold tables of every input port with such a path through those arcs, and the point takes
+the larger figure (``flow/common/model_output_arcs.tcl``). In release 1.3 four inputs have such a path, and only
+the falling setup tables of ``res_ready`` rose, by 3.05 to 3.08 ps at SS and 2.06 to 2.09 ps at TT (run record
+"Release 1.3", section "The hand-off model's res_ready arc"). ``rst_n``'s paths through them lie under its
+maximum-delay exception, and its arc stays as written. The tile has no port with such a path.
+
 We carry the share in the models rather than in a file of margins for each pin that the parent's constraints
 read. SDC has no command that adds a margin to one pin's check on a macro, so such a file would have to
 annotate the checks of each of the eight instances in a timer's own commands, and a parent that left it out
@@ -162,10 +170,12 @@ record of release 1.3.
 Each of the check's bad inputs must fail it for its own reason (``make handoff-check-bad``, run after the
 hand-off with the 1.1 GHz grade's constraints). Four change the abstract's pins and must fail the pin checks:
 ``res_data[0]`` moved to the north edge, ``res_data[0]`` moved along the east edge onto a free track, the shapes
-of ``res_data[0]`` and ``res_data[1]`` swapped, and the pins listed in another order. Three change the models:
+of ``res_data[0]`` and ``res_data[1]`` swapped, and the pins listed in another order. Four change the models:
 the three under one library name, an FF model whose clock-to-output delays of ``res_data[0]`` are scaled by 1.1,
-which fails on its early arrival, and the three written without the derates, as release 1.1's were. In release
-1.2.1's run the last failed every setup and hold arc at both corners and passed every clock-to-output arc.
+which fails on its early arrival, the three written without the derates, as release 1.1's were, and the three as
+the writer left them, without the paths through the adders' output-to-output arcs, which fail on the SS setup
+arc of ``res_ready``. In release 1.2.1's run the third failed every setup and hold arc at both corners and passed
+every clock-to-output arc.
 
 Placement and routing
 ---------------------
@@ -377,8 +387,8 @@ What the hand-off leaves out
   1,806. Markers in rules that stock blocks also break were counted (11,176 and 220,680) and not judged.
 * The hand-off check compares every port of each interface with the flat derated netlists at SS and FF, and the
   typical model only against the range of the other two. No parent was routed to the pins.
-* In release 1.3 the SS model's setup arc of ``res_ready`` is 3.07 ps optimistic against the flat derated
-  netlists, and the hand-off check fails on it at both grades. A parent should time ``res_ready`` with 3.1 ps more
-  setup at SS. Every other arc lies within 0.4 ps (run record "Release 1.3", section "Hand-off").
+* The hand-off check compares no arc of ``rst_n`` or ``presetn``. Both are asynchronous, and their paths inside the
+  block are bounded by a maximum delay of one period without the clock latency, which the models' arcs for them
+  were not compared with.
 * Release 1.3 has new base layers, so test patterns made for release 1.2 or 1.2.1 do not fit its parts. Its
   patterns must come from its own netlist.

@@ -10,14 +10,10 @@ part's, set by the NPU's test. Release 1.2.1's change is in the sources, and REV
 Releases 1.0 (86ab63c), 1.1 (ce70967) and 1.2 with 1.2.1 (82a0bb9) still build from their own commits with
 ``make signoff`` and ``make handoff``; 82a0bb9's sources hold release 1.2.1's patches in ``eco/``.
 
-Release 1.3 is not signed off. In the release run on ce7de9b (run record "Release 1.3") both tiles gave SIGNOFF
-PASS, and both tops passed every check except one bench run in the gate-level simulation, ``apb_reset``, on both
-netlists. Its test-mode section reads a register inside a core reset, and the sign-off's simulator kept the core
-reset low although the cell that forms it has an input term at 1; the C++ that its compiler writes computes that
-term only at initialization. The same run passes on the RTL, and on both netlists at both grades in the
-four-state simulator (``make gate-test-mode``). The four items stand in ``signoff/pending`` as tool rows, and the
-sign-off command's version 1.6d fails them in the same way. The hand-off check fails on one arc, the slow model's
-setup arc of ``res_ready``, 3.07 ps optimistic against a tolerance of 2 ps.
+Release 1.3 is signed off at both grades. In its release run on 8f495e5 (run record "Release 1.3") the sign-off
+command gave SIGNOFF PASS for ``mac_tile``, ``mac_tile_1g1``, ``mac_engine`` and ``mac_engine_1g1``, with no pending
+row, every own check passed at both grades, and the hand-off check passed at both grades. The layout is that of
+the run on ce7de9b, byte for byte.
 
 Changes
 ~~~~~~~
@@ -47,11 +43,64 @@ Changes
   delays' reference register.
 * Flat timing reads the constraints again after the parasitics, and the port slack report times one corner a
   session.
+* The bench drives ``rst_n``, ``presetn`` and ``test_mode`` from processes of its module (8f06935, below). With
+  the pins written from a task of the bench class, the sign-off's two-state simulator computed a gate term shared
+  by the core reset's AO22 only at time 0, and failed ``apb_reset`` on both netlists of the top.
+* The timing models' setup and hold tables are timed again, after the router's model writer, for every input with
+  a path through a cell's output-to-output arc, which the writer leaves out (22b7992). The SS setup arc of
+  ``res_ready`` rose by 3.1 ps, and the tile's views are unchanged.
+* A directed test kills mutant survivor #4 of seed 3 by clearing a drain slot's occupied tag from outside the
+  south capture (7485ed0).
+
+The bench change against release 1.2.1's bench, as a diff of ``tb/mac_engine_tb.sv`` (0e7c97c to 8f06935):
+
+.. code-block:: diff
+
+   @@ -146,0 +147,24 @@ module mac_engine_tb;
+   +  // RESETS AND TEST MODE
+   +  // The tasks of the bench class set these, and a process of this module copies each to its pin. Verilator
+   +  // 5.046 does not evaluate the design's logic again when a class task writes a pin, so a gate between
+   +  // test_mode, rst_n and an asynchronous clear kept its value of time 0. It turns an always block that only
+   +  // copies a variable into a continuous assignment, with the same fault, so each copy waits in a loop.
+   +  logic rst_n_drive = 1'b1;
+   +  logic presetn_drive = 1'b1;
+   +  logic test_mode_drive = 1'b0;
+   +
+   +  initial forever begin
+   +    @(rst_n_drive);
+   +    rst_n = rst_n_drive;
+   +  end
+   +
+   +  initial forever begin
+   +    @(presetn_drive);
+   +    presetn = presetn_drive;
+   +  end
+   +
+   +  initial forever begin
+   +    @(test_mode_drive);
+   +    test_mode = test_mode_drive;
+   +  end
+   +
+   @@ -890 +914 @@ module mac_engine_tb;
+   -      while (apb_request || (!first && depth_write_pending && presetn && !in_core_reset)) @(posedge pclk);
+   +      while (apb_request || (!first && depth_write_pending && presetn_drive && !in_core_reset)) @(posedge pclk);
+   @@ -2022 +2046 @@ module mac_engine_tb;
+   -        if (background_reads && presetn && rst_n) begin
+   +        if (background_reads && presetn_drive && rst_n_drive) begin
+
+The other 40 changed lines are the class's writes of the three pins, each now of its variable (``rst_n = 1'b0;``
+becomes ``rst_n_drive = 1'b0;``) in the twelve tasks that drive them: ``power_on``, ``assert_core_reset``,
+``core_reset_at``, ``revision_apb_reset``, ``run_core_reset``, ``apb_reset_case``, ``run_apb_reset``,
+``test_mode_resets``, ``run_both_resets``, ``apb_reset_keeps_limit``, ``core_reset_at_count`` and
+``core_reset_after_injection``. No check, stimulus, constant or cycle count
+changed. In the release run the bench's figures are those of the run on ce7de9b: line and branch coverage 99.8%
+and 99.7%, mutants 28 of 30 and control mutants 20 of 20, and the power window (load from 818.5 to 5,228.5 ns and
+idle from 5,600.5 to 7,600.5 ns at 1000 ps; 750.3, 4,763.4, 5,101.9 and 6,921.9 ns at 909 ps) unchanged.
 
 Figures
 ~~~~~~~
 
-From the release run on ce7de9b, at 1000 and 909 ps:
+From the release run on 8f495e5, at 1000 and 909 ps, the same as in the run on ce7de9b:
 
 * Setup at SS: tile +10.3 and +10.3 ps, top +109.0 and +18.0 ps. Hold at FF: tile +16.0 ps, top +7.1 ps.
 * Flat timing with the 16 tiles: setup +101.2 and +10.2 ps, hold +3.7 ps at both.
@@ -61,15 +110,13 @@ From the release run on ce7de9b, at 1000 and 909 ps:
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-* The tops are not signed off while the sign-off's gate-level simulation fails ``apb_reset`` (above).
-* The hand-off check fails on the slow model's setup arc of ``res_ready`` (3.07 ps optimistic, tolerance 2 ps);
-  a parent should allow 3.1 ps more on that arc at SS. In the model's own session the timer gives the flat
-  figure, so the gap lies in the router's model writer; which part of the path it misses is not traced.
 * The top's hold buffers take 7.43% of its cell area against a limit under 8%, most of them on the operand
   inputs, and flat hold is +3.7 ps.
 * The ECO stage's parity detour case was made for release 1.2's slack; see the run record.
-* Mutant survivors #8, #20 and #101 of seed 2 and #4 of seed 3 stay open without a proof. A directed test shows
-  each at work inside the design with no port changed (``tests/survivors``).
+* Mutant survivors #8, #20 and #101 of seed 2 stay open without a proof. A directed test shows each at work
+  inside the design with no port changed (``tests/survivors``).
+* The hand-off check compares no arc of ``rst_n`` or ``presetn``, whose paths inside the block are bounded by a
+  maximum delay of one period.
 * Release 1.2's limitations stand.
 
 Release 1.2.1

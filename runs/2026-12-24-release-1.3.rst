@@ -3,32 +3,276 @@ Release 1.3
 
 Release 1.3 lays both levels out anew, closed with a 909 ps core clock in the frozen outlines, and is judged on
 the same databases, netlists and GDS at 1.0 GHz (``mac_tile``, ``mac_engine``) and at 1.1 GHz (``mac_tile_1g1``,
-``mac_engine_1g1``). On a fresh clone of commit ce7de9b with an empty build folder we ran ``make signoff
-SIGNOFF_FLAGS=--record THREADS=8``. It built both levels from the RTL, ran the sign-off command on the four
-configurations, the ECO stage's bad cases at both grades and the project's own checks. ``make handoff`` and
-``make handoff-check-bad`` then ran on the same build from a checkout of 8239879, whose later commits change the
-port slack report and the survivor tests and leave the layout's sources as they were.
+``mac_engine_1g1``). Its release run is that of commit 8f495e5. On a fresh clone with an empty build folder we ran
+``make signoff SIGNOFF_FLAGS=--record THREADS=8``, which built both levels from the RTL, ran the sign-off command
+on the four configurations, the ECO stage's bad cases at both grades and the project's own checks, and then
+``make handoff THREADS=4`` and ``make handoff-check-bad THREADS=4`` on the same build.
 
 .. code-block:: text
 
    SIGNOFF PASS mac_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS mac_tile_1g1: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-   SIGNOFF OPEN mac_engine (not signed off): 28 passed; open: gatesim; not applicable: frozen, antenna, ...
-   SIGNOFF OPEN mac_engine_1g1 (not signed off): 28 passed; open: gatesim; not applicable: frozen, antenna, ...
-   OPEN  gatesim      22 of 24 items passed
-         fail synth/test=apb_reset: fails from seed1, seed2, seed3, ones: BENCH FAIL: read inside a core reset
-         in test mode: pslverr 0, data 0x00000066
+   SIGNOFF PASS mac_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS mac_engine_1g1: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   mac_engine      PASS  gatesim      24 of 24 items passed, 226 s
+   mac_engine_1g1  PASS  gatesim      24 of 24 items passed, 230 s
+   eco-cases: every bad patch was refused where it must be: PASS
+   signoff: every step passed
 
-Both tiles are signed off. Both tops pass every check but the gate-level simulation of one bench run, which we
-traced to the sign-off's simulator (below). Its four items stand as tool rows in ``signoff/pending``, with ``make
-gate-test-mode`` in their place, so the tops' verdict is SIGNOFF OPEN and release 1.3 is not signed off at either
-grade. Every own check passes at both grades, the top's hold buffers now at 7.43% of its cell area.
-``runs/signoff.csv`` holds the four configurations' figures from this run.
+All four configurations are signed off with no item pending (``signoff/pending`` went in b2a6626). ``runs/signoff.csv`` holds their figures
+from this run. Since the run on ce7de9b, 8f06935 changed how the bench drives the resets and ``test_mode`` (section
+"The bench's reset drive"), 7485ed0 added a directed test for a mutant survivor, 22b7992 times again the model
+tables that the router's model writer gets wrong (section "The hand-off model's res_ready arc"), and b2a6626
+removed the pending rows and the four-state stand-in for them. No source of either layout changed, and the layout
+is ce7de9b's byte for byte. The release run on ce7de9b was made with the same thread count from a fresh clone:
 
-This is the fourth release run of release 1.3. The run on eadfc0c failed the spare distance check at the top, the
-run on 05e730a the top's hold-buffer share (9.88%), and the run on 1b455cd flat timing. The tile's final database
-came out byte for byte the same in all four runs, and this run's top gave the same final timing, hold buffers and
-flat timing as the build in the working folder from which the figures of the next sections come.
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - File (both runs)
+     - SHA-256, first 16 digits
+     - Equal
+   * - ``mac_tile/synth/mac_tile.v``
+     - ``8411402bd37027c4``
+     - yes
+   * - ``mac_tile/2_place.odb``
+     - ``fc3c119627e861f1``
+     - yes
+   * - ``mac_tile/4_cts.odb``
+     - ``45dd129f58d87b90``
+     - yes
+   * - ``mac_tile/5_route.odb``
+     - ``eda6ba203a1e4c4b``
+     - yes
+   * - ``mac_tile/5_route.spef``
+     - ``2d7b41b922e41313``
+     - yes
+   * - ``mac_tile/final/mac_tile.odb``
+     - ``4a30dff03ea5813d``
+     - yes
+   * - ``mac_tile/final/mac_tile.def``
+     - ``befd28a29ccfde2b``
+     - yes
+   * - ``mac_tile/final/mac_tile.v``
+     - ``be47cc208ff3115a``
+     - yes
+   * - ``mac_tile/final/mac_tile.spef``
+     - ``aca446b3529e8be0``
+     - yes
+   * - ``mac_tile/views/mac_tile.lef``
+     - ``92ad98273d1e170a``
+     - yes
+   * - ``mac_tile/views/mac_tile_slow.lib``
+     - ``115bd4c38d7a49e1``
+     - yes
+   * - ``mac_tile/views/mac_tile_fast.lib``
+     - ``432df4caaae55ea4``
+     - yes
+   * - ``mac_tile/views/mac_tile_typical.lib``
+     - ``5959e1ae4e2cb7cc``
+     - yes
+   * - ``mac_engine/synth/mac_engine.v``
+     - ``058daa5e9e395fc7``
+     - yes
+   * - ``mac_engine/2_place.odb``
+     - ``ec44527040d201e9``
+     - yes
+   * - ``mac_engine/4_cts.odb``
+     - ``cca5c5624d17fb76``
+     - yes
+   * - ``mac_engine/5_route.odb``
+     - ``87580d2319bfcefa``
+     - yes
+   * - ``mac_engine/final/mac_engine.odb``
+     - ``557de2a11fd93b0b``
+     - yes
+   * - ``mac_engine/final/mac_engine.def``
+     - ``843ece4776c5ba8f``
+     - yes
+   * - ``mac_engine/final/mac_engine.v``
+     - ``e286134a0b697301``
+     - yes
+   * - ``mac_engine/final/mac_engine.spef``
+     - ``a8f84d747c5bf25e``
+     - yes
+
+The GDS of both levels carry the commit's date and differ for that alone. Every figure of sign-off's reports for
+the four configurations equals that of the run on ce7de9b except the RTL simulation's run time, so the sections
+from "Spare cells" to "ECO stage", written from the run on ce7de9b, give this run's figures too. The hand-off's
+figures are this run's.
+
+This is the fifth release run of release 1.3. The run on eadfc0c failed the spare distance check at the top, the
+run on 05e730a the top's hold-buffer share (9.88%), the run on 1b455cd flat timing, and the run on ce7de9b the
+sign-off's gate-level simulation of ``apb_reset`` on both tops and the hand-off check on one arc.
+
+The bench's reset drive
+-----------------------
+
+The sign-off's gate-level simulation of ``apb_reset`` failed on both netlists of the top at both grades in every
+run of release 1.3 up to ce7de9b (section "The gate-level simulation" below). The cause lies in the sign-off's
+two-state simulator, and the bench held its trigger: the tasks of the bench class wrote ``rst_n``, ``presetn`` and
+``test_mode``, which reach the core reset's AO22 and the reset synchronizers' asynchronous clears with no clock
+edge between.
+
+We cut a case down from the routed netlist of the failing run and built it with the simulator and the options of
+the sign-off's own command file for that run (``--timing --x-initial unique --x-assign unique -DFUNCTIONAL``, the
+C++ at ``-O1``, ``+verilator+rand+reset+2``). It holds the AO22 (``_27663_``), the one other gate that shares its
+``test_mode & ~rst_n`` term (``_27029_``, the handshake outputs' reset mux) and the synchronizer's second stage.
+In the netlist the AO22 reaches no asynchronous clear, since its 420 loads are synchronous resets and the APB read
+path, so the case adds one flop cleared by it, written as the sign-off's flattened netlist writes its flops. The
+kit's cell models come from the sign-off's own ``models.sv``. Its lines, from the flattened netlist:
+
+.. code-block:: verilog
+
+   assign n_so857 = (((((((((~n_so22 & n_so22) & ~n_so20) | ((~n_so22 & n_so22) & n_so856))
+                    | ((~n_so22 & n_so856) & ~n_so20)) | ((~n_so22 & n_so856) & n_so856))
+                    | ((~n_so20 & n_so22) & ~n_so20)) | ((~n_so20 & n_so22) & n_so856))
+                    | ((~n_so20 & n_so856) & ~n_so20)) | ((~n_so20 & n_so856) & n_so856));  // _27029_
+   assign n_so2144 = ((n_so22 & ~n_so20) | (n_so2143 & ~n_so22));                             // _27663_
+   always @(posedge n_so7 or negedge n_so20 or posedge so_power_on)                           // stages[1]
+     if (~n_so20) _s27154_0 <= 1'b0; else _s27154_0 <= ~n_so9087;
+   assign n_so2143 = ~_s27154_0;
+   always @(posedge n_so7 or posedge n_so2144 or posedge so_power_on)                         // added
+     if (n_so2144) _s90001_0 <= 1'b0; else _s90001_0 <= 1'b1;
+
+Here ``n_so20`` is ``rst_n``, ``n_so22`` is ``test_mode`` and ``n_so9087`` is tied low. The case's bench runs a
+free clock from a process of its module and drives ``rst_n`` and ``test_mode`` from a static task of a class, as
+the bench did, through seven steps. Without ``_27029_`` the optimizer keeps the AO22 whole and the case passes, so
+the sharing is part of the fault. Each style below drives the same pins through the same steps; the table gives
+the core reset and the added flop at the two steps where ``test_mode`` is 1 and ``rst_n`` is 0, which must read 1
+and 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - How the pins are driven
+     - Two-state simulator (sign-off's)
+     - Four-state simulator
+   * - Static task of a class (release 1.2.1's bench)
+     - 0 and 1, missed
+     - 1 and 0
+   * - A task of the module, called from the class
+     - 0 and 1, missed
+     - 1 and 0
+   * - Nonblocking assignment from the class task
+     - 0 and 1, missed
+     - 1 and 0
+   * - A virtual interface in a class object, or a method of a class object
+     - 0 and 1, missed
+     - 1 and 0
+   * - ``assign`` from variables that the class sets
+     - 0 and 1, missed
+     - 1 and 0
+   * - ``always @(a or b)`` copying variables that the class sets
+     - pins never change, missed
+     - 1 and 0
+   * - ``initial`` of the module writing the pins itself
+     - 1 and 0
+     - 1 and 0
+   * - ``always @(event)`` copying, the class setting variables and the event
+     - 1 and 0
+     - 1 and 0
+   * - A loop in an ``initial`` of the module that waits on each variable the class sets and copies it
+       (the bench from 8f06935)
+     - 1 and 0
+     - 1 and 0
+
+The four-state simulator gives the right value in every style and at every step. In the two-state simulator's
+C++ the shared term ``~rst_n & test_mode`` is assigned only in the settle function at time 0 when a class writes
+the pins; the AO22 is then computed again at each flop trigger from that stale term. Where a process of the module
+writes the pins, the term is assigned in the function that runs when that process resumes. A simple ``always``
+that copies a variable is turned into combinational logic and keeps the fault, and in the case the pins never
+changed at all. The case, its builds and its outputs are not kept in the project.
+
+Commit 8f06935 changes the bench in this one respect. The class's tasks set ``rst_n_drive``, ``presetn_drive`` and
+``test_mode_drive``, three ``initial`` loops of the module copy each to its pin in the same time step, and the two
+stimulus decisions of the class that read ``presetn`` and ``rst_n`` (an APB transfer's wait for a pending DEPTH
+write, and the background reads) read the class's own variables, as they read the pins it had just written
+before. ``scan_en`` is written by no task and stays at its declared 0. No check, stimulus, constant or cycle count
+changed. Rebuilt with the sign-off's own command lines on ce7de9b's netlists, ``apb_reset`` passed from all four
+starts on both netlists at 1000 and 909 ps, with the reset window of the RTL run (37,714.212 ns of 38,042.500 ns
+at 1000 ps), where release 1.2.1's bench failed all sixteen. The sign-off's own check then passed, by
+``signoff run ... --only gatesim`` on ce7de9b's build:
+
+.. code-block:: text
+
+   mac_engine          PASS  gatesim      24 of 24 items passed, 131 s
+   mac_engine_1g1      PASS  gatesim      24 of 24 items passed, 116 s
+   mac_engine_eco      PASS  gatesim      24 of 24 items passed, 111 s
+   mac_engine_eco_1g1  PASS  gatesim      24 of 24 items passed, 120 s
+           note: nothing fails under the pending row mac_engine:gatesim:synth/test=apb_reset in signoff 1.6d:
+           remove the row if its fault is mended
+
+The ECO stage's configurations ran on that build's ECO folder (no patch) with its copy of the bench brought to
+8f06935's. The eight tool rows and the four-state stand-in for them (``make gate-test-mode``) went in b2a6626, with
+``signoff/pending`` itself.
+
+The hand-off model's res_ready arc
+----------------------------------
+
+On ce7de9b's layout the slow model's setup arc of ``res_ready`` was 3.07 ps optimistic against flat timing at both
+grades. We timed the top in the model's own session (the final database, the functional constraints read without
+drivers, then the parasitics, the slow corner, zero input delay and no clock uncertainty, as the writer times it)
+at the table's points, against the model's tables:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Ramps, clock and data (ps)
+     - Timer, rising
+     - Model, rising
+     - Timer, falling
+     - Model, falling
+   * - 0, 0
+     - -181.70
+     - -181.70
+     - -168.00
+     - -171.06
+   * - 10, 10
+     - -181.64
+     - -181.66
+     - -168.23
+     - -171.30
+   * - 20, 20
+     - -181.30
+     - -181.31
+     - -168.03
+     - -171.10
+
+The rising table matches, so the derates on cells and nets, the clock path with its common-path credit (none,
+since the data start at a port) and the setup check are folded in as the timer has them, and the order in which
+the session reads the constraints and the parasitics gives the flat figure. The falling table is 3.05 to 3.08 ps
+low at every point, so the input ramp and the port's buffer (``input11670``, shared by every path) are not the
+term either. The timer's worst falling path ends at ``u_result_output.buffered[0]`` through the full adder
+``_31574_`` (``FAx1``) from CI to CON and then from CON to SN, an arc from one output of the cell to another. The
+next path takes the adder's CI to SN arc and times exactly the model's figure:
+
+.. code-block:: text
+
+   -168.00  buffered[0]/D : ... _31573_/Y _31574_/CI _31574_/CON _31574_/SN _31575_/B ... hold34367/Y
+   -171.06  buffered[0]/D : ... _31573_/Y _31574_/CI _31574_/SN _31575_/B ... hold34367/Y
+
+The router's model writer leaves out every path through an output-to-output arc. In the kit only ``FAx1`` and
+``HAxp5`` have one (CON to SN). The top has 316 such cells, and four input ports have a path through one:
+``opa_valid``, ``opb_valid``, ``res_ready`` and ``rst_n``. No output port has one.
+
+Commit 22b7992 adds ``flow/common/model_output_arcs.tcl`` to the session after the writer. For each such input
+port it times every point of each setup and hold table through those arcs alone, as the writer times a point, and
+a point takes the larger of that figure and the writer's. Only the falling setup tables of ``res_ready`` rose, at
+SS by 3.05 to 3.08 ps and at TT by 2.06 to 2.09 ps. At FF that table's figures through the arcs lie 2.2 to 3.0 ps
+below the writer's, and in every other table 4.0 to 101.1 ps below, so nothing else moved. ``rst_n``'s paths
+through the arcs lie under its maximum-delay exception and are not timed against the clock, so its table stays as
+written; the hand-off check does not compare the reset ports. With the new models the hand-off check passed on
+ce7de9b's build at both grades (``res_ready`` setup at SS +0.00 ps), and its eighth bad case, the models as the
+writer left them, failed on that arc (-3.07 ps). The script stops the views if an output port has such a path,
+since it times only setup and hold tables again; no design has shown that case.
+
+The tile has 1,065 full and half adders and no port with a path through one. Its three models and its abstract,
+written again with the script on ce7de9b's final database, equal that run's views byte for byte, so the top's
+synthesis, layout and sign-off read the same tile views as before.
 
 Spare cells
 -----------
@@ -144,19 +388,20 @@ never in the code that runs at each event. The AO22 thus keeps that term's value
 items with the same message at both grades.
 
 The same run on the synthesized and the routed top, with the kit's cell models, passes in the four-state simulator
-at 1000 and 909 ps and three seeds (``make gate-test-mode``), and fails with the same message on a copy of the
-synthesized top whose AO22 takes 0 for the inverted pin (``make gate-test-mode-bad``):
+at 1000 and 909 ps and three seeds (``make gate-test-mode``, removed with the tool rows in b2a6626), and fails with
+the same message on a copy of the synthesized top whose AO22 takes 0 for the inverted pin:
 
 .. code-block:: text
 
    gate-test-mode: synth 1g0 seed 1 passed ... final 1g1 seed 3 passed
-   gate-test-mode: PASS
    gate-test-mode-bad: mac_engine.v 1g1 seed 1: BENCH FAIL: read inside a core reset in test mode: pslverr 0,
    data 0x00000066 [cycle 35464, 37596.294 ns]
 
 Release 1.3's RTL change that came before (2fde465 to f7f2f41) gave the handshake outputs a reset synchronizer
 of their own. The release run of 594a88c, which had a copy of the last stage instead, passed this run, so the
-fault follows the netlist's shape and not the function. We changed nothing in the design for it.
+fault follows the netlist's shape and not the function. We changed nothing in the design for it. From 8f06935
+the bench drives the resets and ``test_mode`` from processes of its module, and the check passes on every netlist
+(section "The bench's reset drive").
 
 Timing
 ------
@@ -414,7 +659,6 @@ Own checks
    channel-widths mac_engine: widest channel 9.828 um, limit at most 10 um: PASS
    power-ratio 1g0: idle standard-cell power 4.60% of full load, typical corner, bench period 1 ns: PASS
    power-ratio 1g1: idle standard-cell power 4.55% of full load, typical corner, bench period 0.909 ns: PASS
-   gate-test-mode: PASS
    gating: rtl and netlist, workload, random1 and core_reset, 0 faults: PASS
    spare-distance mac_tile: farthest 14.31 um (array flop), bound 18.00 um: PASS
    spare-distance mac_engine: farthest 39.50 um (feeders inv), bounds control 32.00 um, feeders 45.00 um: PASS
@@ -426,32 +670,31 @@ Own checks
 
 ``eco-own-checks`` repeated every own check on the ECO stage's top, which with no patch in ``eco/`` is the released
 one, and each passed (``eco-own-checks: own-checks: PASS``, and the same for the gating check, scan shift, clock
-skew and flat timing). The release run took 131 min on 8 threads.
+skew and flat timing). The release run on ce7de9b took 131 min on 8 threads, and the one on 8f495e5 118 min, with the same own-check
+lines.
 
 Hand-off
 --------
 
-``make handoff THREADS=4`` wrote the views of both grades on this run's build, with all 788 pins equal to release
-1.2's abstract, and every bad input of ``make handoff-check-bad`` failed as it must. The hand-off check itself
-fails at both grades on one arc of the 1,462: the slow model's setup arc of ``res_ready`` is 3.07 ps optimistic
-against the flat netlists with the derates, where the check allows 2 ps. Every other arc is within 0.4 ps.
+``make handoff THREADS=4`` wrote the views of both grades on the build of the run on 8f495e5, and ``make
+handoff-check-bad`` followed. All 788 pins equal release 1.2's abstract, every arc of every port lies within -0.34
+ps (``opb_valid``, setup at FF) and +0.95 ps of the flat derated netlists at both grades, and all eight bad inputs
+failed as they must, the models as the writer left them on the SS setup arc of ``res_ready``:
 
 .. code-block:: text
 
    handoff-check 1g0: 788 pins with the names, directions, layers, shapes and order of
      tests/handoff/mac_engine_release_1.2.lef: PASS
-   handoff-check 1g0: res        setup  slow     1 port, added +35.7 to +35.7, margin -3.07 (res_ready) to -3.07,
-     optimistic by 3.07 ps at res_ready: FAIL
-   res        res_ready        setup  slow       -171.20    -168.13    -203.82    -3.07  FAIL
-   handoff-check 1g1: res        setup  slow     ... optimistic by 3.07 ps at res_ready: FAIL
+   handoff-check 1g0: res        setup  slow     1 port, added +35.7 to +35.7, margin +0.00 (res_ready) to +0.00: PASS
+   handoff-check 1g0: the abstract in a parent and against the reference, and the models with the derates against
+     the flat netlists with the derates, no arc more than 2 ps optimistic: PASS
+   handoff-check 1g1: ... no arc more than 2 ps optimistic: PASS
+   handoff-check 1g1: res        setup  slow     1 port, ... margin -3.07 (res_ready) to -3.07, optimistic by 3.07 ps
+     at res_ready: FAIL                                    (bad input: the models as written)
+   handoff-check 1g1: failed on its bad input, as it must
 
-On the build of the run on 1b455cd the same arc had a margin of -0.03 ps. Its worst path now runs through two
-hold buffers into ``u_result_output.buffered[0]``, behind the new tree's trunks on M6 and M7. In a session like the
-model's (the slow corner, the functional constraints without drivers, the final parasitics) with 15 ps ramps on
-the inputs, the timer gives that path a setup requirement of -168.13 ps, the flat figure, while the model that
-the router's model writer wrote in that session gives -171.20 ps at those ramps. The writer applies the
-net-delay derates (the arc moves by 3.8 ps without them); we did not find which part of the path it misses. A
-parent that times ``res_ready`` against this model should allow 3.1 ps more at SS.
+In the run on ce7de9b the check failed on that arc at both grades (-3.07 ps). Section "The hand-off model's
+res_ready arc" gives the cause and the fix, and the views' script reported the same tables raised in this run.
 
 The port slack report now times one corner a session with the constraints read on the extracted wires (cac7fb2).
 At 909 ps it reads the operand inputs at +14.3 ps at SS (sign-off +18.0 ps, ``opa_data[65]``), the result stream's
@@ -484,14 +727,13 @@ the gate-level simulation's tool items and on release 1.2.1's recorded ECO figur
 Not run or not judged
 ---------------------
 
-- The sign-off's gate-level simulation of ``apb_reset`` on both tops (tool rows above). ``make gate-test-mode``
-  runs that one bench run on both netlists in the four-state simulator; the other gate-level runs are sign-off's.
-- The hand-off check fails on the slow model's setup arc of ``res_ready``, 3.07 ps optimistic against a tolerance
-  of 2 ps, at both grades (section "Hand-off"). Its cause is not traced.
-- Mutant survivors: sign-off's draw left #16 (the root gate's test enable, caught by the gating check) and #18
-  (the handshake outputs' reset in test mode), which ``make survivors`` kills with a directed test. Seed 2's #8,
-  #20 and #101 and seed 3's #4 stay open without a proof. A new directed test, ``core_reset_tb``, cuts tiles with
-  minimum core resets at four points of a tile and shows each of them at work inside the design, yet no port
-  differs (``tests/survivors``, section "Open survivors").
+- The hand-off check compares no arc of ``rst_n`` or ``presetn``. ``rst_n``'s paths through the adders'
+  output-to-output arcs lie under its maximum-delay exception, and its model arc stays as the writer wrote it.
+- Mutant survivors: seed 3's #4 is now killed by the south occupied test (7485ed0), which clears a drain slot's
+  occupied tag in PE (23, 0) from the bench. Seed 2's #8, #20 and #101 stay open without a proof; the core reset
+  test shows each at work inside the design, yet no port differs (``tests/survivors``, section "Open
+  survivors").
+- The minimal case of the simulator fault is quoted above and not kept. The ECO trial of ``tests/eco_trial`` was
+  not run again with the new bench.
 - The kit's DRC deck ran on its sampled windows, and its stock markers were counted and not judged.
 - No test pattern was made, and no capture at speed exists (R58).

@@ -380,6 +380,46 @@ from synthesis. "-" means the stage did not produce that figure.
      - 0
      - 0
      - 6,158.8
+   * - `Release 1.3`_
+     - mac_tile
+     - 8f495e5
+     - sign-off PASS, release, 1000 ps, ce7de9b's layout
+     - +10.3
+     - 0
+     - +16.0
+     - 0
+     - 0
+     - 4,537.4
+   * - `Release 1.3`_
+     - mac_tile_1g1
+     - 8f495e5
+     - sign-off PASS, release, 909 ps, ce7de9b's layout
+     - +10.3
+     - 0
+     - +16.0
+     - 0
+     - 0
+     - 4,537.4
+   * - `Release 1.3`_
+     - mac_engine
+     - 8f495e5
+     - sign-off PASS, release, 1000 ps, ce7de9b's layout
+     - +109.0
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 6,158.8
+   * - `Release 1.3`_
+     - mac_engine_1g1
+     - 8f495e5
+     - sign-off PASS, release, 909 ps, ce7de9b's layout
+     - +18.0
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 6,158.8
 
 The top's area includes the sixteen tiles and the three SRAMs as macros, except in the sign-off rows, where both
 levels give the cell area after routing and the top's counts its own cells only. The release 1.1 row is the ECO on
