@@ -206,6 +206,13 @@ HANDOFF_WRITTEN_MODELS := $(foreach corner,slow fast typical,$(HANDOFF_WRITTEN_D
 handoff_bad = $(call own_run_bad,$(HANDOFF_BAD_LABEL),$(strip $(1)).log,\
   $(call handoff_check,$(1),$(2),$(3),$(HANDOFF_BAD_GRADE)),$(4))
 
+# $(1) folder, $(2) settings of the model session, $(3) name of the models in a failure.
+handoff_bad_models = for corner in slow fast typical; do \
+	  VIEW_DIR=$(1) VIEW_CORNER=$$corner $(2) $(call handoff_env,$(HANDOFF_WORK),$(HANDOFF_VIEW_GRADE)) \
+	    $(PNR_RUN) -log $(1)/model_$$corner.log flow/common/write_abstract.tcl > /dev/null \
+	    || { tail -5 $(1)/model_$$corner.log; echo "$(HANDOFF_BAD_LABEL): the $(3) $$corner model was not written: FAIL"; exit 1; }; \
+	done;
+
 handoff-check-bad: THREADS := $(OWN_THREADS)
 handoff-check-bad:
 	@rm -rf $(HANDOFF_BAD_DIR)
@@ -230,20 +237,10 @@ handoff-check-bad:
 	python3 tests/cases/mac_engine_clock_to_output_scaled.py $(word 2,$(HANDOFF_MODELS)) $(HANDOFF_SCALED_DIR)/mac_engine_fast.lib; \
 	( $(call handoff_bad,$(HANDOFF_SCALED_DIR),$(HANDOFF_ABSTRACT),$(HANDOFF_SCALED_MODELS),$(HANDOFF_SCALED_FAULT)) ) \
 	  || failed=1; \
-	for corner in slow fast typical; do \
-	  VIEW_DIR=$(HANDOFF_NOMINAL_DIR) VIEW_CORNER=$$corner MODEL_DERATES=none \
-	    $(call handoff_env,$(HANDOFF_WORK),$(HANDOFF_VIEW_GRADE)) \
-	    $(PNR_RUN) -log $(HANDOFF_NOMINAL_DIR)/model_$$corner.log flow/common/write_abstract.tcl > /dev/null \
-	    || { tail -5 $(HANDOFF_NOMINAL_DIR)/model_$$corner.log; echo "$(HANDOFF_BAD_LABEL): the nominal $$corner model was not written: FAIL"; exit 1; }; \
-	done; \
+	$(call handoff_bad_models,$(HANDOFF_NOMINAL_DIR),MODEL_DERATES=none,nominal) \
 	( $(call handoff_bad,$(HANDOFF_NOMINAL_DIR),$(HANDOFF_ABSTRACT),$(HANDOFF_NOMINAL_MODELS),$(HANDOFF_NOMINAL_FAULT)) ) \
 	  || failed=1; \
-	for corner in slow fast typical; do \
-	  VIEW_DIR=$(HANDOFF_WRITTEN_DIR) VIEW_CORNER=$$corner MODEL_DERATES=$(mac_engine_MODEL_DERATES) MODEL_OUTPUT_ARCS=written \
-	    $(call handoff_env,$(HANDOFF_WORK),$(HANDOFF_VIEW_GRADE)) \
-	    $(PNR_RUN) -log $(HANDOFF_WRITTEN_DIR)/model_$$corner.log flow/common/write_abstract.tcl > /dev/null \
-	    || { tail -5 $(HANDOFF_WRITTEN_DIR)/model_$$corner.log; echo "$(HANDOFF_BAD_LABEL): the $$corner model as written was not made: FAIL"; exit 1; }; \
-	done; \
+	$(call handoff_bad_models,$(HANDOFF_WRITTEN_DIR),MODEL_DERATES=$(mac_engine_MODEL_DERATES) MODEL_OUTPUT_ARCS=written,writer's) \
 	( $(call handoff_bad,$(HANDOFF_WRITTEN_DIR),$(HANDOFF_ABSTRACT),$(HANDOFF_WRITTEN_MODELS),$(HANDOFF_WRITTEN_FAULT)) ) \
 	  || failed=1; \
 	test $$failed = 0
