@@ -4,6 +4,7 @@ STUCK_THREADS  := 3
 STUCK_TOP      := stuck_drain_tb
 STUCK_RTL       = rtl/mac_pkg.sv $(filter-out rtl/mac_pkg.sv,$(sort $(wildcard rtl/*.sv))) sim/fakeram7_64x256.sv
 STUCK_SOURCES  := tests/stuck_drain/stuck_drain_tb.sv
+STUCK_HARNESS  := tests/survivors/engine_harness.svh
 STUCK_PATCH    := tests/cases/stuck_drain_no_inversion.patch
 STUCK_RUNS     := control stuck
 STUCK_TIMEOUT  := 60
@@ -14,7 +15,7 @@ define stuck_build
 	@mkdir -p $(1)
 	@start=$$(date +%s.%N); \
 	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(STUCK_THREADS) --top-module $(STUCK_TOP) \
-	  -Mdir $(1) $(2) $(BENCH_CELLS) $(STUCK_SOURCES) > $(1)/verilator.log 2>&1 \
+	  -I$(dir $(STUCK_HARNESS)) -Mdir $(1) $(2) $(BENCH_CELLS) $(STUCK_SOURCES) > $(1)/verilator.log 2>&1 \
 	  || { tail -n 20 $(1)/verilator.log; exit 1; }; \
 	printf '%-24s %8.2f s\n' "build ($(3))" $$(echo "$$(date +%s.%N) - $$start" | bc)
 endef
@@ -43,7 +44,7 @@ test $$failed = 0
 endef
 
 # RTL AS WRITTEN
-$(STUCK_DIR)/rtl/V$(STUCK_TOP): $(STUCK_RTL) $(STUCK_SOURCES)
+$(STUCK_DIR)/rtl/V$(STUCK_TOP): $(STUCK_RTL) $(STUCK_SOURCES) $(STUCK_HARNESS)
 	$(call stuck_build,$(STUCK_DIR)/rtl,$(STUCK_RTL),rtl)
 
 stuck-drain: $(STUCK_DIR)/rtl/V$(STUCK_TOP)
@@ -58,7 +59,7 @@ $(STUCK_BAD_COPY)/copied: $(STUCK_RTL) $(STUCK_PATCH)
 	patch -p1 --batch --forward --no-backup-if-mismatch -d $(STUCK_BAD_COPY) < $(STUCK_PATCH)
 	@touch $@
 
-$(STUCK_BAD_COPY)/build/V$(STUCK_TOP): $(STUCK_BAD_COPY)/copied $(STUCK_SOURCES)
+$(STUCK_BAD_COPY)/build/V$(STUCK_TOP): $(STUCK_BAD_COPY)/copied $(STUCK_SOURCES) $(STUCK_HARNESS)
 	$(call stuck_build,$(STUCK_BAD_COPY)/build,$(addprefix $(STUCK_BAD_COPY)/,$(STUCK_RTL)),no inversion)
 
 # The control run must still pass on the copy, so the failure belongs to the stuck bit. The

@@ -10,6 +10,10 @@ SURVIVORS_RTL      = rtl/mac_pkg.sv $(filter-out rtl/mac_pkg.sv,$(sort $(wildcar
 # Each test names its top, sources, runs with their plusargs and the label of its verdict lines.
 SURVIVOR_TESTS := compare_rearm output_reset core_reset south_occupied
 
+# Ports, clocks, APB master and verdict shared by the tests and by the stuck drain test. The
+# benches include it by name, and the simulator finds it beside them.
+SURVIVORS_HARNESS := tests/survivors/engine_harness.svh
+
 survivor_top_compare_rearm     := compare_rearm_tb
 survivor_sources_compare_rearm := tests/survivors/compare_rearm_tb.sv
 survivor_label_compare_rearm   := COMPARE_REARM
@@ -140,7 +144,7 @@ fi;
 endef
 
 survivors: THREADS := $(SURVIVORS_THREADS)
-survivors: $(SURVIVORS_RTL) $(foreach test,$(SURVIVOR_TESTS),$(survivor_sources_$(test))) \
+survivors: $(SURVIVORS_RTL) $(foreach test,$(SURVIVOR_TESTS),$(survivor_sources_$(test))) $(SURVIVORS_HARNESS) \
     $(foreach mutant,$(SURVIVOR_MUTANTS) $(SURVIVOR_OPEN),$(call survivor_patch,$(mutant)))
 	@mkdir -p $(SURVIVORS_DIR)/design
 	@failed=0; \

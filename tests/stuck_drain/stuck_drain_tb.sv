@@ -4,16 +4,19 @@ module stuck_drain_tb;
 
   import mac_pkg::*;
 
-  localparam int SIDE = ARRAY_SIDE;
+  localparam string LABEL = "STUCK_DRAIN";
   localparam int DEPTH = 8;
   localparam int TILES = 4;
-  localparam int BEATS = 72;
   localparam int WATCHDOG_CYCLES = 30000;
   localparam int QUIET_CYCLES = 2000;       // watched after the fault for late beats
   localparam int REPORT_LIMIT = 8;
 
   // The drain register of PE (22, 23), the one both copies of C[0..22][23] pass.
   localparam int STUCK_LANE = 22;           // its east lane at the capture
+
+  localparam bit      RESETS_START_HIGH = 1'b0;
+  localparam realtime PCLK_PHASE = 3.3;
+  localparam realtime PCLK_HALF_PERIOD = 5.0;
 
   // RUN
   bit    stuck;
@@ -27,81 +30,7 @@ module stuck_drain_tb;
     failures = 0;
   end
 
-  task automatic fail(input string message);
-    failures++;
-    $display("STUCK_DRAIN FAIL %s: %s", run, message);
-  endtask
-
-  // PORTS
-  logic                           clk = 1'b0;
-  logic                           rst_n = 1'b0;
-  logic                           opa_valid;
-  logic [SIDE*OPERAND_WIDTH-1:0]  opa_data;
-  logic                           opa_ready;
-  logic                           opb_valid;
-  logic [SIDE*OPERAND_WIDTH-1:0]  opb_data;
-  logic                           opb_ready;
-  logic                           op_replay;
-  logic                           res_valid;
-  logic [255:0]                   res_data;
-  logic                           res_first;
-  logic                           res_last;
-  logic                           res_ready = 1'b1;
-  logic                           fault;
-  logic                           pclk = 1'b0;
-  logic                           presetn = 1'b0;
-  logic                           apb_psel = 1'b0;
-  logic                           apb_penable = 1'b0;
-  logic                           apb_pwrite = 1'b0;
-  logic [11:0]                    apb_paddr = '0;
-  logic [31:0]                    apb_pwdata = '0;
-  logic [3:0]                     apb_pstrb = '0;
-  logic [31:0]                    apb_prdata;
-  logic                           apb_pready;
-  logic                           apb_pslverr;
-  logic [TILES_PER_SIDE*TILE_SCAN_CHAINS+4:0] scan_out;
-
-  mac_engine dut (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .opa_valid   (opa_valid),
-    .opa_data    (opa_data),
-    .opa_ready   (opa_ready),
-    .opb_valid   (opb_valid),
-    .opb_data    (opb_data),
-    .opb_ready   (opb_ready),
-    .op_replay   (op_replay),
-    .res_valid   (res_valid),
-    .res_data    (res_data),
-    .res_first   (res_first),
-    .res_last    (res_last),
-    .res_ready   (res_ready),
-    .fault       (fault),
-    .pclk        (pclk),
-    .presetn     (presetn),
-    .apb_psel    (apb_psel),
-    .apb_penable (apb_penable),
-    .apb_pwrite  (apb_pwrite),
-    .apb_paddr   (apb_paddr),
-    .apb_pwdata  (apb_pwdata),
-    .apb_pstrb   (apb_pstrb),
-    .apb_pprot   (3'b000),
-    .apb_prdata  (apb_prdata),
-    .apb_pready  (apb_pready),
-    .apb_pslverr (apb_pslverr),
-    .scan_en     (1'b0),
-    .test_mode   (1'b0),
-    .scan_in     ('0),
-    .scan_out    (scan_out)
-  );
-
-  // CLOCKS
-  always #0.5 clk = ~clk;
-
-  initial begin
-    #3.3;
-    forever #5 pclk = ~pclk;
-  end
+`include "engine_harness.svh"
 
   // STUCK DRAIN BIT
   // The force sits on the register inside the PE, so the PE's own logic, both neighbours
@@ -292,63 +221,15 @@ module stuck_drain_tb;
     end
   end
 
-  // APB MASTER
-  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data);
-    @(posedge pclk);
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= address;
-    apb_pwdata <= data;
-    apb_pstrb <= write ? 4'hf : 4'h0;
-    @(posedge pclk);
-    apb_penable <= 1'b1;
-    do @(posedge pclk); while (!apb_pready);
-    read_data = apb_prdata;
-    if (apb_pslverr)
-      fail($sformatf("APB access to %03h returned an error", address));
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
-  endtask
-
-  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
-    logic [31:0] unused;
-    apb_access(1'b1, address, data, unused);
-  endtask
-
-  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
-    apb_access(1'b0, address, '0, data);
-  endtask
-
-  task automatic expect_register(input string name, input logic [11:0] address, input logic [31:0] expected);
-    logic [31:0] value;
-    apb_read(address, value);
-    $display("STUCK_DRAIN %s = %0h", name, value);
-    if (value !== expected)
-      fail($sformatf("%s reads %0h, expected %0h", name, value, expected));
-  endtask
-
-  // WATCHDOG
-  initial begin
-    repeat (WATCHDOG_CYCLES) @(posedge clk);
-    fail($sformatf("watchdog of %0d cycles", WATCHDOG_CYCLES));
-    $display("STUCK_DRAIN FAILED");
-    $finish;
-  end
-
   // SEQUENCE
   initial begin
     logic [31:0] value;
 
-    repeat (4) @(negedge pclk);
-    presetn = 1'b1;
-    repeat (10) @(negedge clk);
-    rst_n = 1'b1;
+    release_resets();
 
-    apb_write(12'h004, DEPTH);
-    apb_write(12'h000, 32'h1);
-    apb_read(12'h004, value);
+    apb_write(DEPTH_ADDRESS, DEPTH);
+    apb_write(CONTROL_ADDRESS, 32'h1);
+    apb_read(DEPTH_ADDRESS, value);
     if (value !== DEPTH)
       fail($sformatf("DEPTH reads %0d", value));
 
@@ -360,9 +241,9 @@ module stuck_drain_tb;
       else
         $display("STUCK_DRAIN fault rose at %0t with %0d op_replay pulses", $time, replays);
       repeat (QUIET_CYCLES) @(posedge clk);
-      expect_register("FAULT", 12'h00c, 32'h3);
-      expect_register("RETRY_COUNT", 12'h014, 32'h1);
-      expect_register("TILE_COUNT", 12'h010, 32'h0);
+      expect_register("FAULT", FAULT_ADDRESS, 32'h3);
+      expect_register("RETRY_COUNT", RETRY_COUNT_ADDRESS, 32'h1);
+      expect_register("TILE_COUNT", TILE_COUNT_ADDRESS, 32'h0);
       if (delivered_beats != 0)
         fail($sformatf("%0d result beats delivered", delivered_beats));
       if (bit_high_cycles != 0)
@@ -372,9 +253,9 @@ module stuck_drain_tb;
       repeat (QUIET_CYCLES) @(posedge clk);
       if (fault)
         fail("fault rose");
-      expect_register("FAULT", 12'h00c, 32'h0);
-      expect_register("RETRY_COUNT", 12'h014, 32'h0);
-      expect_register("TILE_COUNT", 12'h010, TILES);
+      expect_register("FAULT", FAULT_ADDRESS, 32'h0);
+      expect_register("RETRY_COUNT", RETRY_COUNT_ADDRESS, 32'h0);
+      expect_register("TILE_COUNT", TILE_COUNT_ADDRESS, TILES);
       if (sink_tile != TILES)
         fail($sformatf("%0d of %0d tiles delivered", sink_tile, TILES));
       if (present_high_cycles == 0)
@@ -388,11 +269,7 @@ module stuck_drain_tb;
              sink_tile, delivered_beats, wrong_beats, replays);
     $display("STUCK_DRAIN drain register of PE (22, 23): bit 0 high in %0d cycles, present slot in %0d, both in %0d",
              bit_high_cycles, present_cycles, present_high_cycles);
-    if (failures == 0)
-      $display("STUCK_DRAIN PASSED");
-    else
-      $display("STUCK_DRAIN FAILED");
-    $finish;
+    finish_run();
   end
 
 endmodule

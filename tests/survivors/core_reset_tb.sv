@@ -4,18 +4,15 @@ module core_reset_tb;
 
   import mac_pkg::*;
 
-  localparam int SIDE = ARRAY_SIDE;
+  localparam string LABEL = "CORE_RESET";
   localparam int MAX_DEPTH = 64;
   localparam int TILES = 4;
-  localparam int BEATS = 72;
   localparam int RESET_CYCLES = 4;
   localparam int WATCHDOG_CYCLES = 20000;
 
-  localparam logic [11:0] CONTROL_ADDRESS = 12'h000;
-  localparam logic [11:0] DEPTH_ADDRESS = 12'h004;
-  localparam logic [11:0] FAULT_ADDRESS = 12'h00c;
-  localparam logic [11:0] TILE_COUNT_ADDRESS = 12'h010;
-  localparam logic [11:0] RETRY_COUNT_ADDRESS = 12'h014;
+  localparam bit      RESETS_START_HIGH = 1'b1;
+  localparam realtime PCLK_PHASE = 0.013;
+  localparam realtime PCLK_HALF_PERIOD = 5.0;
 
   // RUN
   // Each run sets the depth and the cycles from a train's start to the reset that cuts it.
@@ -37,86 +34,7 @@ module core_reset_tb;
       fail($sformatf("depth %0d outside 1 to %0d", depth, MAX_DEPTH));
   end
 
-  task automatic fail(input string message);
-    failures++;
-    $display("CORE_RESET FAIL %s: %s", run, message);
-  endtask
-
-  // PORTS
-  logic                           clk = 1'b0;
-  logic                           rst_n = 1'b1;
-  logic                           opa_valid;
-  logic [SIDE*OPERAND_WIDTH-1:0]  opa_data;
-  logic                           opa_ready;
-  logic                           opb_valid;
-  logic [SIDE*OPERAND_WIDTH-1:0]  opb_data;
-  logic                           opb_ready;
-  logic                           op_replay;
-  logic                           res_valid;
-  logic [255:0]                   res_data;
-  logic                           res_first;
-  logic                           res_last;
-  logic                           res_ready = 1'b1;
-  logic                           fault;
-  logic                           pclk = 1'b0;
-  logic                           presetn = 1'b1;
-  logic                           apb_psel = 1'b0;
-  logic                           apb_penable = 1'b0;
-  logic                           apb_pwrite = 1'b0;
-  logic [11:0]                    apb_paddr = '0;
-  logic [31:0]                    apb_pwdata = '0;
-  logic [3:0]                     apb_pstrb = '0;
-  logic [31:0]                    apb_prdata;
-  logic                           apb_pready;
-  logic                           apb_pslverr;
-  logic [TILES_PER_SIDE*TILE_SCAN_CHAINS+4:0] scan_out;
-
-  mac_engine dut (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .opa_valid   (opa_valid),
-    .opa_data    (opa_data),
-    .opa_ready   (opa_ready),
-    .opb_valid   (opb_valid),
-    .opb_data    (opb_data),
-    .opb_ready   (opb_ready),
-    .op_replay   (op_replay),
-    .res_valid   (res_valid),
-    .res_data    (res_data),
-    .res_first   (res_first),
-    .res_last    (res_last),
-    .res_ready   (res_ready),
-    .fault       (fault),
-    .pclk        (pclk),
-    .presetn     (presetn),
-    .apb_psel    (apb_psel),
-    .apb_penable (apb_penable),
-    .apb_pwrite  (apb_pwrite),
-    .apb_paddr   (apb_paddr),
-    .apb_pwdata  (apb_pwdata),
-    .apb_pstrb   (apb_pstrb),
-    .apb_pprot   (3'b000),
-    .apb_prdata  (apb_prdata),
-    .apb_pready  (apb_pready),
-    .apb_pslverr (apb_pslverr),
-    .scan_en     (1'b0),
-    .test_mode   (1'b0),
-    .scan_in     ('0),
-    .scan_out    (scan_out)
-  );
-
-  // CLOCKS
-  always #0.5 clk = ~clk;
-
-  initial begin
-    #0.013;
-    forever #5 pclk = ~pclk;
-  end
-
-  int cycle = 0;
-
-  always @(posedge clk)
-    cycle <= cycle + 1;
+`include "engine_harness.svh"
 
   // OPERANDS
   logic signed [OPERAND_WIDTH-1:0] a_matrix [TILES][SIDE][MAX_DEPTH];   // A[i][k]
@@ -220,39 +138,6 @@ module core_reset_tb;
       fault_seen = 1'b1;
       fail($sformatf("fault rose at %t", $realtime));
     end
-
-  // APB MASTER
-  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data);
-    @(posedge pclk);
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= address;
-    apb_pwdata <= data;
-    apb_pstrb <= write ? 4'hf : 4'h0;
-    @(posedge pclk);
-    apb_penable <= 1'b1;
-    do @(posedge pclk); while (!apb_pready);
-    read_data = apb_prdata;
-    if (apb_pslverr)
-      fail($sformatf("APB access to %03h returned an error", address));
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
-  endtask
-
-  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
-    logic [31:0] unused;
-    apb_access(1'b1, address, data, unused);
-  endtask
-
-  task automatic expect_register(input string name, input logic [11:0] address, input logic [31:0] expected);
-    logic [31:0] value;
-    apb_access(1'b0, address, '0, value);
-    $display("CORE_RESET %s = %0h", name, value);
-    if (value !== expected)
-      fail($sformatf("%s reads %0h, expected %0h", name, value, expected));
-  endtask
 
   // CORE RESET
   // rst_n falls 0.2 ns after a rising edge and is low for the minimum of four cycles.
@@ -363,14 +248,6 @@ module core_reset_tb;
     flushing_before <= dut.flushing;
   end
 
-  // WATCHDOG
-  initial begin
-    repeat (WATCHDOG_CYCLES) @(posedge clk);
-    fail($sformatf("watchdog of %0d cycles", WATCHDOG_CYCLES));
-    $display("CORE_RESET FAILED");
-    $finish;
-  end
-
   // SEQUENCE
   initial begin
     // Both resets fall after time 0, so that their asynchronous clears see an edge from any start state.
@@ -424,11 +301,7 @@ module core_reset_tb;
       $display("CORE_RESET PE (%0d, %0d): %0d takes %0d edges after the load", WATCHED_ROW, WATCHED_COLUMN,
                take_edges[edges], edges);
     $display("CORE_RESET south capture: %0d slots in lane 0, %0d of them empty", lane_zero_slots, empty_lane_zero);
-    if (failures == 0)
-      $display("CORE_RESET PASSED");
-    else
-      $display("CORE_RESET FAILED");
-    $finish;
+    finish_run();
   end
 
 endmodule
