@@ -10,7 +10,7 @@ part's, set by the NPU's test. Release 1.2.1's change is in the sources, and REV
 Releases 1.0 (86ab63c), 1.1 (ce70967) and 1.2 with 1.2.1 (82a0bb9) still build from their own commits with
 ``make signoff`` and ``make handoff``; 82a0bb9's sources hold release 1.2.1's patches in ``eco/``.
 
-Release 1.3 is signed off at both grades. In its release run on 8f495e5 (run record "Release 1.3") the sign-off
+Release 1.3 is signed off at both grades. In its release run on 92ddf7b (run record "Release 1.3") the sign-off
 command gave SIGNOFF PASS for ``mac_tile``, ``mac_tile_1g1``, ``mac_engine`` and ``mac_engine_1g1``, with no pending
 row, every own check passed at both grades, and the hand-off check passed at both grades. The layout is that of
 the run on ce7de9b, byte for byte.
@@ -93,14 +93,14 @@ becomes ``rst_n_drive = 1'b0;``) in the twelve tasks that drive them: ``power_on
 ``core_reset_at``, ``revision_apb_reset``, ``run_core_reset``, ``apb_reset_case``, ``run_apb_reset``,
 ``test_mode_resets``, ``run_both_resets``, ``apb_reset_keeps_limit``, ``core_reset_at_count`` and
 ``core_reset_after_injection``. No check, stimulus, constant or cycle count
-changed. In the release run the bench's figures are those of the run on ce7de9b: line and branch coverage 99.8%
+changed. In the release runs the bench's figures are those of the run on ce7de9b: line and branch coverage 99.8%
 and 99.7%, mutants 28 of 30 and control mutants 20 of 20, and the power window (load from 818.5 to 5,228.5 ns and
 idle from 5,600.5 to 7,600.5 ns at 1000 ps; 750.3, 4,763.4, 5,101.9 and 6,921.9 ns at 909 ps) unchanged.
 
 Figures
 ~~~~~~~
 
-From the release run on 8f495e5, at 1000 and 909 ps, the same as in the run on ce7de9b:
+From the release run on 92ddf7b, at 1000 and 909 ps, the same as in the runs on ce7de9b and 8f495e5:
 
 * Setup at SS: tile +10.3 and +10.3 ps, top +109.0 and +18.0 ps. Hold at FF: tile +16.0 ps, top +7.1 ps.
 * Flat timing with the 16 tiles: setup +101.2 and +10.2 ps, hold +3.7 ps at both.

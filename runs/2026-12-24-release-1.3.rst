@@ -3,7 +3,8 @@ Release 1.3
 
 Release 1.3 lays both levels out anew, closed with a 909 ps core clock in the frozen outlines, and is judged on
 the same databases, netlists and GDS at 1.0 GHz (``mac_tile``, ``mac_engine``) and at 1.1 GHz (``mac_tile_1g1``,
-``mac_engine_1g1``). Its release run is that of commit 8f495e5. On a fresh clone with an empty build folder we ran
+``mac_engine_1g1``). Its release run is that of commit 92ddf7b, which repeats the run on 8f495e5, the first with
+the fixes below. On a fresh clone of each with an empty build folder we ran
 ``make signoff SIGNOFF_FLAGS=--record THREADS=8``, which built both levels from the RTL, ran the sign-off command
 on the four configurations, the ECO stage's bad cases at both grades and the project's own checks, and then
 ``make handoff THREADS=4`` and ``make handoff-check-bad THREADS=4`` on the same build.
@@ -19,20 +20,22 @@ on the four configurations, the ECO stage's bad cases at both grades and the pro
    eco-cases: every bad patch was refused where it must be: PASS
    signoff: every step passed
 
-All four configurations are signed off with no item pending (``signoff/pending`` went in b2a6626). ``runs/signoff.csv`` holds their figures
+Both runs gave these lines. All four configurations are signed off with no item pending (``signoff/pending`` went in b2a6626). ``runs/signoff.csv`` holds their figures
 from this run. Since the run on ce7de9b, 8f06935 changed how the bench drives the resets and ``test_mode`` (section
 "The bench's reset drive"), 7485ed0 added a directed test for a mutant survivor, 22b7992 times again the model
 tables that the router's model writer gets wrong (section "The hand-off model's res_ready arc"), and b2a6626
-removed the pending rows and the four-state stand-in for them. No source of either layout changed, and the layout
-is ce7de9b's byte for byte. The release run on ce7de9b was made with the same thread count from a fresh clone:
+removed the pending rows and the four-state stand-in for them. After 8f495e5, cf0d754 folded two loops of the
+hand-off's bad cases into one make function and 92ddf7b gave the directed benches one shared include file. No
+source of either layout changed, and the layout is ce7de9b's byte for byte. The release runs on ce7de9b, 8f495e5
+and 92ddf7b were all made with the same thread count from a fresh clone:
 
 .. list-table::
    :header-rows: 1
    :widths: 44 28 28
 
-   * - File (both runs)
+   * - File
      - SHA-256, first 16 digits
-     - Equal
+     - Equal in the three runs
    * - ``mac_tile/synth/mac_tile.v``
      - ``8411402bd37027c4``
      - yes
@@ -670,14 +673,14 @@ Own checks
 
 ``eco-own-checks`` repeated every own check on the ECO stage's top, which with no patch in ``eco/`` is the released
 one, and each passed (``eco-own-checks: own-checks: PASS``, and the same for the gating check, scan shift, clock
-skew and flat timing). The release run on ce7de9b took 131 min on 8 threads, and the one on 8f495e5 118 min, with the same own-check
-lines.
+skew and flat timing). The release run on ce7de9b took 131 min on 8 threads, the one on 8f495e5 118 min and the one on 92ddf7b
+120 min, with the same own-check lines.
 
 Hand-off
 --------
 
-``make handoff THREADS=4`` wrote the views of both grades on the build of the run on 8f495e5, and ``make
-handoff-check-bad`` followed. All 788 pins equal release 1.2's abstract, every arc of every port lies within -0.34
+``make handoff THREADS=4`` wrote the views of both grades on the builds of the runs on 8f495e5 and 92ddf7b, and
+``make handoff-check-bad`` followed, with the same lines in both. All 788 pins equal release 1.2's abstract, every arc of every port lies within -0.34
 ps (``opb_valid``, setup at FF) and +0.95 ps of the flat derated netlists at both grades, and all eight bad inputs
 failed as they must, the models as the writer left them on the SS setup arc of ``res_ready``:
 

@@ -382,7 +382,7 @@ from synthesis. "-" means the stage did not produce that figure.
      - 6,158.8
    * - `Release 1.3`_
      - mac_tile
-     - 8f495e5
+     - 8f495e5, 92ddf7b
      - sign-off PASS, release, 1000 ps, ce7de9b's layout
      - +10.3
      - 0
@@ -392,7 +392,7 @@ from synthesis. "-" means the stage did not produce that figure.
      - 4,537.4
    * - `Release 1.3`_
      - mac_tile_1g1
-     - 8f495e5
+     - 8f495e5, 92ddf7b
      - sign-off PASS, release, 909 ps, ce7de9b's layout
      - +10.3
      - 0
@@ -402,7 +402,7 @@ from synthesis. "-" means the stage did not produce that figure.
      - 4,537.4
    * - `Release 1.3`_
      - mac_engine
-     - 8f495e5
+     - 8f495e5, 92ddf7b
      - sign-off PASS, release, 1000 ps, ce7de9b's layout
      - +109.0
      - 0
@@ -412,7 +412,7 @@ from synthesis. "-" means the stage did not produce that figure.
      - 6,158.8
    * - `Release 1.3`_
      - mac_engine_1g1
-     - 8f495e5
+     - 8f495e5, 92ddf7b
      - sign-off PASS, release, 909 ps, ce7de9b's layout
      - +18.0
      - 0
