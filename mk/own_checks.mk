@@ -91,7 +91,7 @@ endef
 
 # Commas in the patterns are written as dots, since make would split the arguments there.
 $(eval $(call database_check_bad,hold-buffers,scripts/hold_buffers.tcl,mac_tile,\
-  tests/cases/mac_tile_hold_buffers_oversized.tcl,of standard-cell area. limit under 8%: FAIL))
+  tests/cases/mac_tile_hold_eco_cells_added.tcl,of standard-cell area. limit under 8%: FAIL))
 $(eval $(call database_check_bad,slvt-share,scripts/slvt_share.tcl,mac_tile,\
   tests/cases/mac_tile_all_slvt.tcl,of cells are SLVT. limit at most 25%: FAIL))
 $(eval $(call database_check_bad,utilization,scripts/utilization.tcl,mac_tile,\

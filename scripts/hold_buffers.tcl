@@ -12,14 +12,14 @@ set limit_pct 8.0
 set faults {}
 
 # CELLS
-# The router's hold repair names every buffer it inserts holdN, and the counts of the stage logs
-# of clock tree and routing add up to the number of such cells in the database. Fill, decaps
-# and taps are left out of the total.
+# The router's hold repair names every buffer it inserts holdN, and the hold ECO at the end of
+# the route stage names its delay cells hold_eco_N. Both count, and so does every delay cell of
+# the kit (HB*), whatever its name, since nothing else places them. Fill, decaps and taps are
+# left out of the total.
 set total_area 0.0
 set hold_area 0.0
-set hold_count 0
 set cell_count 0
-set delay_cells 0
+set kinds {repair 0 eco 0 other 0}
 set hold_masters {}
 foreach inst [$db_block getInsts] {
     set master [$inst getMaster]
@@ -29,23 +29,31 @@ foreach inst [$db_block getInsts] {
     set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     set total_area [expr {$total_area + $area}]
     incr cell_count
-    if {[string match HB* [$master getName]]} { incr delay_cells }
-    if {[regexp {^hold\d+$} [$inst getName]]} {
-        incr hold_count
-        set hold_area [expr {$hold_area + $area}]
-        dict incr hold_masters [$master getName]
+    set name [$inst getName]
+    if {[regexp {^hold\d+$} $name]} {
+        set kind repair
+    } elseif {[regexp {^hold_eco_\d+$} $name]} {
+        set kind eco
+    } elseif {[string match HB* [$master getName]]} {
+        set kind other
+    } else {
+        continue
     }
+    dict incr kinds $kind
+    set hold_area [expr {$hold_area + $area}]
+    dict incr hold_masters [$master getName]
 }
+set hold_count [expr {[dict get $kinds repair] + [dict get $kinds eco] + [dict get $kinds other]}]
 
 # VERDICT
-# Delay cells with no hold buffer by name would mean that the repair's naming has changed, and
-# the share could not be measured.
+# Delay cells that neither the repair nor the ECO named would mean that their naming has
+# changed, and the share could not be trusted.
 if {$cell_count == 0} { lappend faults "no standard cells in $design" }
-if {$hold_count == 0 && $delay_cells > 0} {
-    lappend faults "$delay_cells delay cells but no cell named holdN; the hold repair's naming is not the one this check reads"
+if {[dict get $kinds other] > 0 && [dict get $kinds repair] + [dict get $kinds eco] == 0} {
+    lappend faults "[dict get $kinds other] delay cells but no cell named holdN or hold_eco_N; the naming is not the one this check reads"
 }
 puts "hold-buffers $block: $design"
-puts "hold-buffers $block: $hold_count hold buffers, [format %.2f $hold_area] um2 of [format %.2f $total_area] um2 in $cell_count cells"
+puts "hold-buffers $block: $hold_count hold buffers ([dict get $kinds repair] from hold repair, [dict get $kinds eco] from the hold ECO, [dict get $kinds other] other delay cells), [format %.2f $hold_area] um2 of [format %.2f $total_area] um2 in $cell_count cells"
 puts "hold-buffers $block: masters [join [lmap {name count} $hold_masters { format %s:%d $name $count }] { }]"
 foreach fault $faults { puts "hold-buffers $block: FAULT: $fault" }
 if {[llength $faults]} {
