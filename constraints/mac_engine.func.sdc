@@ -88,10 +88,11 @@ set_output_delay {*}$bus -max 4000 [get_ports {scan_out[20]}]
 set_output_delay {*}$bus -min 0 [get_ports {scan_out[20]}]
 
 # RESETS
-# rst_n and presetn are asynchronous. Each clears the first flops of its synchronizer, and its
-# assertion also reaches the logic behind them through their clear, so every path from the pin
-# is bounded to one core period, counted from the clock's source rather than from the
-# registers, with no hold check: the synchronizers take care of the release.
+# rst_n and presetn are asynchronous. rst_n enters the core through a plain two-flop
+# synchronizer and clears only the flops that gate the handshake outputs, and presetn clears
+# only the pclk synchronizer. Every path from the pins is bounded to one core period, counted
+# from the clock's source rather than from the registers, with no hold check: the synchronizers
+# take care of the timing.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock pclk 0 [get_ports presetn]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]

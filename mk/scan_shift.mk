@@ -22,11 +22,11 @@ shift_netlists_mac_engine := mac_engine mac_tile
 shift_models_mac_tile    :=
 shift_models_mac_engine  := sim/fakeram7_64x256.sv
 
-# $(1) folder of the copies. The reset synchronizers' flops are the only ones the specification
-# keeps off the chains.
+# $(1) folder of the copies. The flops that a reset pin clears asynchronously are the only ones
+# the specification keeps off the chains.
 shift_trace_mac_tile   = --top mac_tile --setup flow/mac_tile/setup.tcl
 shift_trace_mac_engine = --top mac_engine --setup flow/mac_engine/setup.tcl \
-  --block $(1)/mac_tile.v=flow/mac_tile/setup.tcl --unscanned 'reset_synchronizer\.(g_output_copy\.output_)?stages' \
+  --block $(1)/mac_tile.v=flow/mac_tile/setup.tcl --unscanned 'reset_synchronizer\.(g_asynchronous\.|g_output_copy\.output_)stages' \
   --not-last 'synchronizer\.first_stage'
 
 # The kit ships models of its RVT cells alone. The LVT and SLVT cells have the same functions,

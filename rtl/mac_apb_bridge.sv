@@ -102,8 +102,13 @@ module mac_apb_bridge (
   assign apb_pready = ready & apb_reset_n;
 
   // CORE END
-  // Reset by presetn only, so a core reset alone never puts the two toggles out of step.
-  mac_synchronizer request_synchronizer (
+  // Reset by presetn only, so a core reset alone never puts the two toggles out of step. presetn
+  // reaches it through a two-flop synchronizer and clears the request toggle at the next pclk edge,
+  // which may come at once. The request therefore passes three flops, so that the reset always gets
+  // here first and no access is made from a toggle that the reset moved.
+  mac_synchronizer #(
+    .STAGES (3)
+  ) request_synchronizer (
     .clk      (clk),
     .data_in  (request_toggle),
     .data_out (request_synced)

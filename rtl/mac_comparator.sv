@@ -14,7 +14,9 @@ module mac_comparator
   output logic [2:0]                              row_parity,
   input  logic                                    compare_arm,
   input  logic [4:0]                              compare_lane,
-  output logic                                    compare_injected
+  input  logic                                    inject_generation,
+  output logic                                    compare_injected,
+  output logic                                    compare_injected_generation
 );
 
   localparam int WORD_COLUMNS = 8;
@@ -29,9 +31,11 @@ module mac_comparator
   end
 
   // COMPARE INJECTION
-  // The register file clears the arm bit one cycle after compare_injected, so the two
-  // cycles after an injection ignore the arm bit that is still seen here.
+  // The arm bit seen here lags the register file by a cycle, and the register file clears it a
+  // cycle after compare_injected, so for two cycles after an injection the arm seen here is the
+  // one just used, unless it comes from a later INJECT write.
   logic                  inject_armed;
+  logic                  armed_generation;
   logic [ARRAY_SIDE-1:0] inject_column;
   logic                  injected_before;
   logic                  inject;
@@ -39,19 +43,25 @@ module mac_comparator
   always_ff @(posedge clk) begin
     if (core_reset) begin
       inject_armed <= 1'b0;
+      armed_generation <= 1'b0;
       inject_column <= '0;
       compare_injected <= 1'b0;
+      compare_injected_generation <= 1'b0;
       injected_before <= 1'b0;
     end else begin
       inject_armed <= compare_arm;
+      armed_generation <= inject_generation;
       for (int column = 0; column < ARRAY_SIDE; column++)
         inject_column[column] <= (compare_lane == 5'(column));
       compare_injected <= inject;
+      if (inject)
+        compare_injected_generation <= armed_generation;
       injected_before <= compare_injected;
     end
   end
 
-  assign inject = judge_compare && inject_armed && !compare_injected && !injected_before;
+  assign inject = judge_compare && inject_armed
+               && (!(compare_injected || injected_before) || armed_generation != compare_injected_generation);
 
   // STAGE 1: DIFFERENCE AND COLUMN REDUCTION
   // The buffer holds pass-one rows inverted, so equal results differ in every bit here and the

@@ -53,27 +53,26 @@ module mac_engine
   localparam int ROW_BITS = ARRAY_SIDE * ACCUMULATOR_WIDTH;
 
   // RESETS
-  logic reset_async_n;
+  // Each reset reaches the logic of the core clock through a plain synchronizer, so registers see
+  // its assertion only at a clock edge. Only the handshake outputs and apb_pready fall at once.
+  logic reset_n;
   logic output_reset_n;
   logic core_reset;
   logic bridge_reset_n;
-  // The synchronized presetn is a synchronous reset in the bridge and the asynchronous input of the core
-  // end's synchronizer.
-  /* verilator lint_off SYNCASYNCNET */
   logic apb_reset_n;
-  /* verilator lint_on SYNCASYNCNET */
 
   mac_reset_synchronizer #(
-    .OUTPUT_COPY (1'b1)
+    .SYNCHRONOUS_ASSERTION (1'b1),
+    .OUTPUT_COPY           (1'b1)
   ) u_core_reset_synchronizer (
     .clk            (clk),
     .reset_in_n     (rst_n),
     .test_mode      (test_mode),
-    .reset_n        (reset_async_n),
+    .reset_n        (reset_n),
     .output_reset_n (output_reset_n)
   );
 
-  assign core_reset = ~reset_async_n;
+  assign core_reset = ~reset_n;
 
   mac_reset_synchronizer u_apb_reset_synchronizer (
     .clk            (pclk),
@@ -85,7 +84,9 @@ module mac_engine
 
   // The core end leaves reset only after the pclk side, so even a presetn pulse shorter than a pclk period
   // resets both ends of the handshake.
-  mac_reset_synchronizer u_bridge_reset_synchronizer (
+  mac_reset_synchronizer #(
+    .SYNCHRONOUS_ASSERTION (1'b1)
+  ) u_bridge_reset_synchronizer (
     .clk            (clk),
     .reset_in_n     (apb_reset_n),
     .test_mode      (test_mode),
@@ -115,8 +116,11 @@ module mac_engine
   logic        verdict_fault;
   logic        mismatch_fault;
   logic        parity_fault;
+  logic        inject_generation;
   logic        compare_injected;
+  logic        compare_injected_generation;
   logic        output_injected;
+  logic        output_injected_generation;
 
   mac_apb_bridge u_apb_bridge (
     .pclk              (pclk),
@@ -144,32 +148,35 @@ module mac_engine
   );
 
   mac_register_file u_register_file (
-    .clk               (clk),
-    .core_reset        (core_reset),
-    .access            (access),
-    .access_address    (access_address),
-    .access_write      (access_write),
-    .access_write_data (access_write_data),
-    .access_strobe     (access_strobe),
-    .access_read_data  (access_read_data),
-    .access_error      (access_error),
-    .enable            (enable),
-    .depth             (depth),
-    .fault             (fault),
-    .compare_arm       (compare_arm),
-    .compare_lane      (compare_lane),
-    .output_arm        (output_arm),
-    .output_bit        (output_bit),
-    .flushing          (flushing),
-    .busy              (busy),
-    .sending           (sending),
-    .tile_passed       (tile_passed),
-    .tile_retried      (tile_retried),
-    .tile_dropped      (verdict_fault),
-    .mismatch_fault    (mismatch_fault),
-    .parity_fault      (parity_fault),
-    .compare_injected  (compare_injected),
-    .output_injected   (output_injected)
+    .clk                         (clk),
+    .core_reset                  (core_reset),
+    .access                      (access),
+    .access_address              (access_address),
+    .access_write                (access_write),
+    .access_write_data           (access_write_data),
+    .access_strobe               (access_strobe),
+    .access_read_data            (access_read_data),
+    .access_error                (access_error),
+    .enable                      (enable),
+    .depth                       (depth),
+    .fault                       (fault),
+    .compare_arm                 (compare_arm),
+    .compare_lane                (compare_lane),
+    .output_arm                  (output_arm),
+    .output_bit                  (output_bit),
+    .inject_generation           (inject_generation),
+    .flushing                    (flushing),
+    .busy                        (busy),
+    .sending                     (sending),
+    .tile_passed                 (tile_passed),
+    .tile_retried                (tile_retried),
+    .tile_dropped                (verdict_fault),
+    .mismatch_fault              (mismatch_fault),
+    .parity_fault                (parity_fault),
+    .compare_injected            (compare_injected),
+    .compare_injected_generation (compare_injected_generation),
+    .output_injected             (output_injected),
+    .output_injected_generation  (output_injected_generation)
   );
 
   // STREAM SCHEDULER
@@ -768,19 +775,21 @@ module mac_engine
   logic             output_parity;
 
   mac_comparator u_comparator (
-    .clk              (clk),
-    .core_reset       (core_reset),
-    .east_data        (east_data),
-    .read_data        (read_data),
-    .judge_compare    (judge_compare),
-    .judge_last       (judge_last),
-    .judge_error      (judge_error),
-    .judged_last      (judged_last),
-    .judged_mismatch  (judged_mismatch),
-    .row_parity       (row_parity),
-    .compare_arm      (compare_arm),
-    .compare_lane     (compare_lane),
-    .compare_injected (compare_injected)
+    .clk                         (clk),
+    .core_reset                  (core_reset),
+    .east_data                   (east_data),
+    .read_data                   (read_data),
+    .judge_compare               (judge_compare),
+    .judge_last                  (judge_last),
+    .judge_error                 (judge_error),
+    .judged_last                 (judged_last),
+    .judged_mismatch             (judged_mismatch),
+    .row_parity                  (row_parity),
+    .compare_arm                 (compare_arm),
+    .compare_lane                (compare_lane),
+    .inject_generation           (inject_generation),
+    .compare_injected            (compare_injected),
+    .compare_injected_generation (compare_injected_generation)
   );
 
   mac_result_buffer u_result_buffer (
@@ -800,27 +809,29 @@ module mac_engine
 
   // RESULT OUTPUT
   mac_result_output u_result_output (
-    .clk             (clk),
-    .core_reset      (core_reset),
-    .reset_async_n   (output_reset_n),
-    .half_full       (half_full),
-    .half_done       (half_done),
-    .output_request  (output_request),
-    .output_address  (output_address),
-    .output_word     (output_word),
-    .output_grant    (output_grant),
-    .read_data       (read_data),
-    .output_parity   (output_parity),
-    .output_arm      (output_arm),
-    .output_bit      (output_bit),
-    .output_injected (output_injected),
-    .parity_fault    (parity_fault),
-    .sending         (sending),
-    .res_valid       (res_valid),
-    .res_data        (res_data),
-    .res_first       (res_first),
-    .res_last        (res_last),
-    .res_ready       (res_ready)
+    .clk                        (clk),
+    .core_reset                 (core_reset),
+    .output_reset_n             (output_reset_n),
+    .half_full                  (half_full),
+    .half_done                  (half_done),
+    .output_request             (output_request),
+    .output_address             (output_address),
+    .output_word                (output_word),
+    .output_grant               (output_grant),
+    .read_data                  (read_data),
+    .output_parity              (output_parity),
+    .output_arm                 (output_arm),
+    .output_bit                 (output_bit),
+    .inject_generation          (inject_generation),
+    .output_injected            (output_injected),
+    .output_injected_generation (output_injected_generation),
+    .parity_fault               (parity_fault),
+    .sending                    (sending),
+    .res_valid                  (res_valid),
+    .res_data                   (res_data),
+    .res_first                  (res_first),
+    .res_last                   (res_last),
+    .res_ready                  (res_ready)
   );
 
 endmodule

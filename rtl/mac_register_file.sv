@@ -23,6 +23,7 @@ module mac_register_file (
   output logic [4:0]  compare_lane,
   output logic        output_arm,
   output logic [7:0]  output_bit,
+  output logic        inject_generation,      // toggles at every INJECT write of byte 0
 
   // ENGINE STATE
   input  logic        flushing,
@@ -34,7 +35,9 @@ module mac_register_file (
   input  logic        mismatch_fault,
   input  logic        parity_fault,
   input  logic        compare_injected,
-  input  logic        output_injected
+  input  logic        compare_injected_generation,
+  input  logic        output_injected,
+  input  logic        output_injected_generation
 );
 
   localparam logic [11:0] CONTROL_OFFSET = 12'h000;
@@ -181,21 +184,26 @@ module mac_register_file (
   end
 
   // INJECT
-  // A write replaces the arm bits even in the cycle an injection is made.
+  // A write replaces the arm bits even in the cycle an injection is made. The units see the arm
+  // bits a cycle late and report an injection a cycle after it, so an injection clears its arm
+  // bit only if it used the arm of the latest write. An arm written in the two cycles before the
+  // report is kept for the next row or beat.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       compare_arm <= 1'b0;
       output_arm <= 1'b0;
+      inject_generation <= 1'b0;
       compare_lane <= '0;
       output_bit <= '0;
     end else begin
       if (write & select_inject & access_strobe[0]) begin
         compare_arm <= access_write_data[0];
         output_arm <= access_write_data[1];
+        inject_generation <= ~inject_generation;
       end else begin
-        if (compare_injected)
+        if (compare_injected & (compare_injected_generation == inject_generation))
           compare_arm <= 1'b0;
-        if (output_injected)
+        if (output_injected & (output_injected_generation == inject_generation))
           output_arm <= 1'b0;
       end
       if (write & select_inject & access_strobe[1])

@@ -4,7 +4,7 @@ module mac_result_output
 (
   input  logic             clk,
   input  logic             core_reset,
-  input  logic             reset_async_n,
+  input  logic             output_reset_n,
   input  logic [1:0]       half_full,
   output logic [1:0]       half_done,
   output logic             output_request,
@@ -15,7 +15,9 @@ module mac_result_output
   input  logic             output_parity,
   input  logic             output_arm,
   input  logic [7:0]       output_bit,
+  input  logic             inject_generation,
   output logic             output_injected,
+  output logic             output_injected_generation,
   output logic             parity_fault,
   output logic             sending,
   output logic             res_valid,
@@ -123,7 +125,7 @@ module mac_result_output
   logic                  push;
   logic                  pop;
 
-  assign handover = res_valid && res_ready;
+  assign handover = output_valid && res_ready;
   assign advance = !output_valid || handover;
   assign from_buffer = buffered != '0;
   assign load = advance && (from_buffer || reading);
@@ -148,9 +150,11 @@ module mac_result_output
   end
 
   // OUTPUT INJECTION
-  // The register file clears the arm bit one cycle after output_injected, so the two cycles
-  // after an injection ignore the arm bit that is still seen here.
+  // The arm bit seen here lags the register file by a cycle, and the register file clears it a
+  // cycle after output_injected, so for two cycles after an injection the arm seen here is the
+  // one just used, unless it comes from a later INJECT write.
   logic       inject_armed;
+  logic       armed_generation;
   logic [7:0] inject_bit;
   logic       injected_before;
   logic       inject_ready;
@@ -159,18 +163,24 @@ module mac_result_output
   always_ff @(posedge clk) begin
     if (core_reset) begin
       inject_armed <= 1'b0;
+      armed_generation <= 1'b0;
       inject_bit <= '0;
       output_injected <= 1'b0;
+      output_injected_generation <= 1'b0;
       injected_before <= 1'b0;
     end else begin
       inject_armed <= output_arm;
+      armed_generation <= inject_generation;
       inject_bit <= output_bit;
       output_injected <= inject;
+      if (inject)
+        output_injected_generation <= armed_generation;
       injected_before <= output_injected;
     end
   end
 
-  assign inject_ready = inject_armed && !output_injected && !injected_before;
+  assign inject_ready = inject_armed
+                     && (!(output_injected || injected_before) || armed_generation != output_injected_generation);
   assign inject = load && inject_ready;
 
   // OUTPUT REGISTER
@@ -217,8 +227,10 @@ module mac_result_output
     end
   end
 
-  // The handshake output drops with the asynchronously asserted core reset.
-  assign res_valid = output_valid && reset_async_n;
+  // The handshake output drops as soon as rst_n falls, and the registers behind it take the reset
+  // a cycle or two later, at a clock edge. A handover counted here in between is one that the sink
+  // did not see, which does not matter, since the reset then empties the buffer and the output register.
+  assign res_valid = output_valid && output_reset_n;
 
   // PARITY CHECK
   always_ff @(posedge clk) begin

@@ -54,26 +54,38 @@ reason = "the bridge takes a transfer in its setup cycle and answers with apb_pr
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_bridge.acknowledge_toggle", "u_apb_bridge.request_toggle"]
-reason = "the APB bridge's toggle handshake, one two-flop synchronizer each way"
+from = ["u_apb_bridge.request_toggle"]
+stages = 3
+reason = "the APB bridge's request toggle, three flops into clk, so that presetn, which clears the toggle, always reaches the core end first through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.acknowledge_toggle"]
+reason = "the APB bridge's acknowledge toggle, two flops into pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_core_reset_synchronizer.g_synchronous.pin_synchronizer.first_stage"]
+reason = "the core reset pin, taken by a plain two-flop synchronizer, so that the core logic sees the reset assert and release at clock edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_synchronizer.stages", "u_core_reset_synchronizer.g_output_copy.output_stages"]
-reason = "the core reset pin, asserted asynchronously and released through its synchronizer, and through a second one that gates only the handshake outputs"
+to = ["u_core_reset_synchronizer.g_output_copy.output_stages"]
+reason = "the core reset pin, asserted asynchronously and released through a synchronizer that gates only the handshake outputs"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
-to = ["u_apb_reset_synchronizer.stages", "u_bridge_reset_synchronizer.stages"]
-reason = "the APB reset pin, released through a synchronizer in pclk and, for the bridge's core end, in clk"
+to = ["u_apb_reset_synchronizer.g_asynchronous.stages"]
+reason = "the APB reset pin, asserted asynchronously and released through a synchronizer in pclk that resets only the pclk side of the bridge, whose registers it clears"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_apb_reset_synchronizer.stages[1]"]
-to = ["u_bridge_reset_synchronizer.stages"]
-reason = "the bridge's core end takes the APB reset from the pclk synchronizer, so a presetn pulse shorter than a pclk cycle resets both ends"
+scheme = "synchroniser"
+from = ["u_apb_reset_synchronizer.g_asynchronous.stages[1]"]
+to = ["u_bridge_reset_synchronizer.g_synchronous.pin_synchronizer.first_stage"]
+reason = "the bridge's core end takes the APB reset from the pclk synchronizer through a plain two-flop synchronizer, so a presetn pulse shorter than a pclk cycle resets both ends, and the register file sees an access end only at a clock edge"
 
 [[crossing]]
 scheme = "qualified"
@@ -88,4 +100,4 @@ reason = "the answer is held by the core end until its acknowledge toggle has cr
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "presetn"]
-reason = "a reset's assertion reaches the synchronous resets through its synchronizer's asynchronous clear, as intended, so that no port takes a transfer once a reset arrives; the release is synchronous"
+reason = "a reset's assertion reaches, through its synchronizer's asynchronous clear, only the gates of the handshake outputs (opa_ready, opb_ready, op_replay, res_valid) and apb_pready, and the pclk registers of the bridge, which it clears, so that no port takes a transfer once a reset arrives; every register of the core clock takes either reset at a clock edge, from a plain synchronizer"
