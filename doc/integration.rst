@@ -286,7 +286,8 @@ interfaces have 91 ps less inside the block. Release 1.3's figures at each grade
 Reset
 -----
 
-Both resets are asynchronous in assertion and released through synchronizers inside the block. ``rst_n`` must be
+Both resets are asynchronous inputs. Inside the block each reaches the logic of the core clock through a
+synchronizer, at a clock edge, and only the handshake outputs and ``apb_pready`` fall at once. ``rst_n`` must be
 held for at least 4 ``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles, and either may come at any
 time. After a core reset CONTROL.enable is 0 and the array is flushed for 128 cycles (STATUS.flushing).
 Software must then:
@@ -295,9 +296,15 @@ Software must then:
 2. bring the operand source and the result sink to the same tile boundary;
 3. set CONTROL.enable, which may be written during the flush and takes effect when it ends.
 
-The engine then pulses ``op_replay`` once and raises the readies, and both streams restart at beat 0 of that
-tile. The sink drops a tile that the reset cut short, and tiles checked but not yet sent are lost. An APB access that reaches the core while ``rst_n`` is low ends with ``apb_pslverr`` and no effect. The
+The engine then pulses ``op_replay`` once and raises the readies in the next cycle, and both streams restart at
+beat 0 of that tile. The sink drops a tile that the reset cut short, and tiles checked but not yet sent are lost.
+An APB access that reaches the core while the core reset is asserted ends with ``apb_pslverr`` and no effect. The
 interface document gives the full rules.
+
+An enabled engine starts the next tile at each verdict and then waits for its first beat, and clearing
+``enable`` does not withdraw that tile. Software therefore changes DEPTH only while no tile has started: it clears
+``enable`` before the verdict of a job's last tile, or ends a waiting tile with a core reset once
+STATUS.\ ``sending`` is 0.
 
 From release 1.2.1 a core reset sets RETRY_LIMIT.\ ``limit`` to 16, so a part whose software never writes it gets
 the retry-limit cause at the 16th counted retry. Software that wants another limit, or none, writes RETRY_LIMIT

@@ -123,8 +123,8 @@ Ports
        chains and bit 20 its ``pclk`` chain
 
 All outputs come from registers, except that the handshake outputs ``opa_ready``, ``opb_ready``, ``op_replay`` and
-``res_valid`` are also gated by the asynchronously asserted core reset, and ``apb_pready`` by the asynchronously
-asserted APB reset. No port accepts a transfer in a cycle in which the logic behind it is in reset.
+``res_valid`` are also gated by flops that ``rst_n`` clears at once, and ``apb_pready`` by flops that ``presetn``
+clears at once. No port accepts a transfer in a cycle in which the logic behind it is in reset.
 
 Operand streams
 ---------------
@@ -145,7 +145,8 @@ high in the next one.
 A tile with depth ``K`` is sent as follows.
 
 #. Pass one: beats 0 to ``K-1`` on each stream.
-#. The engine pulses ``op_replay``. The source rewinds both streams to beat 0 of the same tile.
+#. The engine pulses ``op_replay``. The source rewinds both streams to beat 0 of the same tile. After every
+   ``op_replay`` the readies rise in the next cycle.
 #. Pass two: beats 0 to ``K-1`` again on each stream.
 #. The readies stay low until the comparator's verdict. Then one of three things follows.
 
@@ -161,8 +162,9 @@ handshake. It means that the next beat on each stream is beat 0 of the current t
 source is defined jointly for both streams: it advances to tile ``N+1`` only once beat 0 of ``N+1`` has
 transferred on both streams. The source keeps a tile's operands until then.
 
-The depth ``K`` is read from the DEPTH register when a new tile starts, that is when the readies rise for its
-first beat. A retry uses the depth of the tile it repeats.
+A tile takes DEPTH (its depth ``K``) and CONTROL.\ ``enable`` as they stand two cycles before its readies rise
+for its first beat, and no tile starts whose readies would rise two or more cycles after ``fault`` rose. A retry
+uses the depth of the tile it repeats.
 
 For ``K`` below 48 the engine inserts idle cycles between the two passes, so that the last beats of the two passes
 enter the array at least 48 cycles apart. The source sees this only as ready held low. The array needs this
@@ -244,7 +246,8 @@ clear zeroes the count, one write of 1 to FAULT bit 0 clears a retry-limit fault
 The retry that reaches the limit is started as usual: ``op_replay`` follows one cycle after ``fault`` rises, the
 tile runs to its verdict, and it is sent if it passes. No new tile starts until the fault is cleared.
 
-While ``fault`` is high, no new tile starts. A tile already started runs to its verdict, and is sent if it passes.
+No tile starts whose readies would rise two or more cycles after ``fault`` rose. A tile already started runs to
+its verdict, and is sent if it passes.
 The result stream keeps sending checked tiles. When the fault is cleared, the engine starts the next tile if
 CONTROL.enable is 1, without ``op_replay``.
 
@@ -286,9 +289,11 @@ are 32 bits wide. Writes honour ``apb_pstrb`` byte by byte.
      - 1
      - 1.0
      - Bit 0 ``flushing`` (the array is being flushed after a core reset), bit 1 ``busy`` (a tile has started
-       and has no verdict yet; a tile starts when its depth is taken and the readies rise for its first
-       beat, so an enabled engine that waits for the next tile's first beat is busy), bit 2 ``blocked`` (no new tile may start because ``fault`` is high),
-       bit 3 ``sending`` (checked results wait in the buffer or in the output register)
+       and has no verdict yet; a tile starts when the readies rise for its first beat, so an enabled engine
+       that waits for the next tile's first beat is busy, and ``busy`` stays 1 through a retry), bit 2
+       ``blocked`` (no new tile may start because ``fault`` is high), bit 3 ``sending`` (checked results wait
+       in the buffer or in the output register). ``busy`` and ``sending`` change within three cycles of the
+       verdict or of the last result handshake, and their exact cycle is free
    * - 0x00C
      - FAULT
      - R/W1C
@@ -302,7 +307,8 @@ are 32 bits wide. Writes honour ``apb_pstrb`` byte by byte.
      - RO
      - 0
      - 1.0
-     - Tiles that passed their check since the core reset, wrapping at 2^32
+     - Tiles that passed their check since the core reset, wrapping at 2^32. Counts 79 cycles after the last
+       handshake of the tile's pass two, like RETRY_COUNT
    * - 0x014
      - RETRY_COUNT
      - RO
@@ -315,7 +321,8 @@ are 32 bits wide. Writes honour ``apb_pstrb`` byte by byte.
      - 0
      - 1.0
      - Bit 0 ``compare_arm``, bits 12:8 ``compare_lane`` (0 to 23), bit 1 ``output_arm``, bits 23:16
-       ``output_bit`` (0 to 255). An arm bit clears itself when its injection has been made
+       ``output_bit`` (0 to 255). An arm bit clears itself when its injection has been made, unless INJECT was
+       written again in the meantime
    * - 0x01C
      - RETRY_LIMIT
      - RW
@@ -358,9 +365,9 @@ case a core reset came between the accesses, so software writes DEPTH again and 
 
 The rule holds because every core reset ends with DEPTH at 64. A reset that starts after step 1 has taken effect
 and before step 4 is served either refuses step 4 or leaves 64 for it to read, and a reset that meets step 1
-refuses it. A reset before step 1 or after step 4 changes no answer. The marker must differ from 64 for the same
-reason, and ``enable`` must be 0 because DEPTH is read when a new tile starts. Software writes the depth that it
-wants afterwards, as after any core reset.
+refuses it or resets DEPTH after it. A reset before step 1 or after step 4 changes no answer. The marker must
+differ from 64 for the same reason, and ``enable`` must be 0 because a new tile takes DEPTH. Software writes the
+depth that it wants afterwards, as after any core reset.
 
 Fault injection
 ~~~~~~~~~~~~~~~
@@ -369,6 +376,12 @@ A compare injection forces a difference in bit 0 of column ``compare_lane`` of t
 comparator's input. That row then mismatches, and the tile is retried. Armed again before the retry's pass two, it
 makes the tile fault. An output injection inverts bit ``output_bit`` of the next result beat as it enters the
 output register, after its parity was taken, so that the beat leaves with that bit inverted and ``fault`` rises.
+
+An arm applies from the second cycle after the edge at which the core end performs the write (C4 in the
+specification's bridge table): a compare arm to the first pass-two row captured in that cycle or later, and an
+output arm to the first beat loaded into the output register at the end of that cycle or later. An injection
+made at the write's edge or at the next one may still use the old value, and the new arm is then kept for the
+next row or beat.
 
 Resets
 ------
@@ -399,16 +412,19 @@ Resets
      - the longer of the two
      - Both of the above
 
-The core reset is asserted as soon as ``rst_n`` falls and released at the second rising ``clk`` edge after
-``rst_n`` rises, by the reset synchronizer of the specification's "Reset synchronizers" section. Release always
-means this synchronized release. An APB access that reaches the core before that edge is refused as during the
-reset, and one that reaches it from that edge on is served.
+The core reset is asserted at the second rising ``clk`` edge after ``rst_n`` falls and released at the second
+rising ``clk`` edge after ``rst_n`` rises, either edge one cycle later if the pin changes close to a clock edge,
+by the reset synchronizer of the specification's "Reset synchronizers" section. Release always means this
+synchronized release. An access whose core end acts (C4 of the specification's bridge table) at the release
+edge or earlier is refused, and one that acts later is served. An access that acts before the core reset is
+asserted is served, and a write then made is lost to the reset.
 
 After a core reset the engine knows of no tile. Software writes DEPTH, brings the source and the sink to the
 same tile boundary, and then writes CONTROL.enable. When the flush is over and ``enable`` is 1, the engine pulses
-``op_replay`` once and then raises the readies, so that each stream restarts at beat 0 of the tile that software
-chose. The sink drops any tile that was cut by the reset: the first beat after it that matters has ``res_first``.
-Tiles that were checked but not yet sent are lost.
+``op_replay`` once, and the readies rise in the next cycle, so that each stream restarts at beat 0 of the tile
+that software chose. The sink drops any tile that was cut by the reset: the first beat after it that matters has
+``res_first``. Tiles that were checked but not yet sent are lost. A source that must resend them keeps each
+tile's operands until the sink has that tile's last beat, up to three tiles.
 
 Where requests meet
 -------------------
@@ -421,7 +437,7 @@ Where requests meet
      - Outcome
    * - ``op_replay`` and a beat handshake
      - They never meet: both readies are low in the ``op_replay`` cycle
-   * - APB access while ``rst_n`` is asserted
+   * - APB access while the core reset is asserted
      - Completes with ``apb_pslverr``, no effect, read data 0
    * - APB access in the first cycle after the core reset is released
      - Served normally, including during the flush
@@ -430,9 +446,11 @@ Where requests meet
        trains at least 47 cycles apart and never meet; an output read waits for a free cycle
    * - DEPTH written while a tile runs
      - The tile and its retry keep the old depth; the next new tile takes the new one. A read returns the new
-       value at once
+       value at once. Software changes DEPTH only while no tile has started: it clears ``enable`` before the
+       verdict of a job's last tile, or ends a waiting tile with a core reset once STATUS.\ ``sending`` is 0
    * - CONTROL.enable cleared while a tile runs
-     - The tile runs to its verdict (with its retry) and is sent if it passes; no new tile starts
+     - The tile runs to its verdict (with its retry) and is sent if it passes; no new tile starts. Clearing
+       ``enable`` does not withdraw a tile that has started and waits for its first beat
    * - CONTROL.enable written during the flush
      - Stored; the engine starts when the flush ends
    * - FAULT cleared while busy
@@ -447,7 +465,8 @@ Where requests meet
    * - A retry-limit fault and another cause in one cycle (from release 1.1)
      - ``fault`` rises once, and both causes are recorded
    * - INJECT written while armed
-     - The new value replaces the old one
+     - The new value replaces the old one. An injection made at the write's edge or the next one may still use
+       the old value, and the new arm is then kept for the next row or beat
    * - A compare injection and a real mismatch in one row
      - One mismatch of that row
    * - Counter read in the cycle it increments

@@ -503,7 +503,8 @@ slots from ``F`` on.
    * - ``F + 127``
      - last cycle of the flush
    * - ``F + 128``
-     - STATUS.flushing 0, the engine may pulse ``op_replay`` and start if enable is 1
+     - STATUS.flushing 0. With enable 1 by ``F + 127``, ``op_replay`` is high in ``F + 129`` and the readies rise
+       in ``F + 130``
 
 The southbound train reaches PE ``(i, j)`` no earlier than the edge that ends ``F + 27 + i``, after its last
 possible stale pending flag, so every pending PE sees all 24 slots and at most ``i`` of them are taken above it.
@@ -723,7 +724,9 @@ Output reads follow the rows of the send half, three words a row. Up to three be
 in flight, two in the buffer and one in the output register, so reads run at one a cycle and the read decision
 never looks at ``res_ready``. A read beat goes straight to the output register when the buffer is empty and the
 register is free or being taken, otherwise into the buffer. ``res_ready`` only enables the output register and
-moves the buffer pointers. ``res_valid`` is gated by the asynchronously asserted core reset. ``sending`` is high
+moves the buffer pointers. ``res_valid`` is gated by the output copy of the core reset synchronizer, which the
+pin clears at once, while the output register and the buffer pointers see only the synchronized core reset, at a
+clock edge. ``sending`` is high
 while a half is full or a beat is outstanding.
 
 Fault injection
@@ -734,7 +737,14 @@ two copies agree this is the same as inverting the bit, and when that bit alread
 mismatches once. An output injection inverts bit ``output_bit`` of the next beat as it enters the output
 register, after its parity was taken. Each side pulses ``compare_injected`` or ``output_injected`` in the next
 cycle. The arm bits are registered at the corner, and the register file clears them one cycle after the pulse,
-so the check side ignores each arm bit for two cycles after an injection.
+so the check side ignores each arm bit for two cycles after an injection, unless it comes from a later write.
+
+A one-bit generation tells the writes apart. The register file toggles ``inject_generation`` at every INJECT
+write that covers byte 0, each side registers it beside the arm bit, and each pulse carries the generation of the
+arm that it used. The register file clears an arm bit only if that generation is still the current one. An arm
+written at the injection's edge or at the edge before it, which the injection could not see, is therefore kept,
+and the next row or beat takes it. Two accesses reach the core at least four ``clk`` cycles apart, whatever the
+clock ratio, so one bit is enough.
 
 Floorplan
 ---------
@@ -1160,7 +1170,7 @@ together. We set t\ :sub:`out` to 215 ps and t\ :sub:`in` to 575 ps, 790 ps, whi
 clock-to-output, the register's place in the tile's clock tree and a buffer make up
 t\ :sub:`out`. An input passes the drain select, about eight gate levels with fan-outs of 35,
 before it reaches its register, so the input side takes most of the hop. At the 1.0 GHz grade
-the same internal times leave 209 ps more to the hop.
+the same internal times leave 91 ps more to the hop.
 
 .. list-table::
    :header-rows: 1
@@ -1366,15 +1376,18 @@ Levels, clocks and modes
 
 The modes are func and shift. In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz.
 ``clk`` and ``pclk`` are asynchronous. Every flip-flop uses a synchronous reset, if any, because the kit's scan
-flip-flops have none. Only the reset synchronizers keep asynchronous flip-flops, which ``test_mode`` bypasses.
+flip-flops have none. Only the ``pclk`` reset synchronizer and the output copy of the core reset synchronizer
+keep asynchronous flip-flops, which ``test_mode`` bypasses.
 
 Resets
 ------
 
-``rst_n`` resets the core domain and ``presetn`` the APB bridge. Each is asserted asynchronously and released
-through a synchronizer in its own domain, and ``presetn`` is also synchronized into ``clk`` for the core end of
-the bridge. The handshake outputs are gated by the asynchronously asserted reset, so no port accepts a transfer
-in the cycle a reset arrives.
+``rst_n`` resets the core domain and ``presetn`` the APB bridge. ``rst_n`` reaches the core's registers through
+a plain two-flop synchronizer, so they see its assertion and its release at clock edges, and ``presetn`` clears
+the ``pclk`` side of the bridge asynchronously and reaches the core end through a plain synchronizer in ``clk``.
+No register of the core clock therefore sees a reset change inside a cycle, also where that reset does not clear
+it, such as the register file under ``presetn``. The handshake outputs are gated by flops that each pin clears at
+once, so no port accepts a transfer in the cycle a reset arrives.
 
 The tiles have no reset pin. Their control bits (control words, pending flags, drain tags) are cleared by
 flushing once ``rst_n`` is released, while the readies and ``op_replay`` stay low and STATUS.flushing is 1. During
@@ -1388,11 +1401,11 @@ and the synchronous resets need. The schedule below gives the flush length and t
 After a core reset the engine knows of no tile and CONTROL.enable is 0, so nothing is accepted until software
 has written DEPTH, put the source and the sink on the same tile boundary, and set enable. A reset value of the
 depth alone must never start a tile, or a source still holding a deeper tile would be split into wrong tiles.
-When the flush is over and enable is 1, the engine pulses ``op_replay`` once and raises the readies. Tiles that
-were checked but not yet sent are lost, and ``res_first`` lets the sink drop a cut tile.
+When the flush is over and enable is 1, the engine pulses ``op_replay`` once and raises the readies in the next
+cycle. Tiles that were checked but not yet sent are lost, and ``res_first`` lets the sink drop a cut tile.
 
 The core end of the APB handshake is reset by ``presetn`` synchronized into ``clk``, not by ``rst_n``. While
-``rst_n`` is asserted it answers every request with an error flag beside its acknowledge, which the bridge
+the core reset is asserted it answers every request with an error flag beside its acknowledge, which the bridge
 returns as ``apb_pslverr``. If the core end followed ``rst_n``, a reset of one side alone would leave the
 request and acknowledge toggles out of step, and the core would repeat or invent an access.
 
@@ -1489,12 +1502,12 @@ normally the edge that ends the setup phase. At that edge the bridge registers t
 the strobes and the write data, and flips its request toggle. These registers do not change again until the
 acknowledge has come back, so the core end reads them directly as data qualified by the synchronized toggle.
 
-The core end sees the request when the synchronized toggle differs from its acknowledge toggle. In that cycle it
-drives ``access`` to the register file for one clk cycle, and at the next edge it registers the read data and the
-error flag and flips the acknowledge toggle. Read data and error then stay unchanged until the next request, so
-the ``pclk`` side copies them as qualified data once the acknowledge has crossed. One 32-bit ``pclk`` register
-carries the write data in and the read data out, because the write data is no longer needed once the core has
-acknowledged.
+The core end sees the request when the synchronized toggle, three flops on, differs from its acknowledge toggle.
+In that cycle it drives ``access`` to the register file for one clk cycle, and at the next edge it registers the
+read data and the error flag and flips the acknowledge toggle. Read data and error then stay unchanged until the
+next request, so the ``pclk`` side copies them as qualified data once the acknowledge has crossed. One 32-bit
+``pclk`` register carries the write data in and the read data out, because the write data is no longer needed
+once the core has acknowledged.
 
 ``apb_pready`` comes from a register and is high for exactly one cycle, always inside the access phase.
 ``apb_prdata`` and ``apb_pslverr`` come from registers too.
@@ -1516,11 +1529,11 @@ cycle and four access cycles, so three wait states. Back-to-back transfers need 
      -
      - Setup phase ends. Request registered, request toggle flips
    * -
-     - C1, C2
-     - Request toggle passes the two synchronizer flops
+     - C1 to C3
+     - Request toggle passes the three synchronizer flops
    * -
-     - C3
-     - Register access. Read data, error and acknowledge toggle registered (C4 if the first flop resolves late)
+     - C4
+     - Register access. Read data, error and acknowledge toggle registered (C5 if the first flop resolves late)
    * - P1, P2
      -
      - Acknowledge toggle passes the two synchronizer flops
@@ -1531,10 +1544,15 @@ cycle and four access cycles, so three wait states. Back-to-back transfers need 
      -
      - The master samples ``apb_pready`` high and the transfer ends
 
-The core end acts at the third ``clk`` edge after P0 (the fourth after a late resolution), between 1.8 and 4 ns
-after P0. The acknowledge therefore reaches the first ``pclk`` synchronizer flop more than 5 ns before P1, and
+The core end acts at the fourth ``clk`` edge after P0 (the fifth after a late resolution), between 2.7 and 5 ns
+after P0. The acknowledge therefore reaches the first ``pclk`` synchronizer flop more than 4 ns before P1, and
 the count does not depend on the phase between the clocks. A crossing path from the ``pclk`` request registers
-to the core has at least two ``clk`` periods, so the crossing limit of one core period covers it.
+to the core has at least three ``clk`` periods, so the crossing limit of one core period covers it.
+
+The request passes three flops, not two, because of ``presetn``. It clears the request toggle at the next
+``pclk`` edge, which may follow at once, and it reaches the core end through a two-flop synchronizer. With one
+flop more on the request, the reset always arrives first, whichever flops resolve late, so the core end never
+takes a toggle that the reset moved for a new request.
 
 A transfer whose setup phase falls in the first ``pclk`` cycle after ``presetn`` rises takes 6 cycles, because
 the bridge is still held in reset for two edges. It takes the transfer up in its access phase.
@@ -1561,13 +1579,13 @@ Registers per domain
      - 2
      - ``pclk``
    * - Bridge, core end
-     - 36
+     - 37
      - ``clk``
    * - Register file
-     - 117
+     - 118
      - ``clk``
-   * - ``rst_n`` and bridge reset synchronizers
-     - 4
+   * - ``rst_n`` synchronizer with its output copy, bridge reset synchronizer
+     - 6
      - ``clk``
 
 The ``pclk`` side holds the request toggle, the waiting and ready flags, the word address (10), direction,
@@ -1586,7 +1604,8 @@ are stated here because the map does not fix them.
 * A write to FAULT with bit 0 set clears ``fault`` and both causes. A cause that arrives in the same cycle is
   kept, so ``fault`` stays high with that cause.
 * A write to INJECT that covers byte 0 sets both arm bits from the data, even in the cycle in which an injection
-  is made. Without byte 0 the injection clears its arm bit as usual.
+  is made. Without byte 0 the injection clears its arm bit, unless it used an arm older than the last write, as
+  the Fault injection section describes.
 * ``compare_lane`` is stored as written, 0 to 31. The check side decides what a lane above 23 does.
 * STATUS.blocked is the ``fault`` flop itself.
 * Counters wrap at 2^32. A counter read in the cycle it increments returns the old value.
@@ -1596,30 +1615,40 @@ are stated here because the map does not fix them.
 Reset synchronizers
 -------------------
 
-``mac_reset_synchronizer`` clears two flops asynchronously when its input falls and releases its output at the
-second rising clock edge after the input rises. These are the only asynchronously reset flops in the design.
-Every other flop uses its domain's synchronizer output as a synchronous reset. In test mode the output follows
-the reset pin directly, so that scan controls the reset and the asynchronous flops stay out of the chains.
+``mac_reset_synchronizer`` releases its output at the second rising clock edge after its input rises. It asserts
+the output in one of two ways. With a synchronous assertion two plain flops sample the input, so the output also
+falls at the second rising edge after the input falls. With an asynchronous assertion the input clears the two
+flops at once. Every other flop uses its domain's synchronizer output as a synchronous reset. An asynchronous
+assertion may reach only registers that the reset clears, because a register that it does not clear would see
+its enable or data move inside a cycle. The core clock therefore takes both resets with a synchronous
+assertion. The core synchronizer keeps a copy with an asynchronous assertion that gates only the handshake
+outputs, which must fall as soon as the pin does, and releases on the same edge as the output unless the release
+falls in the window where a synchronizer may take one more cycle. In test mode the outputs follow the reset pin
+directly, so that scan controls the reset and the asynchronous flops stay out of the chains.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 12 20 40
+   :widths: 24 10 18 18 30
 
    * - Instance
      - Clock
      - Input
+     - Assertion
      - Resets
    * - ``u_core_reset_synchronizer``
      - ``clk``
      - ``rst_n``
-     - Every core register, the register file included. Its output also gates the core's handshake outputs
+     - synchronous, with an asynchronous output copy
+     - Every core register, the register file included. Its output copy gates the core's handshake outputs
    * - ``u_apb_reset_synchronizer``
      - ``pclk``
      - ``presetn``
-     - The ``pclk`` side of the bridge. Its output also gates ``apb_pready``
+     - asynchronous
+     - The ``pclk`` side of the bridge, whose registers it clears. Its output also gates ``apb_pready``
    * - ``u_bridge_reset_synchronizer``
      - ``clk``
      - output of ``u_apb_reset_synchronizer``
+     - synchronous
      - The core end of the bridge
 
 The core end is reset by ``presetn`` and never by ``rst_n``. Its synchronizer takes the ``pclk`` synchronizer's
@@ -1632,30 +1661,36 @@ What each reset clears
 
 ``rst_n`` alone returns the register file to its reset values. The bridge carries on: a request that reaches the
 core end while the core reset is asserted is answered with an error, read data 0 and no access to the register
-file. Note that the core reset is asserted from the fall of ``rst_n`` until the second ``clk`` edge after it
-rises, so an access in those two cycles is refused too. The first access after that is served normally. A write
-that reached the register file before ``rst_n`` fell completes without an error and is then lost to the reset.
-Because the core end keeps its toggle, no access is repeated when ``rst_n`` is released.
+file. The core reset is asserted from the second ``clk`` edge after ``rst_n`` falls until the second edge after
+it rises (either one cycle later after a late resolution), and the core end refuses every access that it performs
+at an edge of that span, the release edge included, so an access in the two cycles before the release is
+refused too. The first access after that is served normally. An access that the core end performs before the
+core reset is asserted is served whole, and a write then made completes without an error and is lost to the
+reset. Because the core end keeps its toggle, no access is repeated when ``rst_n`` is released.
 
 ``presetn`` alone returns both ends of the bridge to idle and drops ``apb_pready`` at once, so the access in
-progress is abandoned. If its request had already reached the core end, its write has taken effect. The register
-file and the engine are not touched.
+progress is abandoned. The core end takes the reset two or three ``clk`` edges later. If the access had reached the
+core end by then, it has taken effect whole, and otherwise it has no effect. The register file and the engine are
+not touched.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
 The Resets section of the interface description gives 4 ``clk`` cycles for ``rst_n`` and 4 ``pclk`` cycles for
-``presetn``. For the APB side both are margins over what the design needs.
+``presetn``. Both are margins over what the design needs.
 
-* ``rst_n`` must only be long enough to clear the synchronizer's flops. The synchronizer then holds the core
-  reset until the second ``clk`` edge after the pin rises, so every synchronously reset core register sees at
-  least two reset edges, whatever the pulse length.
-* ``presetn`` must likewise only clear the ``pclk`` synchronizer. The ``pclk`` side then sees at least two reset
-  edges, which clears its request toggle and flushes the acknowledge synchronizer, and the core end stays in
-  reset until two ``clk`` edges after the ``pclk`` side is released, which flushes the request synchronizer.
+* ``rst_n`` must be low across three rising ``clk`` edges. The plain synchronizer may miss the first of them,
+  and then holds the core reset until the second edge after the pin rises, so every core register sees at least
+  two reset edges. A shorter pulse may pass unseen by the logic while the output copy drops the handshake outputs
+  for a cycle, which is why the interface asks for more.
+* ``presetn`` must only clear the ``pclk`` synchronizer. The ``pclk`` side then sees at least two reset edges,
+  which clears its request toggle and flushes the acknowledge synchronizer. The synchronizer's output stays low
+  for at least one ``pclk`` period, which the core end's synchronizer samples at every ``clk`` edge, and the core
+  end stays in reset until two ``clk`` edges after the ``pclk`` side is released, which flushes the request
+  synchronizer.
 
 The chained bridge reset is what makes short ``presetn`` pulses safe. With the core end's synchronizer fed from
-the ``presetn`` pin, a pulse shorter than one ``pclk`` period can let the core end leave reset while the request
-toggle still holds its old value, and the core end then repeats the last access. The unit simulation showed this
-for pulses of 1 to 8 ns and not for 10 ns or more. With the chained reset the same pulses, 1 to 40 ns at eleven
-phases each, caused no access.
+the ``presetn`` pin, a pulse shorter than one ``pclk`` period could let the core end miss the reset, or leave
+reset while the request toggle still holds its old value, and the core end would then repeat the last access.
+This follows from the RTL. Pulses shorter than the interface's minimum were not simulated for the synchronous
+assertion.
