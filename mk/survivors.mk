@@ -47,12 +47,15 @@ survivor_args_south_occupied_twice := +injections=2
 # Each mutant names its test, the runs that must fail on it and the line that gives the reason.
 # The other runs of the test must still pass on the mutant. A patch outside tests/cases is named.
 survivor_patch = $(or $(survivor_patch_$(1)),tests/cases/survivor_$(1).patch)
-SURVIVOR_MUTANTS := 3_3_injected_before_held r13_18_output_reset_in_test_mode bad_short_flush \
+SURVIVOR_MUTANTS := bad_rearm_cleared r13_18_output_reset_in_test_mode bad_short_flush \
   3_4_south_occupied_stuck bad_south_error_dropped
 
-survivor_test_3_3_injected_before_held   := compare_rearm
-survivor_fails_3_3_injected_before_held  := rearm
-survivor_reason_3_3_injected_before_held := COMPARE_REARM FAIL rearm: the re-armed injection was lost
+# A bad case of the compare re-arm test. Mutant 3 of seed 3 with the register file clearing the
+# compare arm on every injection report, as before the arm bits carried a generation, so the
+# extra injection's clear takes the re-arm.
+survivor_test_bad_rearm_cleared   := compare_rearm
+survivor_fails_bad_rearm_cleared  := rearm
+survivor_reason_bad_rearm_cleared := COMPARE_REARM FAIL rearm: the re-armed injection was lost
 
 # A bad case of the core reset test rather than a mutant of a draw. A flush of 61 cycles lets the
 # southbound flush train reach the captures after they start to listen.
@@ -80,7 +83,13 @@ survivor_reason_bad_south_error_dropped := SOUTH_OCCUPIED FAIL [a-z]*: RETRY_COU
 # the test's runs must print on its copy at least once, to show what they saw of the mutant.
 # Every run must still pass on the copy, so a test that starts to kill one fails here until the
 # mutant moves to the list above.
-SURVIVOR_OPEN := 2_101_flush_south_never 2_8_north_valid_stage_unreset 2_20_hold_bit_toggles
+SURVIVOR_OPEN := 3_3_injected_before_held 2_101_flush_south_never 2_8_north_valid_stage_unreset \
+  2_20_hold_bit_toggles
+
+# The generation keeps the re-arm, so the extra injection lands only on row 23 of a train that
+# already mismatches on row 21.
+survivor_test_3_3_injected_before_held  := compare_rearm
+survivor_shows_3_3_injected_before_held := COMPARE_REARM injection in cycle [0-9]*, row 23
 
 survivor_test_2_101_flush_south_never  := core_reset
 survivor_shows_2_101_flush_south_never := CORE_RESET flush over in cycle [0-9]*: [1-9][0-9]* of 24

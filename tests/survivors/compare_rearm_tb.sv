@@ -11,8 +11,9 @@ module compare_rearm_tb;
   localparam int QUIET_CYCLES = 2000;
 
   // The first compare injection must land on row 21 of the first pass-two train, and the
-  // re-arming write four cycles after the arming one, so that the arm is set again while the
-  // injection's own clear is still due and no row of the train is left to take it.
+  // re-arming write four cycles after the arming one. A second injection of the first arm, on
+  // row 23, would report in the cycle after the re-arm, and no row of the train is left to
+  // take the re-arm.
   localparam int INJECT_ROW = 21;
   localparam int ARM_LEAD = 2;              // cycles from the arming write to the injection
   localparam int REARM_DELAY = 4;           // cycles from the arming write to the re-arming one
@@ -92,8 +93,11 @@ module compare_rearm_tb;
     while (train_start < 0) @(posedge clk);
     start = train_start + INJECT_ROW - ARM_LEAD - latency;
     write_at(start, INJECT_ADDRESS, 32'h1);
+
+    // The re-arming write starts as soon as the arming one returns. The request passes three
+    // synchronizer flops, so a start at the next clk edge would reach the core a cycle too late.
     if (rearm)
-      write_at(start + REARM_DELAY, INJECT_ADDRESS, 32'h1);
+      apb_write(INJECT_ADDRESS, 32'h1);
     repeat (4) @(posedge clk);
 
     arm_cycle = write_cycles[2];
