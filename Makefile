@@ -355,3 +355,4 @@ ci-tile: mac_tile-checks mac_tile-floorplan-check mac_tile-equivalence mac_tile-
 
 # TESTBENCH AND CONTINUOUS INTEGRATION
 include mk/bench.mk mk/stuck_drain.mk mk/pictures.mk mk/own_checks.mk mk/gating.mk mk/scan_shift.mk mk/signoff.mk mk/handoff.mk mk/eco.mk mk/ci.mk mk/spares.mk mk/survivors.mk
+include mk/races.mk

@@ -46,7 +46,7 @@ early-mac_engine_1g1: $(BUILD)/mac_engine/synth/mac_engine.v grades
 # afterwards.
 CI_TOP      := model-test function-mac_engine
 CI_TOP_1G1  := function-mac_engine_1g1
-CI_CHECKS   := stuck-drain stuck-drain-bad gating-check-rtl model-test-eco function-mac_engine_eco \
+CI_CHECKS   := stuck-drain stuck-drain-bad races races-bad gating-check-rtl model-test-eco function-mac_engine_eco \
                function-mac_tile function-mac_tile_1g1
 CI_FLOW     := ci-tile early-mac_tile early-mac_tile_1g1 early-mac_engine early-mac_engine_1g1
 CI_STEPS    := $(CI_TOP) $(CI_TOP_1G1) $(CI_CHECKS) $(CI_FLOW)
