@@ -1557,10 +1557,11 @@ takes a toggle that the reset moved for a new request.
 A transfer whose setup phase falls in the first ``pclk`` cycle after ``presetn`` rises takes 6 cycles, because
 the bridge is still held in reset for two edges. It takes the transfer up in its access phase.
 
-We saw these counts in a unit simulation of the APB side (bridge, register file and the three reset
-synchronizers) with ``clk`` at 998, 996 and 1,002 ps against ``pclk`` at 10 ns, so that the phase drifted by 20
-to 40 ps a ``pclk`` cycle: 2,569 transfers of normal traffic per run, every one of 5 cycles, and 189 first
-transfers after ``presetn``, every one of 6. That testbench is a scratch bench and not part of the repository.
+The race test of the core end's reset (``tests/races``) measures every access that no reset cuts, with ``clk`` at
+1.0 ns and ``pclk`` at 10.02 ns, so that the phase drifts by 20 ps a ``pclk`` cycle: 154 transfers with setup
+phases in all 50 bins of 20 ps, 139 of them of 5 cycles and the 15 first transfers after ``presetn`` of 6. The
+909 ps period was not simulated. Before the third synchronizer flop, a scratch unit simulation had given the same
+counts for 2,569 and 189 transfers.
 
 Registers per domain
 ~~~~~~~~~~~~~~~~~~~~
