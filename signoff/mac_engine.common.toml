@@ -99,5 +99,5 @@ reason = "the answer is held by the core end until its acknowledge toggle has cr
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "presetn"]
-reason = "a reset's assertion reaches, through its synchronizer's asynchronous clear, only the gates of the handshake outputs (opa_ready, opb_ready, op_replay, res_valid) and apb_pready, and the pclk registers of the bridge, which it clears, so that no port takes a transfer once a reset arrives; every register of the core clock takes either reset at a clock edge, from a plain synchronizer"
+from = ["presetn"]
+reason = "presetn's assertion reaches, through the pclk synchronizer's asynchronous clear, the pclk registers of the bridge, which it clears, and apb_pready, so that the port takes no transfer once the reset arrives; the core end takes the reset at a clk edge from a plain synchronizer, and rst_n reaches the core only through the two synchronizers listed above"
