@@ -168,6 +168,19 @@ module mac_engine_tb;
     test_mode = test_mode_drive;
   end
 
+  // DESIGN ASSERTIONS
+  // The design's assertions stay off until power_on() has held both resets for at least two pclk periods.
+  // The core reset reaches the registers only at the third clk edge after rst_n falls, and from an all-ones
+  // start the assertions would fire on the old register values before then. reset_applied is too early, because
+  // the stream side sets it at the first of those edges.
+  bit reset_settled = 1'b0;
+
+  initial begin : design_assertions
+    $assertoff(0, dut);
+    wait (reset_settled);
+    $asserton(0, dut);
+  end
+
   // TILES
   logic [OPERAND_BITS-1:0] tile_a [MAX_TILES][MAX_DEPTH];
   logic [OPERAND_BITS-1:0] tile_b [MAX_TILES][MAX_DEPTH];
@@ -988,6 +1001,7 @@ module mac_engine_tb;
       presetn_drive = 1'b0;
       #(2.0 * PCLK_PERIOD_NS + 0.001 * real'(random_range(0, 9999)));
       reset_applied = 1'b1;
+      reset_settled = 1'b1;
       #(3.0 * PCLK_PERIOD_NS);
       rst_n_drive = 1'b1;
       presetn_drive = 1'b1;
