@@ -393,10 +393,11 @@ router's model writer, each traced in the run record "Release 1.3".
        assumptions on its neighbours that are proved too.
      - Each survivor's directed test or proof
 
-       Result: Seed 3's #3 and release 1.3's #18 are killed by directed tests and seed 2's #12 is proved equal
-       at the result buffer's and output's ports. #8, #20, #101 and seed 3's #4 stay open (survivors notes in
-       ``tests/survivors``). From 7485ed0 the south occupied test kills seed 3's #4 with a drain slot's tag
-       cleared from the bench, and #8, #20 and #101 stay open.
+       Result: Release 1.3's #18 is killed by a directed test and seed 2's #12 is proved equal at the result
+       buffer's and output's ports. From 7485ed0 the south occupied test kills seed 3's #4 with a drain slot's
+       tag cleared from the bench. Seed 3's #3 was killed by the compare re-arm test until 0956273 gave the arm
+       bits a generation, after which its extra injection changes no port (72f604a). #3, #8, #20 and #101 stay
+       open (survivors notes in ``tests/survivors``).
    * - R49
      - Tile hop at 909 ps in functional mode at SS. With the 1.0 GHz internal times the hop needs
        220 + 2 + 620 + 60 + 30 = 932 ps, 23 ps more than the period. The tile's constraints write the budgets as
@@ -648,3 +649,46 @@ router's model writer, each traced in the run record "Release 1.3".
        Result: Release run of 8f495e5: the hand-off check passed at both grades, ``res_ready`` setup at SS
        +0.00 ps and every arc from -0.34 to +0.95 ps, and the models as written failed it at -3.07 ps. The
        tile's views are unchanged byte for byte (run record "Release 1.3").
+   * - R64
+     - An INJECT write that the core end performs at the edge of an injection, or at the edge before it, is
+       lost. The comparator and the result output see the arm bits a cycle late and report an injection a cycle
+       after it, and the register file cleared the arm at that report whatever had been written since.
+     - moderate
+     - Each INJECT write of byte 0 toggles a generation bit, each side reports the generation of the arm it
+       used, and the register file clears an arm only if that generation is still current (0956273). An
+       injection in the two cycles after the write may still use the old value, and the new arm is then kept.
+     - A directed test that places the write from four edges before to four after an injection on the
+       output side, on a stream of consecutive beats and on the compare side, and a bad case with the old clear.
+
+       Result: ``make races`` (a2864da): every run fails on 1c2963a, at offsets -1 and 0 alone, and passes on
+       0956273; the old clear fails the output run.
+   * - R65
+     - The asynchronous assertion of a reset reached, inside a ``clk`` cycle, registers that the reset does not
+       clear: ``presetn`` the register file's write enable through the core end's ``bridge_reset_n``, and
+       ``rst_n`` the core end's answer registers and the output register's enable. A write torn in its setup
+       window can leave a value that software never wrote, such as DEPTH 0 or RETRY_LIMIT 0, or a metastable
+       ``fault``.
+     - serious
+     - The core reset and the core end's reset come from plain two-flop synchronizers, so they reach the core
+       clock's registers at a clock edge, and the request toggle passes three flops so that ``presetn`` always
+       reaches the core end first (0956273). Only the handshake outputs and ``apb_pready`` fall at once.
+     - A structural walk of the flattened RTL for registers in the pins' fan-out, a directed test that drops
+       each reset at five points of the core end's access cycle, and the access lengths over 50 phases.
+
+       Result: With ``test_mode`` at 0 the walk finds, from ``rst_n``, only its synchronizers' flops, and from
+       ``presetn`` only the ``pclk`` registers it clears and the core end's first synchronizer stage. ``make
+       races``: 27 and 6 changes off a clock edge on 1c2963a, none on 0956273; 139 accesses of 5 ``pclk``
+       cycles and 15 first accesses after ``presetn`` of 6. The bench had to turn the design's assertions on
+       only after the first reset (4c71513). Release run of 4c71513: SIGNOFF PASS for all four configurations,
+       crossings 11 of 11 at the top.
+   * - R66
+     - The hold-buffer check counted only the hold repair's ``holdN`` buffers, not the delay cells that the
+       route stage's hold ECO inserts (``hold_eco_N``) or the port buffers that hold repair resized to delay
+       cells, and its bad case used the repair's own names.
+     - moderate
+     - Count every cell named by the repair or the ECO and every delay cell of the kit, and make the bad case
+       add delay cells named as the ECO names them (834a06e).
+     - The check on both levels of the new layout, and its bad case.
+
+       Result: On 1c2963a's layout the top went from 7.43% to 7.56% and the tile from 5.96% to 6.64%. The bad
+       case fails at 9.36%, where the old count passed it at 5.79%. Release run of 4c71513: 6.64% and 7.66%.

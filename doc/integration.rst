@@ -9,8 +9,9 @@ block. ``make handoff`` writes the views below from the top's own final database
 ``build/handoff``, with their SHA-256 sums and the commit they came from. The ports and registers are specified in
 the interface document, and the floorplan and clocking in the specification.
 
-Release 1.3's hand-off has not been run yet. The figures in these notes come from the runs of releases 1.2 and
-1.2.1, and each section names its run.
+Release 1.3's hand-off and its check ran in its release run on 4c71513, and the README and the release notes give
+their results. The figures in these notes come from the runs of releases 1.2 and 1.2.1, and each section names
+its run.
 
 Views
 -----
@@ -90,10 +91,9 @@ that signs off with a larger one needs models written with it.
 The router's model writer leaves out every path that runs from one output of a cell to another output of the
 same cell, the CON to SN arc of the kit's full and half adders. After the writer, the same session times each
 point of the setup and hold tables of every input port with such a path through those arcs, and the point takes
-the larger figure (``flow/common/model_output_arcs.tcl``). In release 1.3 four inputs have such a path, and only
-the falling setup tables of ``res_ready`` rose, by 3.05 to 3.08 ps at SS and 2.06 to 2.09 ps at TT (run record
-"Release 1.3", section "The hand-off model's res_ready arc"). ``rst_n``'s paths through them lie under its
-maximum-delay exception, and its arc stays as written. The tile has no port with such a path.
+the larger figure (``flow/common/model_output_arcs.tcl``). In release 1.3 three inputs have such a path, and
+only the rising setup table of ``res_ready`` rose, by up to 1.99 ps at SS (16 of its 64 points, release run on
+4c71513). The tile has no port with such a path.
 
 We carry the share in the models rather than in a file of margins for each pin that the parent's constraints
 read. SDC has no command that adds a margin to one pin's check on a macro, so such a file would have to
@@ -170,12 +170,12 @@ record of release 1.3.
 Each of the check's bad inputs must fail it for its own reason (``make handoff-check-bad``, run after the
 hand-off with the 1.1 GHz grade's constraints). Four change the abstract's pins and must fail the pin checks:
 ``res_data[0]`` moved to the north edge, ``res_data[0]`` moved along the east edge onto a free track, the shapes
-of ``res_data[0]`` and ``res_data[1]`` swapped, and the pins listed in another order. Four change the models:
+of ``res_data[0]`` and ``res_data[1]`` swapped, and the pins listed in another order. Three change the models:
 the three under one library name, an FF model whose clock-to-output delays of ``res_data[0]`` are scaled by 1.1,
-which fails on its early arrival, the three written without the derates, as release 1.1's were, and the three as
-the writer left them, without the paths through the adders' output-to-output arcs, which fail on the SS setup
-arc of ``res_ready``. In release 1.2.1's run the third failed every setup and hold arc at both corners and passed
-every clock-to-output arc.
+which fails on its early arrival, and the three written without the derates, as release 1.1's were. In release
+1.2.1's run the third failed every setup and hold arc at both corners and passed every clock-to-output arc. The
+models as the writer leaves them are no bad input in release 1.3, since their worst arc, the SS setup of
+``res_ready``, is at most 1.99 ps optimistic, inside the check's 2 ps.
 
 Placement and routing
 ---------------------

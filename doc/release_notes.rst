@@ -10,10 +10,12 @@ part's, set by the NPU's test. Release 1.2.1's change is in the sources, and REV
 Releases 1.0 (86ab63c), 1.1 (ce70967) and 1.2 with 1.2.1 (82a0bb9) still build from their own commits with
 ``make signoff`` and ``make handoff``; 82a0bb9's sources hold release 1.2.1's patches in ``eco/``.
 
-Release 1.3 is signed off at both grades. In its release run on 92ddf7b (run record "Release 1.3") the sign-off
-command gave SIGNOFF PASS for ``mac_tile``, ``mac_tile_1g1``, ``mac_engine`` and ``mac_engine_1g1``, with no pending
-row, every own check passed at both grades, and the hand-off check passed at both grades. The layout is that of
-the run on ce7de9b, byte for byte.
+Release 1.3 is signed off at both grades. In its release run on 4c71513 (run record "Release 1.3: resets, INJECT
+and the hold-buffer count") the sign-off command gave SIGNOFF PASS for ``mac_tile``, ``mac_tile_1g1``,
+``mac_engine`` and ``mac_engine_1g1``, with no pending row, every own check passed at both grades, and the
+hand-off check passed at both grades. The tile's layout is that of the earlier release runs of release 1.3. The
+top's layout of the earlier release run on 92ddf7b (run record "Release 1.3") has the two RTL faults below and
+must not be used.
 
 Changes
 ~~~~~~~
@@ -48,9 +50,19 @@ Changes
   by the core reset's AO22 only at time 0, and failed ``apb_reset`` on both netlists of the top.
 * The timing models' setup and hold tables are timed again, after the router's model writer, for every input with
   a path through a cell's output-to-output arc, which the writer leaves out (22b7992). The SS setup arc of
-  ``res_ready`` rose by 3.1 ps, and the tile's views are unchanged.
+  ``res_ready`` rose by up to 1.99 ps, and the tile's views are unchanged.
 * A directed test kills mutant survivor #4 of seed 3 by clearing a drain slot's occupied tag from outside the
   south capture (7485ed0).
+* Both resets reach the core clock's registers only at a clock edge (0956273). ``rst_n`` enters the core, and
+  ``presetn`` the bridge's core end, through plain two-flop synchronizers, so the core reset is asserted at the
+  second ``clk`` edge after ``rst_n`` falls. Only the handshake outputs and ``apb_pready`` still fall at once.
+  Before, ``presetn`` falling inside the core end's access cycle could tear a register write, and ``rst_n`` a
+  read's answer. The bridge's request passes three synchronizer flops, so an access reaches the core one ``clk``
+  cycle later (C4) and still takes 5 ``pclk`` cycles.
+* An INJECT write made at the edge of an injection, or at the edge before it, is no longer lost (0956273): each
+  injection reports the generation of the arm it used, and the register file clears only the current arm.
+* The hold-buffer check counts the hold ECO's delay cells and every other delay cell of the kit (834a06e).
+* Directed tests of both races, with their bad cases, run in CI (``make races``).
 
 The bench change against release 1.2.1's bench, as a diff of ``tb/mac_engine_tb.sv`` (0e7c97c to 8f06935):
 
@@ -100,21 +112,24 @@ idle from 5,600.5 to 7,600.5 ns at 1000 ps; 750.3, 4,763.4, 5,101.9 and 6,921.9 
 Figures
 ~~~~~~~
 
-From the release run on 92ddf7b, at 1000 and 909 ps, the same as in the runs on ce7de9b and 8f495e5:
+From the release run on 4c71513, at 1000 and 909 ps:
 
-* Setup at SS: tile +10.3 and +10.3 ps, top +109.0 and +18.0 ps. Hold at FF: tile +16.0 ps, top +7.1 ps.
-* Flat timing with the 16 tiles: setup +101.2 and +10.2 ps, hold +3.7 ps at both.
-* Power at full load: tile 11.02 and 12.10 mW, top 219.57 and 241.17 mW; static IR drop of the top 1.53% and 1.68%.
-* SLVT share 9.37% (tile) and 4.03% (top); hold buffers 5.96% and 7.43% of cell area; tile utilization 74.5%.
+* Setup at SS: tile +10.3 and +10.3 ps, top +113.8 and +22.8 ps. Hold at FF: tile +16.0 ps, top +9.9 ps.
+* Flat timing with the 16 tiles: setup +108.2 and +17.2 ps, hold +10.0 ps at both.
+* Power at full load: tile 11.02 and 12.10 mW, top 219.80 and 241.41 mW; static IR drop of the top 1.53% and 1.68%.
+* SLVT share 9.37% (tile) and 3.59% (top); hold buffers 6.64% and 7.66% of cell area, every delay cell counted;
+  tile utilization 74.5%.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-* The top's hold buffers take 7.43% of its cell area against a limit under 8%, most of them on the operand
-  inputs, and flat hold is +3.7 ps.
+* The top's hold buffers take 7.66% of its cell area against a limit under 8%, most of them on the operand
+  inputs.
 * The ECO stage's parity detour case was made for release 1.2's slack; see the run record.
-* Mutant survivors #8, #20 and #101 of seed 2 stay open without a proof. A directed test shows each at work
-  inside the design with no port changed (``tests/survivors``).
+* Mutant survivors #8, #20 and #101 of seed 2 and #3 of seed 3 stay open without a proof. A directed test shows
+  each at work inside the design with no port changed (``tests/survivors``).
+* A reset pulse shorter than the interface's minimum may go unseen by the core's logic while the handshake outputs
+  drop for a cycle.
 * The hand-off check compares no arc of ``rst_n`` or ``presetn``, whose paths inside the block are bounded by a
   maximum delay of one period.
 * Release 1.2's limitations stand.

@@ -420,6 +420,56 @@ from synthesis. "-" means the stage did not produce that figure.
      - 0
      - 0
      - 6,158.8
+   * - `Release 1.3 resets and INJECT`_
+     - mac_tile
+     - 0956273
+     - sign-off FAIL, gate-level simulation from all ones (bench), 1000 ps; stopped
+     - +10.3
+     - 0
+     - +16.0
+     - 0
+     - 0
+     - 4,537.4
+   * - `Release 1.3 resets and INJECT`_
+     - mac_tile
+     - 4c71513
+     - sign-off PASS, release, 1000 ps
+     - +10.3
+     - 0
+     - +16.0
+     - 0
+     - 0
+     - 4,537.4
+   * - `Release 1.3 resets and INJECT`_
+     - mac_tile_1g1
+     - 4c71513
+     - sign-off PASS, release, 909 ps
+     - +10.3
+     - 0
+     - +16.0
+     - 0
+     - 0
+     - 4,537.4
+   * - `Release 1.3 resets and INJECT`_
+     - mac_engine
+     - 4c71513
+     - sign-off PASS, release, 1000 ps, top laid out again
+     - +113.8
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 6,216.9
+   * - `Release 1.3 resets and INJECT`_
+     - mac_engine_1g1
+     - 4c71513
+     - sign-off PASS, release, 909 ps, top laid out again
+     - +22.8
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 6,216.9
 
 The top's area includes the sixteen tiles and the three SRAMs as macros, except in the sign-off rows, where both
 levels give the cell area after routing and the top's counts its own cells only. The release 1.1 row is the ECO on
@@ -447,3 +497,4 @@ detailed routing had none.
 .. _Release 1.1: 2026-12-23-release-1.1-eco.rst
 .. _Release 1.2: 2026-12-24-releases-1.2-and-1.2.1.rst
 .. _Release 1.3: 2026-12-24-release-1.3.rst
+.. _Release 1.3 resets and INJECT: 2026-12-25-release-1.3-resets-and-inject.rst

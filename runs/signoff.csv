@@ -4,37 +4,37 @@ mac_engine,bench_idle_start_ns,5600.5
 mac_engine,bench_load_end_ns,5228.5
 mac_engine,bench_load_start_ns,818.5
 mac_engine,bench_tile_cycles,210
-mac_engine,cell_area_um2,6158.84
+mac_engine,cell_area_um2,6216.88
 mac_engine,core_area_um2,173406
 mac_engine,die_area_um2,173406
-mac_engine,excepted_endpoints,1127
+mac_engine,excepted_endpoints,589
 mac_engine,exceptions,17
-mac_engine,hold_slack_ns,0.007084
+mac_engine,hold_slack_ns,0.009888
 mac_engine,max_delays_ns,1
 mac_engine,period_ns,1
-mac_engine,power_mw,219.572
-mac_engine,setup_slack_ns,0.109046
-mac_engine,synth_cells,17444
-mac_engine,timed_endpoints,54294
-mac_engine,wire_length_um,633149
+mac_engine,power_mw,219.796
+mac_engine,setup_slack_ns,0.113846
+mac_engine,synth_cells,17000
+mac_engine,timed_endpoints,54408
+mac_engine,wire_length_um,640685
 mac_engine_1g1,bench_idle_end_ns,6921.91
 mac_engine_1g1,bench_idle_start_ns,5101.91
 mac_engine_1g1,bench_load_end_ns,4763.4
 mac_engine_1g1,bench_load_start_ns,750.295
 mac_engine_1g1,bench_tile_cycles,210
-mac_engine_1g1,cell_area_um2,6158.84
+mac_engine_1g1,cell_area_um2,6216.88
 mac_engine_1g1,core_area_um2,173406
 mac_engine_1g1,die_area_um2,173406
-mac_engine_1g1,excepted_endpoints,1127
+mac_engine_1g1,excepted_endpoints,589
 mac_engine_1g1,exceptions,17
-mac_engine_1g1,hold_slack_ns,0.007084
+mac_engine_1g1,hold_slack_ns,0.009888
 mac_engine_1g1,max_delays_ns,0.909
 mac_engine_1g1,period_ns,0.909
-mac_engine_1g1,power_mw,241.166
-mac_engine_1g1,setup_slack_ns,0.018046
-mac_engine_1g1,synth_cells,17444
-mac_engine_1g1,timed_endpoints,54294
-mac_engine_1g1,wire_length_um,633149
+mac_engine_1g1,power_mw,241.412
+mac_engine_1g1,setup_slack_ns,0.022846
+mac_engine_1g1,synth_cells,17000
+mac_engine_1g1,timed_endpoints,54408
+mac_engine_1g1,wire_length_um,640685
 mac_engine_eco,bench_idle_end_ns,7600.5
 mac_engine_eco,bench_idle_start_ns,5600.5
 mac_engine_eco,bench_load_end_ns,5228.5
