@@ -162,9 +162,9 @@ handshake. It means that the next beat on each stream is beat 0 of the current t
 source is defined jointly for both streams: it advances to tile ``N+1`` only once beat 0 of ``N+1`` has
 transferred on both streams. The source keeps a tile's operands until then.
 
-A tile takes DEPTH (its depth ``K``) and CONTROL.\ ``enable`` as they stand two cycles before its readies rise
-for its first beat, and no tile starts whose readies would rise two or more cycles after ``fault`` rose. A retry
-uses the depth of the tile it repeats.
+A tile takes DEPTH (its depth ``K``) and CONTROL.\ ``enable`` as they stand two cycles before its readies rise for
+its first beat, or for the restart after a core reset two cycles before its ``op_replay``, and no tile starts whose
+readies would rise two or more cycles after ``fault`` rose. A retry uses the depth of the tile it repeats.
 
 For ``K`` below 48 the engine inserts idle cycles between the two passes, so that the last beats of the two passes
 enter the array at least 48 cycles apart. The source sees this only as ready held low. The array needs this
