@@ -692,3 +692,27 @@ router's model writer, each traced in the run record "Release 1.3".
 
        Result: On 1c2963a's layout the top went from 7.43% to 7.56% and the tile from 5.96% to 6.64%. The bad
        case fails at 9.36%, where the old count passed it at 5.79%. Release run of 4c71513: 6.64% and 7.66%.
+   * - R67
+     - With ``clk`` far slower than ``pclk``, which the interface allowed, the core end takes ``presetn`` up to three
+       ``clk`` edges after the ``pclk`` side. A ``presetn`` after P0 clears the shared data register before a
+       pending write is performed, which then writes 0 (RETRY_LIMIT 0 after a write of 0xC5). After a short
+       ``presetn`` the first transfer compares its toggle with the core end's old acknowledge and ends in its
+       third cycle, before it reaches the core end.
+     - moderate
+     - The interface asks for ``clk`` at least five times as fast as ``pclk`` and for ``presetn`` of 4 ``clk``
+       cycles besides 4 ``pclk`` cycles, and the specification derives both cases from the ratio (section Clock
+       ratio). The RTL is unchanged.
+     - Scratch copies of the race test of the core end's reset at other ``clk`` periods against ``pclk`` near
+       10 ns.
+
+       Result: Both runs pass at 2.0 ns (ratio five) and at 2.5 ns. The write run fails at 13, 25 and 41 ns with
+       writes that read 0, and at 25 and 41 ns with readbacks after ``presetn`` that ended after 3 or 4
+       ``pclk`` cycles. The runs have no flop delays, for which the limit keeps one ``clk`` period over the 2.5 ns
+       run.
+   * - R68
+     - After a core reset the restart tile takes DEPTH and CONTROL.enable two cycles before its ``op_replay``,
+       three before its readies rise, while the interface named the readies only. A DEPTH write performed at
+       the end of ``F + 127`` is not used by the restart tile.
+     - minor
+     - The interface's Operand streams section names the restart's ``op_replay``, as the flush table gives.
+     - None, a change of the documents alone.

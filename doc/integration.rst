@@ -196,9 +196,10 @@ Clocks and timing
 -----------------
 
 ``clk`` runs at 1.0 GHz or 1.1 GHz in functional mode, by the part's grade, and ``pclk`` at 100 MHz, asynchronous
-to it. Both run at 100 MHz in scan shift. The clock trees are inside the block, and the timing models include them.
-The latency report lets the NPU balance its clock tree to the engines. It does not depend on the period, so one
-report serves both grades. These figures are release 1.2.1's:
+to it. The APB bridge needs ``clk`` at least five times as fast as ``pclk`` in functional mode. Both run at 100 MHz
+in scan shift. The clock trees are inside the block, and the timing models include them. The latency report lets
+the NPU balance its clock tree to the engines. It does not depend on the period, so one report serves both grades.
+These figures are release 1.2.1's:
 
 .. list-table::
    :header-rows: 1
@@ -288,9 +289,9 @@ Reset
 
 Both resets are asynchronous inputs. Inside the block each reaches the logic of the core clock through a
 synchronizer, at a clock edge, and only the handshake outputs and ``apb_pready`` fall at once. ``rst_n`` must be
-held for at least 4 ``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles, and either may come at any
-time. After a core reset CONTROL.enable is 0 and the array is flushed for 128 cycles (STATUS.flushing).
-Software must then:
+held for at least 4 ``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles and 4 ``clk`` cycles, and either
+may come at any time. After a core reset CONTROL.enable is 0 and the array is flushed for 128 cycles
+(STATUS.flushing). Software must then:
 
 1. write DEPTH;
 2. bring the operand source and the result sink to the same tile boundary;

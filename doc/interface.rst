@@ -255,10 +255,9 @@ Registers
 ---------
 
 The register file sits in the core clock domain and is reached from APB through a bridge in the ``pclk`` domain.
-Every access takes several ``pclk`` cycles, with ``apb_pready`` low while the bridge waits for the core. The
-bridge's handshake does not depend on the ratio of the two clocks, and works with ``clk`` slower than ``pclk``
-too. Accesses
-are 32 bits wide. Writes honour ``apb_pstrb`` byte by byte.
+Every access takes several ``pclk`` cycles, with ``apb_pready`` low while the bridge waits for the core. In
+functional mode ``clk`` must run at least five times as fast as ``pclk``, as it does at either grade against
+100 MHz. Accesses are 32 bits wide. Writes honour ``apb_pstrb`` byte by byte.
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +403,7 @@ Resets
        APB access that reaches the core while the core reset is asserted completes with ``apb_pslverr`` and
        no effect, and a read returns 0. The APB bridge and the core end of its handshake are not reset
    * - ``presetn`` alone
-     - 4 ``pclk`` cycles
+     - 4 ``pclk`` cycles and 4 ``clk`` cycles
      - The APB bridge and the core end of its handshake return to idle. ``apb_pready`` falls in the cycle the
        reset arrives. An access in progress is abandoned, and if it had reached the core it may have taken
        effect. Registers and the engine are not affected

@@ -61,6 +61,10 @@ Changes
   cycle later (C4) and still takes 5 ``pclk`` cycles.
 * An INJECT write made at the edge of an injection, or at the edge before it, is no longer lost (0956273): each
   injection reports the generation of the arm it used, and the register file clears only the current arm.
+* The interface states the clock ratio that the APB bridge needs: ``clk`` at least five times as fast as ``pclk``
+  in functional mode, and ``presetn`` of at least 4 ``clk`` cycles besides 4 ``pclk`` cycles. With the core end's
+  synchronized reset, a much slower ``clk`` can end the first transfer after ``presetn`` early or perform an
+  abandoned write with data 0. Earlier releases' documents allowed any ratio.
 * The hold-buffer check counts the hold ECO's delay cells and every other delay cell of the kit (834a06e).
 * Directed tests of both races, with their bad cases, run in CI (``make races``).
 

@@ -1563,6 +1563,32 @@ phases in all 50 bins of 20 ps, 139 of them of 5 cycles and the 15 first transfe
 909 ps period was not simulated. Before the third synchronizer flop, a scratch unit simulation had given the same
 counts for 2,569 and 189 transfers.
 
+Clock ratio
+~~~~~~~~~~~
+
+The interface allows ``clk`` down to five times the frequency of ``pclk``, and asks for ``presetn`` of at least 4
+``clk`` cycles besides its 4 ``pclk`` cycles. Two steps of the ``pclk`` side rely on the core end having acted, or
+being in reset, by the time it acts itself, and the ratio covers both.
+
+* A ``presetn`` that falls after P0 clears the shared data register at the next ``pclk`` edge, while a pending
+  write still takes its data from there. The core end acts at most four ``clk`` periods and a resolution window
+  after P0, which at a ratio of five is at least one ``clk`` period before P1. The write is then performed with
+  its own data, or not at all once the core end's reset has arrived. The same margin brings the acknowledge to
+  the first synchronizer flop at P1, so the cycle counts above hold at every allowed ratio.
+* After ``presetn`` the first transfer is acknowledged as soon as the synchronized acknowledge equals its request
+  toggle, so the core end's cleared toggle must have crossed by then. The core end clears it at most four ``clk``
+  periods after ``presetn`` falls, within 0.8 ``pclk`` periods at a ratio of five, and the value has crossed the
+  two synchronizer flops by the first ``pclk`` edge after the ``pclk`` side's release, the edge that takes the
+  first transfer up.
+
+With a slower ``clk`` the first step can perform an abandoned write with data 0, and the second can end the first
+transfer after a short ``presetn`` in its third cycle, before it has reached the core end. The 4 ``clk`` cycles of
+``presetn`` match the minimum of ``rst_n``. At the lowest ratio 4 ``pclk`` cycles are at least 20 ``clk`` cycles, so
+the ``pclk`` figure always gives them.
+
+The race test runs at a ratio of ten only. A scratch copy of it with ``clk`` at 2.0 ns and ``pclk`` at 10.04 ns
+passed both runs, with 74 transfers of 5 cycles and 15 of 6 in the write run.
+
 Registers per domain
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -1677,18 +1703,19 @@ not touched.
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
-The Resets section of the interface description gives 4 ``clk`` cycles for ``rst_n`` and 4 ``pclk`` cycles for
-``presetn``. Both are margins over what the design needs.
+The Resets section of the interface description gives 4 ``clk`` cycles for ``rst_n``, and 4 ``pclk`` cycles and 4
+``clk`` cycles for ``presetn``. Both are margins over what the design needs.
 
 * ``rst_n`` must be low across three rising ``clk`` edges. The plain synchronizer may miss the first of them,
   and then holds the core reset until the second edge after the pin rises, so every core register sees at least
   two reset edges. A shorter pulse may pass unseen by the logic while the output copy drops the handshake outputs
   for a cycle, which is why the interface asks for more.
 * ``presetn`` must only clear the ``pclk`` synchronizer. The ``pclk`` side then sees at least two reset edges,
-  which clears its request toggle and flushes the acknowledge synchronizer. The synchronizer's output stays low
-  for at least one ``pclk`` period, which the core end's synchronizer samples at every ``clk`` edge, and the core
-  end stays in reset until two ``clk`` edges after the ``pclk`` side is released, which flushes the request
-  synchronizer.
+  which clears its request toggle. The synchronizer's output stays low for at least one ``pclk`` period, which is
+  five ``clk`` periods or more at the interface's lowest clock ratio, so the core end's synchronizer samples it
+  low and the core end clears its acknowledge toggle. The core end stays in reset until two ``clk`` edges after
+  the ``pclk`` side is released, which flushes the request synchronizer, and the cleared acknowledge crosses
+  before the first transfer is compared, as the Clock ratio section derives.
 
 The chained bridge reset is what makes short ``presetn`` pulses safe. With the core end's synchronizer fed from
 the ``presetn`` pin, a pulse shorter than one ``pclk`` period could let the core end miss the reset, or leave

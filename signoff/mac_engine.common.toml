@@ -85,12 +85,12 @@ reason = "the APB reset pin, asserted asynchronously and released through a sync
 scheme = "synchroniser"
 from = ["u_apb_reset_synchronizer.g_asynchronous.stages[1]"]
 to = ["u_bridge_reset_synchronizer.g_synchronous.pin_synchronizer.first_stage"]
-reason = "the bridge's core end takes the APB reset from the pclk synchronizer through a plain two-flop synchronizer, so a presetn pulse shorter than a pclk cycle resets both ends, and the register file sees an access end only at a clock edge"
+reason = "the bridge's core end takes the APB reset from the pclk synchronizer through a plain two-flop synchronizer; that output stays low for at least a pclk period, which is five clk periods or more at the interface's lowest clock ratio, so even a presetn pulse shorter than a pclk cycle resets both ends, and the register file sees an access end only at a clock edge"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.access_address", "u_apb_bridge.access_strobe", "u_apb_bridge.access_write", "u_apb_bridge.access_write_data"]
-reason = "the request is held in pclk registers while its toggle crosses, and the core end reads it only once the synchronized toggle differs from its acknowledge"
+reason = "the request is held in pclk registers while its toggle crosses, and the core end reads it only once the synchronized toggle differs from its acknowledge; a presetn clears the write data at the next pclk edge, which at the interface's lowest clock ratio of five comes at least a clk period after the core end has acted"
 
 [[crossing]]
 scheme = "qualified"
