@@ -470,6 +470,26 @@ from synthesis. "-" means the stage did not produce that figure.
      - 0
      - 0
      - 6,216.9
+   * - `APB bridge clock ratio`_
+     - mac_engine
+     - b18491d
+     - sign-off PASS, 1000 ps, 4c71513's build
+     - +113.8
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 6,216.9
+   * - `APB bridge clock ratio`_
+     - mac_engine_1g1
+     - b18491d
+     - sign-off PASS, 909 ps, 4c71513's build
+     - +22.8
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 6,216.9
 
 The top's area includes the sixteen tiles and the three SRAMs as macros, except in the sign-off rows, where both
 levels give the cell area after routing and the top's counts its own cells only. The release 1.1 row is the ECO on
@@ -498,3 +518,4 @@ detailed routing had none.
 .. _Release 1.2: 2026-12-24-releases-1.2-and-1.2.1.rst
 .. _Release 1.3: 2026-12-24-release-1.3.rst
 .. _Release 1.3 resets and INJECT: 2026-12-25-release-1.3-resets-and-inject.rst
+.. _APB bridge clock ratio: 2026-12-25-bridge-clock-ratio.rst
